@@ -34,15 +34,12 @@ ci:
 	bash tests/run_suites.sh engine tcl checks smoke block faults
 
 # full-size runs, outside CI
-# The stock stitcher's chains are expected to fail balance and the flush, so its judge does not stop the target
+# full builds the shared placement, the baseline, the clutha variant and two rerun-noise variants, then judges and signs them off
 baseline: engine
 	bash flow/run_block.sh $(BLOCK) stock
 
 full: engine
-	bash flow/run_block.sh $(BLOCK) stock
-	bash flow/run_block.sh $(BLOCK) clutha
-	-bash flow/judge_block.sh $(BLOCK) stock
-	bash flow/judge_block.sh $(BLOCK) clutha
+	bash flow/full_block.sh $(BLOCK)
 
 clean-engine:
 	rm -rf $(BUILD)/engine

@@ -121,7 +121,9 @@ synth_database() {
   orfs base do-1_synth
 }
 
-# Shared stages
+# Shared stages, one variant at a time, because each check rewrites the base variables file
+exec 8>"$work/.base.lock"
+flock 8
 stage yosys base synth "1_2_yosys.v" "" "SDC_FILE FLOW_SDC" \
   orfs base do-yosys-canonicalize do-yosys
 stage synth base synth "1_synth.odb 1_synth.sdc" "$base/1_2_yosys.v" "" \
@@ -133,6 +135,7 @@ stage floorplan base floorplan "2_floorplan.odb 2_floorplan.sdc" "$base/1_synth.
 stage place base place "3_place.odb 3_place.sdc" "$base/2_floorplan.odb $base/2_floorplan.sdc" "" \
   orfs base do-place
 [ "$last_stage" = place ] && exit 0
+flock -u 8
 
 # Branch from the shared placement
 branch() {

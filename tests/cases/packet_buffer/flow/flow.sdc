@@ -92,3 +92,9 @@ set functional_inputs [concat \
   [get_pins -quiet -of_objects $plain_flops -filter "lib_pin_name == D"] \
   [get_pins -quiet -of_objects $srams -filter "direction == input && lib_pin_name != A_CLK"]]
 set_false_path -from [get_clocks test_clk] -to $functional_inputs
+
+# Scan data pins capture only in shift mode, where test_clk drives every flop and times the chain links. Under the functional clocks a link between domains would be timed as an unbounded crossing, so bound those paths by the test clock's period and drop their hold checks; the equivalence check of the final netlist with scan enable at 0 shows that these pins reach no functional state
+set functional_clocks [get_clocks {clk_ing clk_core clk_eg}]
+set scan_data_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SCD"]
+set_max_delay $test_period -ignore_clock_latency -from $functional_clocks -to $scan_data_pins
+set_false_path -hold -from $functional_clocks -to $scan_data_pins

@@ -1,0 +1,42 @@
+# Packet buffer unfreeze
+
+The packet buffer was frozen at ed161e2 with its baseline and rerun noise. It
+was unfrozen once, for the reason below, and every full-size result was then
+rebuilt from a clean checkout with `make full BLOCK=packet_buffer`.
+
+## Reason
+
+After the clock tree, the flow's repair on the clutha variant reported
+-6.745 ns at `u_ingress.error_strobe_q/SCD` and inserted 33 buffers at global
+route where the baseline inserted 16:
+
+```
+    final |       0 |      29 |        7 |      0 |     4 |    +0.0% |   -6.745 |     -131.3 |      -10.5 |      2 | u_ingress.error_strobe_q$_DFF_NN0_/SCD
+[WARNING RSZ-0062] Unable to repair all setup violations.
+```
+
+That endpoint is the receiving flop of a lockup latch on a chain link from
+`clk_eg` to `clk_ing`. The flow SDC timed it under the functional clocks, and
+`clk_eg` and `clk_ing` have no bound between them, so the link was timed as a
+synchronous path between a 15 ns and a 28 ns clock. The path exists in neither
+mode. In functional mode scan enable is 0 and the scan data pin captures
+nothing, and in shift mode `test_clk` clocks both flops and the path met by
+9 ns. The baseline's chains stay inside one domain, so it never had such a
+link, and the comparison was not on equal terms.
+
+## Change
+
+The flow SDC now bounds paths from the functional clocks to scan data pins by
+the test clock's period and drops their hold checks, as the functional sign-off
+SDC already did. Shift paths to the same pins stay timed under `test_clk`. On
+the old clutha database after the clock tree, the endpoint then reads:
+
+```
+u_ingress.error_strobe_q$_DFF_NN0_/SCD (sg13g2_sdfrbpq_1)   19.68    6.33   13.36 (MET)   max_delay, functional clocks
+u_ingress.error_strobe_q$_DFF_NN0_/SCD (sg13g2_sdfrbpq_1)   11.00    1.94    9.06 (MET)   test_clk setup
+u_ingress.error_strobe_q$_DFF_NN0_/SCD (sg13g2_sdfrbpq_1)   11.42   21.66   10.24 (MET)   test_clk hold
+```
+
+The flow SDC is read from synthesis on, so the shared placement, both variants
+and the noise runs were rebuilt, and the freeze manifest was written again
+from the rebuilt state.
