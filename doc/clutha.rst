@@ -60,6 +60,18 @@ substitution skips dont-touch flops and the flops of the test-control register,
 so that those carry no scan pins. All ports, scan ports included, are placed
 by the floorplan's pin constraints.
 
+Your flow SDC leaves scan enable free and lets the test clock reach every flop
+through the clock muxes, so that the flow repairs shift paths too. Because the
+chains mix domains, it must also keep the functional clocks off the chain
+links. A link from an ingress flop to an egress flop is otherwise timed as a
+functional crossing between two unrelated clocks, and the flow's repair chases
+a path that exists in neither mode. Bound the paths from the functional clocks
+to the scan data pins by the test clock's period with
+``set_max_delay -ignore_clock_latency`` and drop their hold checks with
+``set_false_path -hold``. The test clock still times every link. The
+equivalence of the final netlist with the pre-stitch one, with scan enable
+held at 0, shows that scan data pins reach no functional state.
+
 Scan model
 ----------
 

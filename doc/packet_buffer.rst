@@ -74,9 +74,9 @@ Clock domains and rates
 Each port moves one word per clock cycle. The packet RAM is one bank, so every word costs one core
 cycle to write and one to read. For full bandwidth the core clock must therefore be at least the sum
 of the ingress and egress word rates, and a slower core back-pressures ingress through the ingress
-FIFO. The testbench periods above are unrelated on purpose and leave the core short of that sum, so
-that back-pressure is exercised. The clock targets of the implementation flow are set in its own
-constraints.
+FIFO. The testbench periods above are the defaults, unrelated on purpose, and leave the core short
+of that sum, so that back-pressure is exercised. The implementation is signed off at 28, 23 and 15 ns,
+which its constraints set, and the ``workload`` test runs at those periods.
 
 The ingress and egress FIFOs are 16 words deep. A word written into one is seen by the read side
 after the Gray-coded pointer register and two synchroniser stages, and its slot is seen free again
@@ -506,8 +506,12 @@ You run every test on both tops with::
 The script builds each top with ``verilator --binary --timing --assert`` under ``build/rtl`` (or
 ``$BUILD_DIR``), runs the tests one by one, prints the bench's progress and exits non-zero if any
 build fails or any run does not end with ``BENCH PASS``. ``TOPS``, ``TESTS`` and ``SEED`` select a
-subset or another seed. One test is chosen with ``+test=traffic``, ``+test=resets`` or ``+test=tcr``
-(the default ``all`` runs them in turn), and ``+verbose`` prints every packet taken and delivered.
+subset or another seed. One test is chosen with ``+test=traffic``, ``+test=resets``, ``+test=tcr`` or
+``+test=workload`` (the default ``all`` runs the first three in turn), and ``+verbose`` prints every
+packet taken and delivered. Each clock's period can be set in picoseconds with ``+clk_ing_ps``,
+``+clk_core_ps``, ``+clk_eg_ps``, ``+test_clk_ps`` and ``+tcr_clk_ps``. A value that is not a whole
+number from 800 to 999,999,999 stops the run with ``BENCH FAIL``. The ``+period_ns`` that sign-off
+appends is ignored, because it gives only the ingress period.
 
 .. list-table::
    :header-rows: 1
@@ -534,8 +538,14 @@ subset or another seed. One test is chosen with ``+test=traffic``, ``+test=reset
        input hold, test mode with the functional clocks stopped and every reset pin asserted
        (management access on ``test_clk`` must work), shift mode, then ``tcr_rst_n`` back to
        functional mode, where the resets must take effect again and traffic must pass.
+   * - ``workload``
+     - 300 random packets with stalls on both sides, then the counter checks. It prints the start
+       of the traffic and the time of the last delivery as ``FIGURE workload_start_ns`` and
+       ``FIGURE workload_end_ns``, which bound the window for sign-off's power check. Sign-off
+       runs it at the signed-off periods.
 
-The bench has a 30 ms simulated-time watchdog and bounded waits, and ends with ``BENCH PASS`` or
+The bench has a watchdog of 4.3 million cycles of the slowest functional clock (about 30 ms at
+the default periods) and bounded waits, and ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and the reason. Each run takes well under a second of simulation and the build about
 20 seconds per top. All three tests pass on both tops with the default seed 1 and with seeds 1 to
 300 (``+verilator+seed+N``).

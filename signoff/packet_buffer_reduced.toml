@@ -55,3 +55,8 @@ reason = "the tester releases the test-control register's reset while tcr_clk is
 what = "unread_input"
 names = ["mgmt_wdata*"]
 reason = "the reduced configuration's registers are narrower than the management port"
+
+# Power of the workload run, counted over its traffic alone
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -20,25 +20,47 @@ module pb_bench #(
   parameter int REGION_WORDS = 32,
   parameter int NUM_SCAN_CHAINS = 16,
   parameter int MAX_OUTSTANDING = 2,
-  parameter int TRAFFIC_PACKETS = 1500
+  parameter int TRAFFIC_PACKETS = 1500,
+  parameter int WORKLOAD_PACKETS = 300,
+  localparam int BYTES = DATA_WIDTH / 8,
+  localparam int BYTE_BITS = $clog2(BYTES),
+  localparam int QUEUE_BITS = $clog2(NUM_QUEUES)
+) (
+  output logic                       clk_ing = 0, clk_core = 0, clk_eg = 0, test_clk = 0, tcr_clk = 0,
+  output logic                       rst_ing_n = 0, rst_core_n = 0, rst_eg_n = 0, tcr_rst_n = 0,
+  output logic                       ing_valid = 0, ing_sop = 0, ing_eop = 0, ing_error = 0,
+  output logic [DATA_WIDTH-1:0]      ing_data = '0,
+  output logic [BYTE_BITS-1:0]       ing_bytes = '0,
+  output logic [QUEUE_BITS-1:0]      ing_queue = '0,
+  input  logic                       ing_ready,
+  output logic                       eg_ready = 0,
+  input  logic                       eg_valid, eg_sop, eg_eop, eg_abort, eg_frame,
+  input  logic [DATA_WIDTH-1:0]      eg_data,
+  input  logic [BYTE_BITS-1:0]       eg_bytes,
+  input  logic [QUEUE_BITS-1:0]      eg_frame_queue,
+  output logic                       mgmt_valid = 0, mgmt_write = 0,
+  output logic [7:0]                 mgmt_addr = '0,
+  output logic [31:0]                mgmt_wdata = '0,
+  input  logic                       mgmt_ready, mgmt_rvalid,
+  input  logic [31:0]                mgmt_rdata,
+  output logic [NUM_SCAN_CHAINS-1:0] scan_in = '0,
+  input  logic [NUM_SCAN_CHAINS-1:0] scan_out,
+  output logic                       tcr_di = 0, tcr_update = 0,
+  input  logic                       tcr_do
 );
 
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int BYTES = DATA_WIDTH / 8;
-  localparam int BYTE_BITS = $clog2(BYTES);
-  localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
   localparam int MAX_BYTES = MAX_PACKET_WORDS * BYTES;
   localparam int DEFAULT_QUANTUM = 256;
 
-  // Clock periods in ps, unrelated on purpose
-  localparam int INGRESS_PERIOD = 7000;
-  localparam int CORE_PERIOD = 4300;
-  localparam int EGRESS_PERIOD = 6100;
-  localparam int TEST_PERIOD = 10000;
-  localparam int TCR_PERIOD = 20000;
-  localparam longint WATCHDOG = 64'd30_000_000_000;
+  // Clock periods in ps, unrelated on purpose by default
+  int ingress_period = 7000, core_period = 4300, egress_period = 6100, test_period = 10000, tcr_period = 20000;
+  bit clocks_ready = 0;
+
+  // Watchdog in cycles of the slowest functional clock, about 30 ms at the default periods
+  localparam longint WATCHDOG_CYCLES = 64'd4_300_000;
 
   // Inputs change this long after a clock edge, because the DUT clocks pass through the clock muxes
   localparam int DRIVE_DELAY = 200;
@@ -51,36 +73,40 @@ module pb_bench #(
   localparam logic [7:0] ADDRESS_PACKETS = 8'h20;
   localparam logic [7:0] ADDRESS_OCTETS  = 8'h30;
 
-  // DUT ports
-  logic                       clk_ing = 0, clk_core = 0, clk_eg = 0, test_clk = 0, tcr_clk = 0;
-  logic                       rst_ing_n = 0, rst_core_n = 0, rst_eg_n = 0, tcr_rst_n = 0;
-  logic                       ing_valid = 0, ing_ready, ing_sop = 0, ing_eop = 0, ing_error = 0;
-  logic [DATA_WIDTH-1:0]      ing_data = '0;
-  logic [BYTE_BITS-1:0]       ing_bytes = '0;
-  logic [QUEUE_BITS-1:0]      ing_queue = '0;
-  logic                       eg_valid, eg_ready = 0, eg_sop, eg_eop, eg_abort, eg_frame;
-  logic [DATA_WIDTH-1:0]      eg_data;
-  logic [BYTE_BITS-1:0]       eg_bytes;
-  logic [QUEUE_BITS-1:0]      eg_frame_queue;
-  logic                       mgmt_valid = 0, mgmt_ready, mgmt_write = 0, mgmt_rvalid;
-  logic [7:0]                 mgmt_addr = '0;
-  logic [31:0]                mgmt_wdata = '0, mgmt_rdata;
-  logic [NUM_SCAN_CHAINS-1:0] scan_in = '0, scan_out;
-  logic                       tcr_di = 0, tcr_update = 0, tcr_do;
-
-  if (REDUCED) begin : gen_reduced
-    packet_buffer_reduced u_dut (.*);
-  end else begin : gen_full
-    packet_buffer u_dut (.*);
-  end
-
   // Clocks
   bit functional_clocks = 1;
 
-  initial forever begin #(INGRESS_PERIOD / 2); if (functional_clocks) clk_ing = !clk_ing; end
-  initial forever begin #(CORE_PERIOD / 2);    if (functional_clocks) clk_core = !clk_core; end
-  initial forever begin #(EGRESS_PERIOD / 2);  if (functional_clocks) clk_eg = !clk_eg; end
-  initial forever begin #(TEST_PERIOD / 2);    test_clk = !test_clk; end
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(ingress_period / 2) if (functional_clocks) clk_ing = !clk_ing;
+      #(ingress_period - ingress_period / 2) if (functional_clocks) clk_ing = !clk_ing;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(core_period / 2) if (functional_clocks) clk_core = !clk_core;
+      #(core_period - core_period / 2) if (functional_clocks) clk_core = !clk_core;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(egress_period / 2) if (functional_clocks) clk_eg = !clk_eg;
+      #(egress_period - egress_period / 2) if (functional_clocks) clk_eg = !clk_eg;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(test_period / 2) test_clk = !test_clk;
+      #(test_period - test_period / 2) test_clk = !test_clk;
+    end
+  end
 
   // Bench state
   Packet        expected [NUM_QUEUES][$];
@@ -100,6 +126,7 @@ module pb_bench #(
   string        test_name;
   string        sent_as [int];
   bit           verbose = 0;
+  realtime      last_due_time = 0;
 
   bit    failed = 0, passed = 0;
   string failure;
@@ -174,8 +201,8 @@ module pb_bench #(
 
   // Ingress driver
   task automatic error_pulse();
-    #(INGRESS_PERIOD / 4 - DRIVE_DELAY) ing_error = 1;
-    #(INGRESS_PERIOD / 2) ing_error = 0;
+    #(ingress_period / 4 - DRIVE_DELAY) ing_error = 1;
+    #(ingress_period / 2) ing_error = 0;
   endtask
 
   task automatic drive_packet(input Packet p);
@@ -384,6 +411,7 @@ module pb_bench #(
       @(posedge clk_eg);
       if (++waited > 400000) fail($sformatf("%s: %0d packets never delivered", what, pending_due()));
     end
+    last_due_time = $realtime;
     // Give packets that may have been lost time to appear before dropping them
     while (quiet < 600) begin
       @(posedge clk_eg);
@@ -453,9 +481,9 @@ module pb_bench #(
   // Reset one domain between clock edges, then try the port in the first cycle after release
   task automatic reset_domain(input int domain, input int hold_cycles);
     case (domain)
-      0: begin @(posedge clk_ing);  #(INGRESS_PERIOD / 3); rst_ing_n = 0;  model_link_reset(); end
-      1: begin @(posedge clk_core); #(CORE_PERIOD / 3);    rst_core_n = 0; model_core_reset(); end
-      default: begin @(posedge clk_eg); #(EGRESS_PERIOD / 3); rst_eg_n = 0; model_egress_reset(); end
+      0: begin @(posedge clk_ing);  #(ingress_period / 3); rst_ing_n = 0;  model_link_reset(); end
+      1: begin @(posedge clk_core); #(core_period / 3);    rst_core_n = 0; model_core_reset(); end
+      default: begin @(posedge clk_eg); #(egress_period / 3); rst_eg_n = 0; model_egress_reset(); end
     endcase
     if (verbose) $display("%0t: domain %0d reset asserted", $time, domain);
     if (domain == 1) mgmt_expect(ADDRESS_STRICT, 1, "management during core reset");
@@ -464,9 +492,9 @@ module pb_bench #(
       wait (ing_valid);
     end
     case (domain)
-      0: begin repeat (hold_cycles) @(posedge clk_ing);  #(INGRESS_PERIOD / 5); rst_ing_n = 1;  end
-      1: begin repeat (hold_cycles) @(posedge clk_core); #(CORE_PERIOD / 5);    rst_core_n = 1; end
-      default: begin repeat (hold_cycles) @(posedge clk_eg); #(EGRESS_PERIOD / 5); rst_eg_n = 1; end
+      0: begin repeat (hold_cycles) @(posedge clk_ing);  #(ingress_period / 5); rst_ing_n = 1;  end
+      1: begin repeat (hold_cycles) @(posedge clk_core); #(core_period / 5);    rst_core_n = 1; end
+      default: begin repeat (hold_cycles) @(posedge clk_eg); #(egress_period / 5); rst_eg_n = 1; end
     endcase
     if (domain == 2) begin
       mgmt_valid = 1;
@@ -632,12 +660,12 @@ module pb_bench #(
     for (int i = 0; i < 4; i++) begin
       tcr_di = value[i];
       seen[i] = tcr_do;
-      #(TCR_PERIOD / 2) tcr_clk = 1;
-      #(TCR_PERIOD / 2) tcr_clk = 0;
+      #(tcr_period / 2) tcr_clk = 1;
+      #(tcr_period - tcr_period / 2) tcr_clk = 0;
     end
     tcr_update = 1;
-    #(TCR_PERIOD / 2) tcr_clk = 1;
-    #(TCR_PERIOD / 2) tcr_clk = 0;
+    #(tcr_period / 2) tcr_clk = 1;
+    #(tcr_period - tcr_period / 2) tcr_clk = 0;
     tcr_update = 0;
     if (seen !== previous) fail($sformatf("%s: tcr_do read back %b, expected %b", what, seen, previous));
     repeat (4) @(posedge test_clk);
@@ -646,7 +674,7 @@ module pb_bench #(
   task automatic test_tcr();
     $display("tcr: reset to functional mode");
     tcr_rst_n = 0;
-    #(TCR_PERIOD) tcr_rst_n = 1;
+    #(tcr_period) tcr_rst_n = 1;
     repeat (10) @(posedge clk_ing);
     if (!ing_ready || !mgmt_ready) fail("tcr: ports closed in functional mode");
 
@@ -687,7 +715,7 @@ module pb_bench #(
 
     $display("tcr: asynchronous reset back to functional mode");
     tcr_rst_n = 0;
-    #(TCR_PERIOD / 3) tcr_rst_n = 1;
+    #(tcr_period / 3) tcr_rst_n = 1;
     mgmt_on_test_clock = 0;
     functional_clocks = 1;
     repeat (10) @(posedge clk_eg);
@@ -704,18 +732,67 @@ module pb_bench #(
     check_counters("after test mode");
   endtask
 
+  task automatic test_workload();
+    realtime start = $realtime;
+    $display("workload: %0d random packets, stalls on both sides", WORKLOAD_PACKETS);
+    random_traffic(WORKLOAD_PACKETS, "workload");
+    $display("workload: delivered %0d, dropped as bad %0d", total_delivered, total_bad);
+    check_counters("workload");
+
+    // Give the traffic's span for the power window, which leaves out power-on and the drain's idle tail
+    $display("FIGURE workload_start_ns %.1f", start / 1000.0);
+    $display("FIGURE workload_end_ns %.1f", last_due_time / 1000.0);
+  endtask
+
+  // Read one clock period in ps
+  function automatic int period_plusarg(input string name, input int period);
+    string text;
+    bit digits;
+    if (!$value$plusargs({name, "=%s"}, text)) return period;
+    digits = text.len() > 0 && text.len() < 10;
+    foreach (text[i]) if (text[i] < "0" || text[i] > "9") digits = 0;
+    // Error pulses start a quarter period minus DRIVE_DELAY after the edge, so shorter periods are refused
+    if (!digits || text.atoi() < 4 * DRIVE_DELAY) begin
+      fail($sformatf("+%s=%s must be a whole number of ps from %0d to 999999999", name, text, 4 * DRIVE_DELAY));
+      return period;
+    end
+    return text.atoi();
+  endfunction
+
   initial begin
-    #(WATCHDOG);
+    int slowest;
+    wait (clocks_ready);
+    slowest = ingress_period;
+    if (core_period > slowest) slowest = core_period;
+    if (egress_period > slowest) slowest = egress_period;
+    #(WATCHDOG_CYCLES * slowest);
     fail("watchdog expired");
   end
 
   initial begin
+    string configuration;
+    configuration = REDUCED ? "reduced" : "full";
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
     verbose = $test$plusargs("verbose");
-    $display("bench: %s configuration, test %s", REDUCED ? "reduced" : "full", test_name);
-    if (test_name != "traffic" && test_name != "resets" && test_name != "tcr" && test_name != "all")
+
+    // Set the periods
+    ingress_period = period_plusarg("clk_ing_ps", ingress_period);
+    core_period = period_plusarg("clk_core_ps", core_period);
+    egress_period = period_plusarg("clk_eg_ps", egress_period);
+    test_period = period_plusarg("test_clk_ps", test_period);
+    tcr_period = period_plusarg("tcr_clk_ps", tcr_period);
+    // Sign-off appends +period_ns (the ingress period) to every run, and the bench ignores it. Each run sets
+    // every clock with its own plusarg, and reading it would slow only the ingress side of the default runs
+    clocks_ready = 1;
+
+    $display("bench: %s configuration, test %s", configuration, test_name);
+    $display("bench: periods clk_ing %0d, clk_core %0d, clk_eg %0d, test_clk %0d, tcr_clk %0d ps",
+             ingress_period, core_period, egress_period, test_period, tcr_period);
+    if (test_name != "traffic" && test_name != "resets" && test_name != "tcr" && test_name != "workload" &&
+        test_name != "all")
       fail({"unknown test ", test_name});
     power_on();
+    if (test_name == "workload") test_workload();
     if (test_name == "traffic" || test_name == "all") test_traffic();
     if (test_name == "resets" || test_name == "all") test_resets();
     if (test_name == "tcr" || test_name == "all") test_tcr();
@@ -728,13 +805,32 @@ module pb_bench #(
 endmodule
 
 module packet_buffer_tb;
+  localparam int DATA_WIDTH = 128;
+  localparam int NUM_QUEUES = 8;
+  localparam int NUM_SCAN_CHAINS = 16;
+
+  wire                            clk_ing, clk_core, clk_eg, test_clk, tcr_clk;
+  wire                            rst_ing_n, rst_core_n, rst_eg_n, tcr_rst_n;
+  wire                            ing_valid, ing_ready, ing_sop, ing_eop, ing_error;
+  wire [DATA_WIDTH-1:0]           ing_data, eg_data;
+  wire [$clog2(DATA_WIDTH/8)-1:0] ing_bytes, eg_bytes;
+  wire [$clog2(NUM_QUEUES)-1:0]   ing_queue, eg_frame_queue;
+  wire                            eg_valid, eg_ready, eg_sop, eg_eop, eg_abort, eg_frame;
+  wire                            mgmt_valid, mgmt_ready, mgmt_write, mgmt_rvalid;
+  wire [7:0]                      mgmt_addr;
+  wire [31:0]                     mgmt_wdata, mgmt_rdata;
+  wire [NUM_SCAN_CHAINS-1:0]      scan_in, scan_out;
+  wire                            tcr_di, tcr_update, tcr_do;
+
+  packet_buffer dut (.*);
+
   pb_bench #(
     .REDUCED         (1'b0),
-    .DATA_WIDTH      (128),
-    .NUM_QUEUES      (8),
+    .DATA_WIDTH      (DATA_WIDTH),
+    .NUM_QUEUES      (NUM_QUEUES),
     .MAX_PACKET_WORDS(16),
     .FIFO_DEPTH      (16),
     .REGION_WORDS    (32),
-    .NUM_SCAN_CHAINS (16)
-  ) u_bench ();
+    .NUM_SCAN_CHAINS (NUM_SCAN_CHAINS)
+  ) u_bench (.*);
 endmodule

@@ -40,3 +40,14 @@ u_ingress.error_strobe_q$_DFF_NN0_/SCD (sg13g2_sdfrbpq_1)   11.42   21.66   10.2
 The flow SDC is read from synthesis on, so the shared placement, both variants
 and the noise runs were rebuilt, and the freeze manifest was written again
 from the rebuilt state.
+
+## Testbench
+
+The same unfreeze let the testbench take each clock's period from a plusarg
+and added a `workload` test that sign-off runs at the signed-off periods, so
+that its power and IR checks have activity to work from. The testbench now
+instantiates the block as `dut` beside the bench, as sign-off's design check
+expects. No flow stage reads the testbench, so the layouts do not depend on
+it. On the reduced block's clutha database, sign-off's design, bench, power
+and IR checks passed with it: 5.23 mW at the typical corner in functional
+mode, and a static drop of 0.061% on VDD and 0.050% on VSS.
