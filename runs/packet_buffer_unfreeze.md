@@ -51,3 +51,16 @@ expects. No flow stage reads the testbench, so the layouts do not depend on
 it. On the reduced block's clutha database, sign-off's design, bench, power
 and IR checks passed with it: 5.23 mW at the typical corner in functional
 mode, and a static drop of 0.061% on VDD and 0.050% on VSS.
+
+## First rebuild
+
+The first rebuild stopped in the clock-tree stage of all four variants, after
+more than ten minutes in reading the flow SDC again with the tree built (the
+earlier runs took 16 s there). That step measures the ports' clock arrivals
+through path tags, and the new exception, from the functional clocks to some
+5,900 scan data pins, loaded every tag, as the test clock's exclusion once
+had. The clock-tree hook now drops both pin-list exceptions before it reads
+the SDC again, which puts them back. On the old clutha database after the
+clock tree, the reread then took 12 s, and the scan data pin kept its bound
+under the functional clocks and its shift timing under `test_clk`. The
+rebuild was restarted from a clean checkout.
