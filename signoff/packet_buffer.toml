@@ -25,10 +25,10 @@ sdc = ["tests/cases/packet_buffer/flow/shift.sdc"]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[inserted]]
-hold = { "*u_tcr.scan_en*/Q" = 0 }
+hold = { "sg13g2_sdf*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains, their ports and scan enable are stitched into the placed database, and scan enable is 0 in functional mode"
+reason = "the chains, their ports and scan enable are stitched into the placed database, and every scan flop sees scan enable at 0 in functional mode"
 
 [[crossing]]
 scheme = "synchroniser"

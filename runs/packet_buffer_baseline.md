@@ -1,11 +1,15 @@
 # Packet buffer baseline
 
 The baseline is the stock stitcher on the shared placement, followed by the stock
-flow with its repair steps on through clock tree, routing and fill. It was built
-with `flow/run_block.sh packet_buffer stock` on 8 cores, and judged with
-`signoff run signoff/packet_buffer.toml -D variant=stock -D stitcher=stock`
-(timing, layout, DRC, LVS, structure, crossings and size) and
-`flow/judge_block.sh packet_buffer stock`.
+flow with its repair steps on through clock tree, routing and fill. The figures
+below come from a clean checkout of commit 22f8daa, built with
+`make full BLOCK=packet_buffer` (`flow/full_block.sh`), which ran the shared
+stages, this variant on 4 cores beside the clutha variant and the two noise
+reruns, then `flow/judge_block.sh packet_buffer stock` and
+`signoff run signoff/packet_buffer.toml -D variant=stock -D stitcher=stock --only timing,layout,decks,logic`.
+The first baseline, at ed161e2 in the working checkout, gave the same figures
+wherever both were measured (see "Packet buffer unfreeze" for what changed in
+between). Its shared placement has the same SHA-256 (`8625a733...`).
 
 ## Floorplan
 
@@ -135,40 +139,50 @@ chain links (98.0 um2) and 32 elsewhere (522.5 um2).
 
 ![Placement of the baseline](packet_buffer_baseline_placement.png)
 
-## Sign-off runs
+## Power and IR drop
 
-The first sign-off run also failed structure (the 20 unread top bits of
-`mgmt_wdata`), crossings (an entry named `*_fifo.write_bin`, which crosses
-nowhere at full size) and exceptions. The exceptions failure came from
-`shift.sdc` being edited while the run read it, so its sites pointed at the
-wrong lines. The configuration now allows the unread bits and drops that entry,
-and a second run of timing, structure and crossings on the same database
-passed structure, crossings, exceptions, sdc, constrained and clocks, with the
-same slacks and the slow setup miss listed as open in `signoff/pending`.
-Electrical still fails on the four SRAM pins above. A third run of the timing
-group, after the shift-mode exclusion was rewritten with `-to` alone, gave the
-same slack in every mode and corner and took 134 s instead of about 23 minutes.
-Routing, antenna, DRC and LVS come from the first run:
+The testbench's `workload` test drives traffic at the signed-off periods, so
+sign-off's power and IR checks run on it (typical corner, functional mode,
+activity from the RTL run without cell delays, counted over the traffic alone):
+
+| figure | value |
+|---|---|
+| total power | 28.35 mW |
+| clock, sequential, combinational, SRAM | 11.90, 10.00, 2.85, 3.60 mW |
+| static drop, VDD and VSS | 0.073% (0.873 mV), 0.066% (0.793 mV), limit 5% |
+
+The drop is taken with ideal supplies on the block's TopMetal2 pin shapes, so
+it leaves out the package and the grid above the block.
+
+## Sign-off run
 
 ```
-PASS  routing      4 of 4 items passed, 424 s
-PASS  lvs          10 of 10 items passed, 532 s
-PASS  drc          3 of 3 items passed, 2606 s
-SIGNOFF FAIL packet_buffer-stock (not signed off): 8 passed; failed: electrical; open: slack
+PASS  routing      4 of 4 items passed, 553 s
+PASS  lvs          10 of 10 items passed, 423 s
+PASS  drc          3 of 3 items passed, 2231 s
+ERROR equiv        0 of 1 items passed, 25 s
+        error run: [[inserted]] hold: *u_tcr.scan_en*/Q matches no input port, INSTANCE/PIN or CELL/PIN of the final netlist
+SIGNOFF FAIL packet_buffer-stock (not signed off): 16 passed; failed: equiv, rtl, power, ir; open: slack, electrical; not applicable: frozen; ...
 ```
+
+Power and IR passed every item of their own and failed only on the two
+pending rows that they made stale, which are now removed. Sign-off's `equiv`
+and `rtl` checks did not run, because the [[inserted]] entry held scan enable
+at the register's output pin, and sign-off takes only input pins there. The
+entry now holds `SCE` of every scan flop at 0 instead (see the known issues for
+what that change has been run on). Structure, crossings, exceptions, sdc,
+constrained, clocks, corners, parasitics, placement, macros, grid and antenna
+passed. Electrical and slack are open, as above.
 
 ## Rebuilding
 
-The setup file's hold margin was raised to 0.10 ns after the baseline was
-stitched. The stock stitch reads only the chain count, the scan ports and the
-scan-enable pin from that file, but the stage key holds the whole file, so
-`make baseline` will stitch and build the stock variant again from the shared
-placement. That rebuild was not run here.
+`make full BLOCK=packet_buffer` rebuilds this variant with the others from a
+clean checkout in about two and a quarter hours on 15 cores: 4 minutes of
+shared stages, 50 minutes for the stock and clutha variants on 4 cores each and
+up to 85 for the noise reruns on 3 cores each, all side by side, then sign-off,
+whose DRC deck takes 37 minutes.
 
 ## Not checked
 
-The function group of sign-off (bench, coverage, mutants, gate simulation) and
-the equivalence checks were not run on the baseline. Power and IR drop could
-not run, because sign-off compiles the bench against the final netlist and the
-bench file list then held the reduced wrapper, and because the bench runs its
-clocks at 7, 4.3 and 6.1 ns, not at the signed-off periods.
+The function group of sign-off (bench, coverage, mutants, gate simulation) was
+not run on the full block. The flush is zero-delay.

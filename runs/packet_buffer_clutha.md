@@ -1,13 +1,19 @@
 # Packet buffer clutha run
 
-The clutha variant branches from the same placed database as the baseline
-(`flow/run_block.sh packet_buffer clutha`). It runs `clutha::stitch` on the
-placed database, the stock clock tree, then `clutha::reorder` and
-`clutha::holdfix` before the flow's own repair, and the stock flow through
-routing and fill. It was judged with `flow/judge_block.sh packet_buffer clutha`
-and `signoff run signoff/packet_buffer.toml -D variant=clutha -D stitcher=clutha`
-(timing, layout, DRC, LVS, structure, crossings and size), both in fresh
-processes. The figures come from commit d3fa7d5.
+The clutha variant branches from the same placed database as the baseline. It
+runs `clutha::stitch` on the placed database, the stock clock tree, then
+`clutha::reorder` and `clutha::holdfix` before the flow's own repair, and the
+stock flow through routing and fill. The figures below come from a clean
+checkout of commit 22f8daa, built and judged with `make full BLOCK=packet_buffer`
+beside the baseline and the noise reruns: `flow/judge_block.sh packet_buffer clutha`
+and `signoff run signoff/packet_buffer.toml -D variant=clutha -D stitcher=clutha --only timing,layout,decks,logic`,
+each in fresh processes.
+
+The first clutha run, at d3fa7d5, missed the functional timing bar by
+0.041 ns. The flow SDC then timed a chain link between `clk_eg` and `clk_ing`
+under the functional clocks, and the flow's repair chased -6.7 ns there. That
+was fixed in the flow SDC ("Packet buffer unfreeze"), and the rerun below
+meets the bar.
 
 ## Stitch
 
@@ -51,6 +57,10 @@ hold path.
 | inserted by the engine | 3 (29.0 um2) | 0 |
 | inserted by the flow's repair | 1 (16.3 um2) | 6 (98.0 um2) |
 
+`flow/link_hold_cells.tcl` counts the engine's cell on the scan-out port link
+apart (`clutha_other`), because a port is not a scan data pin. Both variants'
+repair also adds 32 hold cells off the chains (522.5 um2).
+
 ## Judge
 
 | check | clutha | stock |
@@ -60,8 +70,8 @@ hold path.
 | flush, 16 chains at once, with position check | pass: 0 mismatches over 5,935 flops | 3 chains lose a bit |
 | equivalence with the pre-stitch netlist, scan enable 0 | pass | pass |
 | undriven cell inputs | none | none |
-| scan wirelength, routed, per link | 107,935 um | 205,490 um |
-| scan-enable tree (apart) | 109,865 um | 111,586 um |
+| scan wirelength, routed, per link | 108,046 um | 205,490 um |
+| scan-enable tree (apart) | 109,808 um | 111,586 um |
 
 Scan wirelength is 47% below the stock stitcher's on the same placement. Both
 figures include the legs from the scan ports, which `pins.tcl` puts near two
@@ -74,9 +84,9 @@ Sign-off figures, extracted, with a 5% derate (slack in ns):
 
 | mode | corner | clutha setup | clutha hold | stock setup | stock hold |
 |---|---|---|---|---|---|
-| functional | slow | -0.428 | 0.195 | -0.283 | 0.198 |
-| functional | typical | met | 0.105 | 2.346 | 0.103 |
-| functional | fast | met | 0.050 | 2.519 | 0.046 |
+| functional | slow | -0.347 | 0.198 | -0.283 | 0.198 |
+| functional | typical | 0.000 (latch) | 0.107 | 2.346 | 0.103 |
+| functional | fast | 0.000 (latch) | 0.049 | 2.519 | 0.046 |
 | shift | slow | 0.000 (latch) | 0.206 | 3.393 | 0.204 |
 | shift | typical | 0.000 (latch) | 0.110 | 3.555 | 0.110 |
 | shift | fast | 0.000 (latch) | 0.055 | 3.666 | 0.056 |
@@ -88,33 +98,46 @@ latches run on the launching domain's clock and borrow time as well, so the
 functional setup figures at the typical and fast corners, which pass, read 0
 too.
 
-Functional setup misses at the slow corner on 31 endpoints, by 5.35 ns in all,
-against the baseline's 19 and 1.41 ns. The worst path is the baseline's own:
+Functional setup misses at the slow corner on 28 endpoints, by 3.79 ns in all,
+on the baseline's own egress path:
 
 ```
-FAIL  slack        38 of 39 items passed
-        fail setup/func/slow_1p08V_125C: -0.42795 ns (at least 0), u_egress_fifo.read_bin[2]$_DFFE_PN0P_/Q to u_egress.deficit[84]$_DFF_PN0_/D; 31 of 12237 endpoints miss, by 5.346 ns in all
+OPEN  slack        38 of 39 items passed, 227 s
+        fail setup/func/slow_1p08V_125C: -0.34677 ns (at least 0), u_egress_fifo.read_bin[2]$_DFFE_PN0P_/Q to u_egress.deficit[84]$_DFF_PN0_/D; 28 of 12237 endpoints miss, by 3.789 ns in all
 ```
 
-With the baseline at -0.283 ns and its reruns at -0.385 and -0.387 ns, the
-clutha variant is 0.041 ns beyond the rerun spread, so the functional timing
-bar is not met. After the clock tree, the flow's repair reported -6.745 ns at
-`u_ingress.error_strobe_q/SCD`, a chain link between domains that the flow SDC
-times under the functional clocks, and it could not close it. Whether that
-cost the functional paths their repair is not shown yet.
+The baseline gives -0.283 ns on 19 endpoints and its reruns -0.385 ns (19) and
+-0.387 ns (34), so the clutha variant lies 0.064 ns below the baseline, inside
+the 0.104 ns rerun spread, and the functional timing bar is met. After the
+clock tree the flow's repair now ends with no violation in this variant too:
+
+| repair | clutha, first run | clutha, this run | stock |
+|---|---|---|---|
+| after the clock tree, final WNS | -6.745 ns (`u_ingress.error_strobe_q/SCD`) | 0.000 ns (`clutha_lockup_0_2/D`) | 0.169 ns |
+| at global route, buffers inserted | 33 | 33 | 16 |
+| at global route, final WNS | -6.373 ns | 0.000 ns | 0.085 ns |
+
+At global route the repair still inserts 33 buffers against the baseline's 16
+from the same start (-1.45 against -1.47 ns). The WNS that it reports stays at
+0.000 from the lockup latch, which borrows time, so the log does not show how
+far above zero the functional paths ended.
 
 | figure | clutha | stock |
 |---|---|---|
-| standard-cell area (no fill, SRAMs apart) | 779,125 um2 (+0.02%) | 778,960 um2 |
-| placed cells | 46,135 | 46,130 |
-| signal wirelength | 2,167,817 um, 318,915 vias | 2,266,259 um, 322,201 vias |
+| standard-cell area (no fill, SRAMs apart) | 779,065 um2 (+0.01%) | 778,960 um2 |
+| placed cells | 46,129 | 46,130 |
+| signal wirelength | 2,167,752 um, 318,789 vias | 2,266,259 um, 322,201 vias |
 | detailed-router violations | 0 | 0 |
 | DRC (kit deck, with the extra rules) | 0 | 0 |
 | LVS | pass | pass |
-| clock skew, clock slew at typical | 0.576 ns, 72 ps | 0.524 ns, 80 ps |
+| clock skew at typical | 0.561 ns | 0.524 ns |
+| power, workload at the signed-off periods (typical) | 28.32 mW | 28.35 mW |
+| static drop, VDD | 0.073% | 0.073% |
 
-The electrical check fails on the same kind of SRAM pins as in the baseline:
-three input slews and two output loads at the slow corner.
+The electrical check fails on the same SRAM pins as in the baseline: two
+input slews and two output loads at the slow corner. Sign-off's `equiv` and
+`rtl` checks did not run on either variant, for the reason given in the
+baseline record.
 
 ## Pictures
 
@@ -127,7 +150,6 @@ the hold cells and the final SCANDEF, one colour a chain.
 
 ## Not checked
 
-The function group of sign-off (bench, coverage, mutants, gate simulation) and
-its equivalence checks were not run, and power and IR drop cannot run while the
-bench fixes its own clock periods. The flush is zero-delay, so shift timing
-rests on sign-off's shift mode.
+The function group of sign-off (bench, coverage, mutants, gate simulation) was
+not run on the full block. The flush is zero-delay, so shift timing rests on
+sign-off's shift mode.

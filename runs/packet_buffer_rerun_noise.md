@@ -1,8 +1,13 @@
 # Packet buffer rerun noise
 
 Functional timing of a variant is judged against the baseline within the
-spread of reruns from the same placement. That spread was measured once, when
-the block was frozen, with two reruns of the baseline beside it.
+spread of reruns from the same placement. That spread is measured when the
+block is frozen, with two reruns of the baseline beside it. It was measured at
+ed161e2, and again after the unfreeze in a clean checkout of 22f8daa by
+`make full BLOCK=packet_buffer`, with the same figures to the picosecond: the
+flow after placement is deterministic, and the flow SDC's new exception changed
+nothing that the stock flow repairs, since the stock stitcher's chains stay
+inside one domain.
 
 ## Neutral input
 
