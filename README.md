@@ -37,11 +37,15 @@ runs the independent chain judge, the flush with its position check,
 equivalence with the pre-stitch netlist, the undriven-input check and scan
 wirelength. `make test` runs the first three suites alone.
 
-Full-size runs are outside CI. `make full BLOCK=packet_buffer` runs the stock
-baseline and the clutha variant from one placed database and judges both, and
-`signoff run signoff/packet_buffer.toml -D variant=clutha -D stitcher=clutha`
-signs one of them off. Every stage's database stays under `build/`, and a stage
-is redone only when the content of its inputs changes.
+Full-size runs are outside CI. `make full BLOCK=packet_buffer` builds the
+shared placement, then the stock baseline, the clutha variant and two
+rerun-noise variants side by side from that one placed database, judges the
+baseline and the clutha variant, signs all four off and writes a summary to
+`build/packet_buffer/full/summary.md`. It takes about two and a quarter hours on
+15 cores. One variant is signed off by hand with
+`signoff run signoff/packet_buffer.toml -D variant=clutha -D stitcher=clutha`.
+Every stage's database stays under `build/`, and a stage is redone only when
+the content of its inputs changes.
 
 | layout | content |
 |---|---|
@@ -56,10 +60,11 @@ is redone only when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the full-size packet buffer at commit d3fa7d5,
-both variants branched from one placed database and judged in fresh processes
-(run records "Packet buffer baseline", "Packet buffer rerun noise" and "Packet
-buffer clutha run"). F = 5,935 scan elements, N = 16 chains.
+The figures below come from the full-size packet buffer, built from a clean
+checkout of commit 22f8daa with `make full BLOCK=packet_buffer`, every variant
+branched from one placed database and judged in fresh processes (run records
+"Packet buffer baseline", "Packet buffer rerun noise", "Packet buffer clutha
+run" and "Packet buffer unfreeze"). F = 5,935 scan elements, N = 16 chains.
 
 | bar | clutha | stock stitcher (baseline) | met |
 |---|---|---|---|
@@ -67,62 +72,69 @@ buffer clutha run"). F = 5,935 scan elements, N = 16 chains.
 | flush through all chains with no mismatch (Verilator, routed netlist) | 0 mismatches, and every flop holds its SCANDEF position | 3 of 16 chains lose a bit | yes |
 | shift mode: no setup or hold violation, slow, typical and fast corners | worst setup 0.000 ns at the lockup latches, which borrow time; hold 0.055 ns | worst setup 3.393 ns, hold 0.056 ns | yes |
 | longest chain at most ceil(F/N) + 1 = 372 | 371 | 399 | yes |
-| functional timing no worse than the baseline beyond rerun noise (0.104 ns) | setup -0.428 ns at the slow corner | -0.283 ns (reruns -0.385, -0.387) | **no**, by 0.041 ns |
-| functional hold | 0.050 ns | 0.046 ns | yes |
+| functional timing no worse than the baseline beyond rerun noise (0.104 ns) | setup -0.347 ns at the slow corner | -0.283 ns (reruns -0.385, -0.387) | yes, 0.064 ns below the baseline |
+| functional hold | 0.049 ns | 0.046 ns | yes |
 | no new DRC violation | 0, router and KLayout deck | 0 | yes |
-| cell area at most 3% above the baseline | 779,125 um2 (+0.02%) | 778,960 um2 | yes |
-| scan wirelength at most the stock stitcher's (routed, per link) | 107,935 um | 205,490 um | yes, 47% below |
+| cell area at most 3% above the baseline | 779,065 um2 (+0.01%) | 778,960 um2 | yes |
+| scan wirelength at most the stock stitcher's (routed, per link) | 108,046 um | 205,490 um | yes, 47% below |
 | equivalence with the pre-stitch netlist, scan enable 0 | pass | pass | yes |
 
 Hold cells on chain links in the final database: 4 (3 from the engine, 1 from
 the flow's repair, 45 um2 in all) against the baseline's 6 (98 um2). The engine
-stitches the block in 0.8 s and reorders it in 1.0 s.
+stitches the block in 0.8 s and reorders it in 1.0 s. Both variants pass
+sign-off's DRC, LVS, routing, antenna, structure, crossings, constraint,
+equivalence (with the synthesised netlist and with the RTL), power and IR
+checks, and draw 28.3 mW on the workload at the signed-off periods.
 
 On the reduced block, `make ci` passes all six suites from a clean checkout
-in about 15 minutes, and the judge passes all six of its checks on the routed
+in about 11 minutes, and the judge passes all six of its checks on the routed
 clutha variant.
 
-The first release's bars are therefore met on the packet buffer except
-functional timing, which misses the baseline's noise band by 0.041 ns. The
-header parser and the netlist drop of the second release are not started.
+The first release's bars are therefore met on the packet buffer. The header
+parser and the netlist drop of the second release are not started.
 
 ## Known issues
 
 This is the project's one list of what is open, skipped or unmet. Each item
 gives its reason.
 
-1. **Functional timing of the clutha variant misses the bar.** Setup at the
-   slow corner is -0.428 ns against the baseline's -0.283 ns and a rerun spread
-   of 0.104 ns, so it is 0.041 ns beyond the noise band (one attempt so far).
-   The worst path is the baseline's own (`u_egress_fifo.read_bin[*]` to
-   `u_egress.deficit[*]`), which moves by 0.1 ns whenever only the scan wiring
-   changes. A likely contributor is item 2; the cause is not yet shown.
-2. **The flow SDC times chain links between domains under the functional
-   clocks.** After the clock tree the flow's repair chased -6.7 ns at
-   `u_ingress.error_strobe_q/SCD`, a path that exists in neither mode. The
-   functional sign-off SDC now bounds scan data pins by the test clock's period;
-   the flow SDC needs the same bound for the functional clocks. That file feeds
-   the floorplan, so the change needs an unfreeze and a rerun of both variants
-   and of the noise runs, which did not fit this round.
-3. **SRAM pin slew and load at the slow corner fail sign-off's electrical check
-   in every run, baseline included** (two to three SRAM inputs over the 0.595 ns
-   slew limit, two outputs over 64 fF). The flow's 20% slew and capacitance
-   margins do not cover the step to extracted wires. Listed in `signoff/pending`.
-4. **Power and IR drop do not run.** The smoke test drives its clocks at fixed
-   periods (7, 4.3 and 6.1 ns) and takes no period from its plusargs, so no
-   workload runs at the signed-off periods. Listed in `signoff/pending`.
-5. **Sign-off's function group and its equivalence checks (bench, coverage,
-   mutants, gate simulation, equiv, rtl) were not run on the full block.** The
-   project's own equivalence check and flush ran instead.
+1. **Functional setup at the slow corner is negative in every full-size run**
+   (baseline -0.283 ns, reruns -0.385 and -0.387 ns, clutha -0.347 ns), on the
+   egress path from `u_egress_fifo.read_bin[*]` to `u_egress.deficit[*]`. The
+   periods sit at the stock flow's limit and are not eased, so the clutha
+   variant is judged against the baseline within the rerun spread. Listed in
+   `signoff/pending` for both variants.
+2. **SRAM pin slew and load at the slow corner fail sign-off's electrical check
+   in every run, baseline included** (two SRAM inputs over the 0.595 ns slew
+   limit, two outputs over 64 fF). The flow's 20% slew and capacitance margins
+   do not cover the step to extracted wires. Listed in `signoff/pending`.
+3. **Sign-off's function group (bench, coverage, mutants, gate simulation) was
+   not run on the full block.** Its `equiv` and `rtl` checks could not run in
+   the clean-checkout sign-off, because the [[inserted]] entry then held scan
+   enable at an output pin, which sign-off does not take. With `SCE` of every
+   scan flop held at 0 instead, both passed on both variants' final databases,
+   together with power and IR, in a second run
+   (`--only equiv,rtl,power,ir`) on the same build.
+4. **The lockup latches report a setup slack of exactly 0 in both modes**,
+   because they borrow time. In functional mode they run on the launching
+   domain's clock, so the clutha variant's functional setup figures at the
+   typical and fast corners read 0.000 ns and hide the margin of the real
+   paths there (the baseline has 2.3 and 2.5 ns). The latches feed only scan
+   data pins, which the functional SDC already bounds.
+5. **At global route the flow's repair inserts 33 buffers in the clutha
+   variant against 16 in the baseline**, from the same start (-1.45 against
+   -1.47 ns). The cause is not shown. The latch's zero slack keeps the
+   repair's reported WNS at 0.000 ns, so its log does not show where the
+   functional paths ended.
 6. **The packet buffer's clock periods are slow** (28, 23 and 15 ns). The RTL
    computes a 128-bit frame check in one cycle and has long core and egress
    update paths; the periods are the stock flow's limit for that RTL and are
    not eased.
 7. **The second release is not started:** the header parser block and the
    packet buffer's netlist drop with a new queue and a renamed domain.
-8. **`make baseline` reruns the stock variant from the stitch on**, because the
-   stock stitch's stage key covers the whole setup file, whose hold margin
-   changed after the baseline was stitched.
+8. **The stock stitch's stage key covers the whole setup file**, so a change to
+   a setting that only the clutha steps read (the hold margin, say) makes
+   `make baseline` stitch and build the stock variant again.
 9. **The test-control register is not marked dont-touch during the clutha
    steps.** The Tcl layer refuses to edit a net that a dont-touch cell drives,
    and the scan-enable pins must join the register's output net. The setup's

@@ -169,8 +169,17 @@ Power and IR passed every item of their own and failed only on the two
 pending rows that they made stale, which are now removed. Sign-off's `equiv`
 and `rtl` checks did not run, because the [[inserted]] entry held scan enable
 at the register's output pin, and sign-off takes only input pins there. The
-entry now holds `SCE` of every scan flop at 0 instead (see the known issues for
-what that change has been run on). Structure, crossings, exceptions, sdc,
+entry now holds `SCE` of every scan flop at 0 instead. A second run on the
+same build at 5729453 (`--only equiv,rtl,power,ir`, its own `--out`) passed all
+four checks:
+
+```
+PASS  equiv        6 of 6 items passed, 24 s
+PASS  rtl          6 of 6 items passed, 115 s
+PASS  power        6 of 6 items passed, 124 s
+PASS  ir           2 of 2 items passed, 206 s
+```
+ Structure, crossings, exceptions, sdc,
 constrained, clocks, corners, parasitics, placement, macros, grid and antenna
 passed. Electrical and slack are open, as above.
 

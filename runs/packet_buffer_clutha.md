@@ -136,8 +136,9 @@ far above zero the functional paths ended.
 
 The electrical check fails on the same SRAM pins as in the baseline: two
 input slews and two output loads at the slow corner. Sign-off's `equiv` and
-`rtl` checks did not run on either variant, for the reason given in the
-baseline record.
+`rtl` checks did not run in the first sign-off, for the reason given in the
+baseline record. The second run at 5729453 passed both, and power and IR with
+them, in the same times as the baseline's.
 
 ## Pictures
 
