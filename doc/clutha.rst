@@ -813,6 +813,14 @@ that link. Two inverters in a row are accepted.
    * - missing latch
      - ``missing lockup latch between A (P) and B (Q)``, for neighbouring flops
        A and B of different partitions P and Q
+   * - latch gate
+     - ``lockup latch L is gated from D, not from the clock of A (E)``, where A
+       is the flop before L and D and E name the clock domain, followed by
+       ``, inverted`` where the clock reaches the pin inverted
+   * - latch phase
+     - ``lockup latch L is transparent while the test clock is high, but B
+       captures on its rising edge`` (or low and falling), where B is the flop
+       after L
    * - SCANDEF
      - the first difference, for example ``position 3: netlist has A, SCANDEF
        has B``
@@ -823,9 +831,19 @@ scan-in port of the setup, and the longest chain holds at most
 ``ceil(F / N) + 1`` flops, with F taken from the classifier. Anything else
 fails with exit status 1 after the report is written. Every crossing needs a
 lockup latch, since the table under Segments and lockup latches has no pair of
-edges that does without one. The tracer does not check that the latch cell
-suits the edges or that its gate is on the launcher's clock net, so a latch
-that adds a shift cycle is caught by the flush, not by the trace.
+edges that does without one.
+
+A lockup latch between two flops must take its gate from the clock of the flop
+before it, and must be transparent in the test-clock phase that ends with the
+active edge of the flop after it: low for a rising-edge receiver, high for a
+falling-edge one. The stitch joins the gate to the launcher's clock-pin net,
+but the tree builder may split that net later (it clones the inverter in front
+of each group of falling-edge flops), so the tracer asks only that the gate and
+the launcher's clock pin reach the test clock from the same domain with the
+same parity of inversions. It takes the phase from the latch's enable polarity
+in Liberty and those inversions, so it judges the cell and its clock together
+rather than the cell name. A latch that adds a shift cycle or reopens at the
+receiver's edge is therefore a break.
 
 Commands
 --------

@@ -36,7 +36,9 @@ First review
        inversion of the launcher's clock-pin net.
      - ``unit_lockup`` and the latch checks of ``cli_stitch`` (engine tests);
        ``flush_good`` and ``flush_wrong_latch`` (check tests) on a routed
-       case with both latch cells, where the wrong cell adds a shift cycle
+       case with both latch cells, where the wrong cell adds a shift cycle;
+       the latch phase and gate faults of ``cli_trace_rules``, which the
+       tracer must report as breaks
    * - 2
      - Shift-mode clocking was only checked by the tracer, after the netlist
        had been changed. A flop behind ``sg13g2_lgcp_1`` (no test enable) or

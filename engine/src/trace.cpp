@@ -23,6 +23,7 @@ struct Start {
   int parity = 0;
 };
 
+
 class Walker {
  public:
   Walker(const Design& design, const std::vector<CellModel>& models, const Constants& constants, const Setup& setup)
@@ -121,6 +122,8 @@ TraceResult trace_design(const Design& design, const std::vector<CellModel>& mod
     std::vector<std::string> start_pins = {in_port.name};
     std::set<int> visited;
     int last_rise = -1;
+    bool latch_open_high = false;  // test-clock level at which the last latch is transparent
+    ClockTrace launch_clock, latch_clock;
 
     // Walk the netlist
     if (in_port.net < 0) {
@@ -214,7 +217,39 @@ TraceResult trace_design(const Design& design, const std::vector<CellModel>& mod
           }
         }
         if (info.edge == Edge::Rise) last_rise = inst;
+
+        // Check the lockup latch before this flop against both of its neighbours
+        size_t count = chain.items.size();
+        if (count >= 2 && chain.items[count - 1].latch && !chain.items[count - 2].latch) {
+          const Instance& latch_cell = design.instances[chain.items[count - 1].inst];
+          const Instance& launch_cell = design.instances[chain.items[count - 2].inst];
+
+          // The stitch joins the gate to the launcher's clock-pin net, but the tree builder may split that net later (it clones the inverters of falling-edge flops), so compare the clock's root and phase instead
+          if (latch_clock.domain != launch_clock.domain || latch_clock.inversions % 2 != launch_clock.inversions % 2) {
+            auto phase = [](const ClockTrace& trace) {
+              return trace.domain + (trace.inversions % 2 ? ", inverted" : "");
+            };
+            chain.pin = latch_cell.name;
+            chain.reason = "lockup latch " + latch_cell.name + " is gated from " + phase(latch_clock) + ", not from the clock of " +
+                           launch_cell.name + " (" + phase(launch_clock) + ")";
+            chain.last_good = launch_cell.name;
+            break;
+          }
+          bool receive_rise = info.edge == Edge::Rise;
+          if (latch_open_high == receive_rise) {
+            chain.pin = latch_cell.name;
+            chain.reason = "lockup latch " + latch_cell.name + " is transparent while the test clock is " +
+                           (latch_open_high ? "high" : "low") + ", but " + cell.name + " captures on its " +
+                           (receive_rise ? "rising" : "falling") + " edge";
+            chain.last_good = launch_cell.name;
+            break;
+          }
+        }
+      } else {
+        latch_open_high = (clock.inversions + (seq.clock_inverted ? 1 : 0)) % 2 == 0;
+        latch_clock = clock;
       }
+      if (hit.kind == Hit::ScanPin) launch_clock = clock;
 
       TracedItem item;
       item.inst = inst;

@@ -150,9 +150,15 @@ gives its reason.
 13. **The hold margin rests on one calibration run of the reduced block**, and
     its scan-out figure on four links timed by hand after the timing export was
     fixed, not on a rerun of the flow.
-14. **The tracer does not check that a lockup latch is the right cell for its
-    edges or that its gate is on the launcher's clock net.** The flush's
-    wrong-latch test catches a wrong cell at gate level.
+14. **The tracer checks a lockup latch's clock by domain and phase, not by
+    net.** The clock-tree builder clones the inverters in front of falling-edge
+    flops, so after the tree a latch's gate and its launcher's clock pin can sit
+    on two clones of one inverter. The tracer therefore accepts a gate from the
+    launcher's domain with the launcher's parity, which a gate on another
+    branch of the same tree would also pass. The latch checks came after the
+    full-size run; `clutha trace` with them passes on that run's clutha
+    database and names the latch when its cell or its gate's domain is changed
+    in the design view.
 15. **A scan cell without Liberty `test_cell` markings is taken to have an
     active-high scan enable.** Every kit scan cell has them.
 16. **The distance grid closes channels narrower than one grid pitch** (about
