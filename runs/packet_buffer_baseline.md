@@ -183,6 +183,14 @@ PASS  ir           2 of 2 items passed, 206 s
 constrained, clocks, corners, parasitics, placement, macros, grid and antenna
 passed. Electrical and slack are open, as above.
 
+## Recorded figures
+
+`runs/signoff.csv` holds the main figures of this variant and of the clutha
+variant, written by
+`signoff run signoff/packet_buffer.toml -D variant=V -D stitcher=V --only slack,placement,routing,power --record`
+on the same build, so that sign-off's record check can compare a later run
+against them within 2%.
+
 ## Rebuilding
 
 `make full BLOCK=packet_buffer` rebuilds this variant with the others from a
