@@ -65,6 +65,9 @@ checkout of commit 22f8daa with `make full BLOCK=packet_buffer`, every variant
 branched from one placed database and judged in fresh processes (run records
 "Packet buffer baseline", "Packet buffer rerun noise", "Packet buffer clutha
 run" and "Packet buffer unfreeze"). F = 5,935 scan elements, N = 16 chains.
+Later commits add the tracer's lockup-latch checks and change sign-off's
+[[inserted]] entry, and both were run on the same build (known issues 3 and
+14). No flow stage reads either, so the layouts stand.
 
 | bar | clutha | stock stitcher (baseline) | met |
 |---|---|---|---|
