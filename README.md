@@ -67,7 +67,9 @@ branched from one placed database and judged in fresh processes (run records
 run" and "Packet buffer unfreeze"). F = 5,935 scan elements, N = 16 chains.
 Later commits add the tracer's lockup-latch checks and change sign-off's
 [[inserted]] entry, and both were run on the same build (known issues 3 and
-14). No flow stage reads either, so the layouts stand.
+14). Neither changes a stitch, reorder or hold-cell decision, so the layouts
+stand, although `make full` would now rebuild the clutha variant from the
+stitch on, because its stage keys hold the engine binary.
 
 | bar | clutha | stock stitcher (baseline) | met |
 |---|---|---|---|
