@@ -23,7 +23,6 @@ struct Start {
   int parity = 0;
 };
 
-
 class Walker {
  public:
   Walker(const Design& design, const std::vector<CellModel>& models, const Constants& constants, const Setup& setup)
