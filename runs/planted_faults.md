@@ -32,3 +32,18 @@ F007 and F008 replaced the two equivalent rows, and F009 replaced F003.
 After those tests landed, `bash tests/faults/run.sh` caught all six active rows
 (F002, F004, F006, F007, F008, F009) in 27 s. The equivalence of F005 was shown
 only on the reduced packet buffer.
+
+## Third run
+
+The tracer's lockup-latch checks moved F009's line (`break` after the first pin
+mismatch, now 34 lines lower, where four other lines hold the same text), so
+the row was retired as "line gone" and F010 drawn. A stray blank line had also
+moved F002's line by one, and removing it put F002 back in place. CI's faults
+suite failed once on those two rows before the change.
+
+| row | fault | verdict |
+|---|---|---|
+| F010 | `item.latch = ...` deleted in the tracer, so a latch counts as a flop | caught by 7 failing engine tests |
+
+`bash tests/faults/run.sh` then caught all six active rows (F002, F004, F006,
+F007, F008, F010) in 31 s.
