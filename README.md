@@ -77,7 +77,7 @@ stitch on, because its stage keys hold the engine binary.
 | flush through all chains with no mismatch (Verilator, routed netlist) | 0 mismatches, and every flop holds its SCANDEF position | 3 of 16 chains lose a bit | yes |
 | shift mode: no setup or hold violation, slow, typical and fast corners | worst setup 0.000 ns at the lockup latches, which borrow time; hold 0.055 ns | worst setup 3.393 ns, hold 0.056 ns | yes |
 | longest chain at most ceil(F/N) + 1 = 372 | 371 | 399 | yes |
-| functional timing no worse than the baseline beyond rerun noise (0.104 ns) | setup -0.347 ns at the slow corner | -0.283 ns (reruns -0.385, -0.387) | yes, 0.064 ns below the baseline |
+| functional timing no worse than the baseline beyond rerun noise (0.104 ns at the slow corner) | setup -0.347 ns at the slow corner | -0.283 ns (reruns -0.385, -0.387) | yes at the slow corner, which binds, 0.064 ns below the baseline; at typical and fast see known issue 4 |
 | functional hold | 0.049 ns | 0.046 ns | yes |
 | no new DRC violation | 0, router and KLayout deck | 0 | yes |
 | cell area at most 3% above the baseline | 779,065 um2 (+0.01%) | 778,960 um2 | yes |
@@ -120,12 +120,20 @@ gives its reason.
    scan flop held at 0 instead, both passed on both variants' final databases,
    together with power and IR, in a second run
    (`--only equiv,rtl,power,ir`) on the same build.
-4. **The lockup latches report a setup slack of exactly 0 in both modes**,
-   because they borrow time. In functional mode they run on the launching
-   domain's clock, so the clutha variant's functional setup figures at the
-   typical and fast corners read 0.000 ns and hide the margin of the real
-   paths there (the baseline has 2.3 and 2.5 ns). The latches feed only scan
-   data pins, which the functional SDC already bounds.
+4. **At the typical and fast corners the clutha variant's functional setup is
+   0.021 and 0.010 ns below the baseline's, more than those corners' rerun
+   spread (0.008 and 0.005 ns)**, with 2.3 and 2.5 ns of slack left. Sign-off
+   cannot show this, because the lockup latches borrow time and report a setup
+   slack of exactly 0 in both modes, so the clutha variant's functional figures
+   there read 0.000 ns. A separate OpenSTA run on sign-off's extracted
+   parasitics, with `func.sdc` and the latches' D pins bounded as it bounds
+   scan data pins (not in the committed SDC), gave 2.325 and 2.509 ns, and the
+   same script reproduced the baseline's 2.346 and 2.519 ns. The worst path at
+   both corners is the output path from the falling-edge `u_egress.frame_q` to
+   `eg_frame`, whose `Q` net carries 11 fF in the clutha variant and 8 fF in
+   the baseline, because its scan link runs farther. The latches feed only
+   scan data pins, so their D pins could be bounded in `func.sdc` too, which
+   would change a frozen file.
 5. **At global route the flow's repair inserts 33 buffers in the clutha
    variant against 16 in the baseline**, from the same start (-1.45 against
    -1.47 ns). The cause is not shown. The latch's zero slack keeps the

@@ -98,6 +98,22 @@ latches run on the launching domain's clock and borrow time as well, so the
 functional setup figures at the typical and fast corners, which pass, read 0
 too.
 
+The latches hide the functional margin at the typical and fast corners. A
+separate OpenSTA run on sign-off's extracted parasitics, with `func.sdc` and the
+four latch D pins bounded as it bounds scan data pins, gave the real figures;
+the same script without the extra bound reproduced the baseline's sign-off
+figures exactly:
+
+| corner | clutha, latch D pins bounded | stock | stock reruns' spread |
+|---|---|---|---|
+| typical | 2.325 ns | 2.346 ns | 0.008 ns |
+| fast | 2.509 ns | 2.519 ns | 0.005 ns |
+
+The worst path at both corners is `u_egress.frame_q` (falling edge) to the
+`eg_frame` output port. Its clock arrives within 3 ps in both variants, and its
+data path is 22 ps slower in the clutha variant, whose scan link from
+`frame_q` runs farther and loads its `Q` net with 11 fF against 8 fF.
+
 Functional setup misses at the slow corner on 28 endpoints, by 3.79 ns in all,
 on the baseline's own egress path:
 
