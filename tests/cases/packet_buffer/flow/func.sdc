@@ -99,3 +99,10 @@ set shift_period 20.0
 set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
 set_max_delay $shift_period -ignore_clock_latency -to $scan_data_pins
 set_false_path -hold -to $scan_data_pins
+
+# Lockup latches pass scan data alone, because every path out of them ends at a scan data pin bounded above. Bound their D pins the same way, so that the latches' time borrowing does not stand as the worst functional slack and hide the margin of the real paths
+set lockup_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_dl*"] -filter "lib_pin_name == D"]
+if {[llength $lockup_data_pins] > 0} {
+  set_max_delay $shift_period -ignore_clock_latency -to $lockup_data_pins
+  set_false_path -hold -to $lockup_data_pins
+}

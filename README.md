@@ -65,9 +65,9 @@ checkout of commit 22f8daa with `make full BLOCK=packet_buffer`, every variant
 branched from one placed database and judged in fresh processes (run records
 "Packet buffer baseline", "Packet buffer rerun noise", "Packet buffer clutha
 run" and "Packet buffer unfreeze"). F = 5,935 scan elements, N = 16 chains.
-Later commits add the tracer's lockup-latch checks and change sign-off's
-[[inserted]] entry, and both were run on the same build (known issues 3 and
-14). Neither changes a stitch, reorder or hold-cell decision, so the layouts
+Later commits add the tracer's lockup-latch checks, change sign-off's
+[[inserted]] entry and bound the lockup latches' D pins in the functional SDC,
+and each was run on the same build (known issues 3, 4 and 14). Neither changes a stitch, reorder or hold-cell decision, so the layouts
 stand, although `make full` would now rebuild the clutha variant from the
 stitch on, because its stage keys hold the engine binary.
 
@@ -122,18 +122,15 @@ gives its reason.
    (`--only equiv,rtl,power,ir`) on the same build.
 4. **At the typical and fast corners the clutha variant's functional setup is
    0.021 and 0.010 ns below the baseline's, more than those corners' rerun
-   spread (0.008 and 0.005 ns)**, with 2.3 and 2.5 ns of slack left. Sign-off
-   cannot show this, because the lockup latches borrow time and report a setup
-   slack of exactly 0 in both modes, so the clutha variant's functional figures
-   there read 0.000 ns. A separate OpenSTA run on sign-off's extracted
-   parasitics, with `func.sdc` and the latches' D pins bounded as it bounds
-   scan data pins (not in the committed SDC), gave 2.325 and 2.509 ns, and the
-   same script reproduced the baseline's 2.346 and 2.519 ns. The worst path at
-   both corners is the output path from the falling-edge `u_egress.frame_q` to
-   `eg_frame`, whose `Q` net carries 11 fF in the clutha variant and 8 fF in
-   the baseline, because its scan link runs farther. The latches feed only
-   scan data pins, so their D pins could be bounded in `func.sdc` too, which
-   would change a frozen file.
+   spread (0.008 and 0.005 ns)**, with 2.3 and 2.5 ns of slack left (2.325 and
+   2.509 ns against 2.346 and 2.519 ns). The worst path at both corners is the
+   output path from the falling-edge `u_egress.frame_q` to `eg_frame`, whose
+   `Q` net carries 11 fF in the clutha variant and 8 fF in the baseline,
+   because its scan link runs farther. The stitch does not weigh a flop's
+   functional criticality when it orders the links. Until the functional SDC
+   bounded the lockup latches' D pins, sign-off showed 0.000 ns for these
+   corners, because the latches borrow time; the figures here come from a
+   timing-only sign-off of the same databases with that bound.
 5. **At global route the flow's repair inserts 33 buffers in the clutha
    variant against 16 in the baseline**, from the same start (-1.45 against
    -1.47 ns). The cause is not shown. The latch's zero slack keeps the

@@ -85,34 +85,35 @@ Sign-off figures, extracted, with a 5% derate (slack in ns):
 | mode | corner | clutha setup | clutha hold | stock setup | stock hold |
 |---|---|---|---|---|---|
 | functional | slow | -0.347 | 0.198 | -0.283 | 0.198 |
-| functional | typical | 0.000 (latch) | 0.107 | 2.346 | 0.103 |
-| functional | fast | 0.000 (latch) | 0.049 | 2.519 | 0.046 |
+| functional | typical | 2.325 | 0.107 | 2.346 | 0.103 |
+| functional | fast | 2.509 | 0.049 | 2.519 | 0.046 |
 | shift | slow | 0.000 (latch) | 0.206 | 3.393 | 0.204 |
 | shift | typical | 0.000 (latch) | 0.110 | 3.555 | 0.110 |
 | shift | fast | 0.000 (latch) | 0.055 | 3.666 | 0.056 |
 
 Shift mode has no violation at any corner. Its smallest setup slack is the
 lockup latches', which borrow time and so report exactly 0 (for example
-`u_ingress.error_strobe_q` to `clutha_lockup_0_2`). In functional mode the
-latches run on the launching domain's clock and borrow time as well, so the
-functional setup figures at the typical and fast corners, which pass, read 0
-too.
+`u_ingress.error_strobe_q` to `clutha_lockup_0_2`). The functional figures at
+the typical and fast corners come from the timing-only sign-off described
+below.
 
-The latches hide the functional margin at the typical and fast corners. A
-separate OpenSTA run on sign-off's extracted parasitics, with `func.sdc` and the
-four latch D pins bounded as it bounds scan data pins, gave the real figures;
-the same script without the extra bound reproduced the baseline's sign-off
-figures exactly:
+The latches hid the functional margin at the typical and fast corners. The
+functional SDC now bounds their D pins as it bounds scan data pins (see
+"Packet buffer unfreeze"), and a timing-only sign-off of both final databases
+(`--only timing`, own `--out`) then gave:
 
-| corner | clutha, latch D pins bounded | stock | stock reruns' spread |
+| corner | clutha | stock | stock reruns' spread |
 |---|---|---|---|
 | typical | 2.325 ns | 2.346 ns | 0.008 ns |
 | fast | 2.509 ns | 2.519 ns | 0.005 ns |
 
-The worst path at both corners is `u_egress.frame_q` (falling edge) to the
-`eg_frame` output port. Its clock arrives within 3 ps in both variants, and its
-data path is 22 ps slower in the clutha variant, whose scan link from
-`frame_q` runs farther and loads its `Q` net with 11 fF against 8 fF.
+Every other figure stayed as it was, and the exceptions, sdc and constrained
+checks passed. The worst path at both corners is `u_egress.frame_q` (falling
+edge) to the `eg_frame` output port. Its clock arrives within 3 ps in both
+variants, and its data path is 22 ps slower in the clutha variant, whose scan
+link from `frame_q` runs farther and loads its `Q` net with 11 fF against 8 fF.
+That is 0.021 and 0.010 ns below the baseline, beyond the spread of those
+corners, with over 2.3 ns of slack left.
 
 Functional setup misses at the slow corner on 28 endpoints, by 3.79 ns in all,
 on the baseline's own egress path:

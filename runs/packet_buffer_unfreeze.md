@@ -64,3 +64,15 @@ the SDC again, which puts them back. On the old clutha database after the
 clock tree, the reread then took 12 s, and the scan data pin kept its bound
 under the functional clocks and its shift timing under `test_clk`. The
 rebuild was restarted from a clean checkout.
+
+## Functional sign-off SDC
+
+After the rebuild, the lockup latches still reported a functional setup slack
+of exactly 0 at every corner, because they borrow time, and that hid the
+clutha variant's margin at the typical and fast corners. Every path out of a
+lockup latch ends at a scan data pin, which the functional SDC already bounds,
+so its D pins are now bounded the same way. The bound is created only where
+the netlist has latches, so the baseline's constraints do not change. No flow
+stage reads this SDC. A timing-only sign-off of both final databases gave the
+baseline's figures unchanged and the clutha variant's real margin (2.325 ns
+typical, 2.509 ns fast), and passed exceptions, sdc and constrained.
