@@ -77,7 +77,7 @@ stitch on, because its stage keys hold the engine binary.
 | flush through all chains with no mismatch (Verilator, routed netlist) | 0 mismatches, and every flop holds its SCANDEF position | 3 of 16 chains lose a bit | yes |
 | shift mode: no setup or hold violation, slow, typical and fast corners | worst setup 0.000 ns at the lockup latches, which borrow time; hold 0.055 ns | worst setup 3.393 ns, hold 0.056 ns | yes |
 | longest chain at most ceil(F/N) + 1 = 372 | 371 | 399 | yes |
-| functional timing no worse than the baseline beyond rerun noise (0.104 ns at the slow corner) | setup -0.347 ns at the slow corner | -0.283 ns (reruns -0.385, -0.387) | yes at the slow corner, which binds, 0.064 ns below the baseline; at typical and fast see known issue 4 |
+| functional timing no worse than the baseline beyond rerun noise (0.104 ns at the slow corner) | setup -0.347 ns at the slow corner | -0.283 ns (reruns -0.385, -0.387) | at the slow corner, which binds: yes, 0.064 ns below the baseline. At typical and fast: **no**, 0.013 and 0.005 ns beyond those corners' band (known issue 4) |
 | functional hold | 0.049 ns | 0.046 ns | yes |
 | no new DRC violation | 0, router and KLayout deck | 0 | yes |
 | cell area at most 3% above the baseline | 779,065 um2 (+0.01%) | 778,960 um2 | yes |
@@ -95,8 +95,10 @@ On the reduced block, `make ci` passes all six suites from a clean checkout
 in about 11 minutes, and the judge passes all six of its checks on the routed
 clutha variant.
 
-The first release's bars are therefore met on the packet buffer. The header
-parser and the netlist drop of the second release are not started.
+The first release's bars are therefore met on the packet buffer, except
+functional timing at the typical and fast corners, which lies 13 and 5 ps
+beyond those corners' rerun spread with over 2.3 ns of slack (known issue 4).
+The header parser and the netlist drop of the second release are not started.
 
 ## Known issues
 
@@ -120,10 +122,12 @@ gives its reason.
    scan flop held at 0 instead, both passed on both variants' final databases,
    together with power and IR, in a second run
    (`--only equiv,rtl,power,ir`) on the same build.
-4. **At the typical and fast corners the clutha variant's functional setup is
-   0.021 and 0.010 ns below the baseline's, more than those corners' rerun
-   spread (0.008 and 0.005 ns)**, with 2.3 and 2.5 ns of slack left (2.325 and
-   2.509 ns against 2.346 and 2.519 ns). The worst path at both corners is the
+4. **At the typical and fast corners the functional timing bar is missed.**
+   The clutha variant's functional setup is 0.021 and 0.010 ns below the
+   baseline's, which is 0.013 and 0.005 ns beyond those corners' rerun spread
+   (0.008 and 0.005 ns), with 2.3 and 2.5 ns of slack left (2.325 and
+   2.509 ns against 2.346 and 2.519 ns). This is the first attempt measured
+   there. The worst path at both corners is the
    output path from the falling-edge `u_egress.frame_q` to `eg_frame`, whose
    `Q` net carries 11 fF in the clutha variant and 8 fF in the baseline,
    because its scan link runs farther. The stitch does not weigh a flop's
