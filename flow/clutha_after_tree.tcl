@@ -11,7 +11,7 @@ puts "clutha_after_tree: [flow_dont_touch 1 [scan_setup_value register]] registe
 set reorder $::env(RESULTS_DIR)/clutha_reorder
 file delete -force $reorder $reorder.views
 clutha::reorder -setup $::env(CLUTHA_SETUP) -scandef $::env(RESULTS_DIR)/3_8_stitch.scandef \
-  -sdc $::env(SHIFT_SDC) -out $reorder
+  -sdc $::env(SHIFT_SDC) -functional_sdc $::env(FUNC_SDC) -out $reorder
 
 # Close the hold deficits that the reorder leaves
 set holdfix $::env(RESULTS_DIR)/clutha_holdfix

@@ -48,6 +48,7 @@ close $handle
 foreach {name own} {
   FLOW_SDC {synth floorplan cts}
   SHIFT_SDC cts
+  FUNC_SDC {stitch cts}
   DONT_TOUCH_PATTERNS floorplan
   CLUTHA_SETUP {stitch cts}
   CLUTHA_CHAINS stitch

@@ -13,7 +13,7 @@ puts "stitch_clutha: [flow_dont_touch 1 $register] registers marked dont-touch"
 # Stitch
 set out $::env(RESULTS_DIR)/clutha_stitch
 file delete -force $out $out.views
-clutha::stitch -setup $::env(CLUTHA_SETUP) -out $out
+clutha::stitch -setup $::env(CLUTHA_SETUP) -functional_sdc $::env(FUNC_SDC) -out $out
 file copy -force $out/scan.def $::env(RESULTS_DIR)/3_8_stitch.scandef
 
 source $::env(FLOW_ROOT)/flow/after_stitch.tcl

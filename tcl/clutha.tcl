@@ -1117,99 +1117,87 @@ proc clutha::check_links {block file links} {
   }
 }
 
-proc clutha::export_timing_view {file options links} {
-  variable script_file
-  current_block
+# SDC, corners, Liberty files, parasitics and wire RC script of an export
+proc clutha::corner_inputs {what options} {
   if {![dict exists $options -sdc]} {
-    fail "timing export: -sdc is required"
+    fail "$what: -sdc is required"
   }
   set sdc [file normalize [dict get $options -sdc]]
   if {![file readable $sdc]} {
-    fail "timing export: cannot read $sdc"
+    fail "$what: cannot read $sdc"
   }
   set corners {fast slow}
   if {[dict exists $options -corners]} {
     set corners [dict get $options -corners]
   }
   if {[llength $corners] == 0 || [llength [lsort -unique $corners]] != [llength $corners]} {
-    fail "timing export: -corners must name distinct corners"
+    fail "$what: -corners must name distinct corners"
   }
-
-  # Find Liberty files, parasitics and the test clock for each corner
   set spef [dict create]
   if {[dict exists $options -spef]} {
     set spef [dict get $options -spef]
   }
+  set libs [dict create]
   foreach corner $corners {
     if {$corner ni {fast slow}} {
-      fail "timing export: corner $corner is neither fast nor slow"
+      fail "$what: corner $corner is neither fast nor slow"
     }
     set variable [string toupper $corner]_LIB_FILES
     if {[dict exists $options -${corner}_libs]} {
-      set libs($corner) [dict get $options -${corner}_libs]
+      dict set libs $corner [dict get $options -${corner}_libs]
     } elseif {[info exists ::env($variable)]} {
-      set libs($corner) $::env($variable)
+      dict set libs $corner $::env($variable)
     } else {
-      fail "timing export: no Liberty files for corner $corner (-${corner}_libs or $variable)"
+      fail "$what: no Liberty files for corner $corner (-${corner}_libs or $variable)"
     }
-    if {[llength $libs($corner)] == 0} {
-      fail "timing export: no Liberty files for corner $corner"
+    if {[llength [dict get $libs $corner]] == 0} {
+      fail "$what: no Liberty files for corner $corner"
     }
-    foreach lib $libs($corner) {
+    foreach lib [dict get $libs $corner] {
       if {![file readable $lib]} {
-        fail "timing export: cannot read Liberty file $lib"
+        fail "$what: cannot read Liberty file $lib"
       }
     }
     if {[dict exists $spef $corner] && ![file readable [dict get $spef $corner]]} {
-      fail "timing export: cannot read SPEF [dict get $spef $corner]"
+      fail "$what: cannot read SPEF [dict get $spef $corner]"
     }
-  }
-  set test_clock ""
-  if {[dict exists $options -test_clock]} {
-    set test_clock [dict get $options -test_clock]
-  } elseif {[dict exists $options -setup]} {
-    set test_clock [setup_test_clock [dict get $options -setup]]
   }
   set rc_script [expr {[dict exists $options -rc_script] ? [dict get $options -rc_script] : [default_rc_script]}]
   if {![file readable $rc_script]} {
-    fail "timing export: cannot read wire RC script $rc_script"
+    fail "$what: cannot read wire RC script $rc_script"
   }
+  return [list $sdc $corners $libs $spef [file normalize $rc_script]]
+}
 
-  # Save the database for the corner processes
+# Work folder of an export, with the database saved for the corner processes
+proc clutha::corner_work {file} {
   set work [file normalize $file].work
   file delete -force $work
   file mkdir $work
   set odb [file join $work design.odb]
   progress "writing $odb"
   write_db $odb
-  if {[llength $links] > 0} {
-    set channel [open [file join $work links.txt] w]
-    foreach link $links {
-      puts $channel [join $link " "]
-    }
-    close $channel
-  }
+  return $work
+}
 
-  # Run one openroad process per corner. With several corners loaded, a fast view would get slow delays.
+# Runs ENTRY with each corner's request in an openroad process of its own, since with several corners loaded a fast
+# view would get slow delays
+proc clutha::run_corners {what work entry requests} {
+  variable script_file
   set program [openroad_program]
   variable running 0
   variable failed_corners {}
-  foreach corner $corners {
-    set request [dict create corner $corner libs $libs($corner) odb $odb sdc $sdc \
-      rc_script [file normalize $rc_script] test_clock $test_clock \
-      out [file join $work $corner.txt] \
-      links [expr {[llength $links] > 0 ? [file join $work links.txt] : ""}] \
-      spef [expr {[dict exists $spef $corner] ? [file normalize [dict get $spef $corner]] : ""}]]
+  dict for {corner request} $requests {
     set script [file join $work $corner.tcl]
     set channel [open $script w]
     puts $channel "source [list $script_file]"
-    puts $channel "if {\[catch {clutha::timing_corner [list $request]} message\]} {"
+    puts $channel "if {\[catch {clutha::$entry [list $request]} message\]} {"
     puts $channel "  puts stderr \"clutha: corner $corner: \$message\""
     puts $channel "  exit 1"
     puts $channel "}"
     close $channel
     set log [file join $work $corner.log]
-    progress "timing corner $corner in a separate openroad process (log $log)"
+    progress "$what: corner $corner in a separate openroad process (log $log)"
     set channel [open [list | $program -no_init -no_splash -threads 1 -exit $script 2>@1] r]
     fconfigure $channel -blocking 0
     fileevent $channel readable [list clutha::copy_output $channel [open $log w] $corner]
@@ -1229,8 +1217,41 @@ proc clutha::export_timing_view {file options links} {
         puts "  $corner: $line"
       }
     }
-    fail "timing export failed at corner [join $failed_corners { and }]; see $work"
+    fail "$what failed at corner [join $failed_corners { and }]; see $work"
   }
+}
+
+proc clutha::export_timing_view {file options links} {
+  current_block
+  lassign [corner_inputs "timing export" $options] sdc corners libs spef rc_script
+  set test_clock ""
+  if {[dict exists $options -test_clock]} {
+    set test_clock [dict get $options -test_clock]
+  } elseif {[dict exists $options -setup]} {
+    set test_clock [setup_test_clock [dict get $options -setup]]
+  }
+
+  # Save the database for the corner processes
+  set work [corner_work $file]
+  set odb [file join $work design.odb]
+  if {[llength $links] > 0} {
+    set channel [open [file join $work links.txt] w]
+    foreach link $links {
+      puts $channel [join $link " "]
+    }
+    close $channel
+  }
+
+  # Run one openroad process per corner
+  set requests {}
+  foreach corner $corners {
+    dict set requests $corner [dict create corner $corner libs [dict get $libs $corner] odb $odb sdc $sdc \
+      rc_script $rc_script test_clock $test_clock \
+      out [file join $work $corner.txt] \
+      links [expr {[llength $links] > 0 ? [file join $work links.txt] : ""}] \
+      spef [expr {[dict exists $spef $corner] ? [file normalize [dict get $spef $corner]] : ""}]]
+  }
+  run_corners "timing export" $work timing_corner $requests
 
   # Merge the corners
   set header [list "clutha-timing 1"]
@@ -1273,6 +1294,96 @@ proc clutha::export_timing_view {file options links} {
     [llength [lsearch -all -glob $other_lines {element *}]] element records,\
     [llength [lsearch -all -glob $other_lines {link *}]] link records"
   return $file
+}
+
+# Functional slack at every register's outputs, one corner a process
+proc clutha::export_slack {file args} {
+  sta::parse_key_args "clutha::export_slack" args \
+    keys {-sdc -corners -fast_libs -slow_libs -spef -rc_script} flags {-tree_built}
+  if {[llength $args] > 0} {
+    fail "export_slack: unknown arguments $args"
+  }
+  current_block
+  lassign [corner_inputs "slack export" [array get keys]] sdc corners libs spef rc_script
+  set work [corner_work $file]
+  set requests {}
+  foreach corner $corners {
+    dict set requests $corner [dict create corner $corner libs [dict get $libs $corner] \
+      odb [file join $work design.odb] sdc $sdc rc_script $rc_script tree_built [info exists flags(-tree_built)] \
+      out [file join $work $corner.txt] \
+      spef [expr {[dict exists $spef $corner] ? [file normalize [dict get $spef $corner]] : ""}]]
+  }
+  run_corners "slack export" $work slack_corner $requests
+
+  # Merge the corners, worst slacks first
+  set corner_lines {}
+  set slack_lines {}
+  foreach corner $corners {
+    foreach record [read_records [file join $work $corner.txt] "clutha-slack 1"] {
+      set fields [lindex $record 1]
+      switch -- [lindex $fields 0] {
+        corner { lappend corner_lines [join $fields " "] }
+        slack { lappend slack_lines [join $fields " "] }
+        default { fail "slack export: unexpected record '[join $fields " "]' from corner $corner" }
+      }
+    }
+  }
+  if {[llength $corner_lines] != [llength $corners]} {
+    fail "slack export: [llength $corner_lines] worst slacks for [llength $corners] corners"
+  }
+  write_lines $file [concat [list "clutha-slack 1"] $corner_lines $slack_lines]
+  file delete -force $work
+  progress "slack view $file: [llength $corners] corners, [llength $slack_lines] register records"
+  return $file
+}
+
+proc clutha::slack_corner {request} {
+  variable early_derate
+  variable late_derate
+  set corner [dict get $request corner]
+  foreach lib [dict get $request libs] {
+    read_liberty $lib
+  }
+  read_db [dict get $request odb]
+  set ::clock_tree_built [dict get $request tree_built]
+  read_sdc [dict get $request sdc]
+  set_timing_derate -early $early_derate
+  set_timing_derate -late $late_derate
+  sta::set_crpr_enabled 1
+  source [dict get $request rc_script]
+  if {[dict get $request spef] ne ""} {
+    read_spef [dict get $request spef]
+  } else {
+    estimate_parasitics -placement
+  }
+  sta::find_timing
+
+  # Worst slack of the corner, in ns, then each register's worst output slack
+  set worst [sta::worst_slack_cmd max]
+  if {![string is double -strict $worst] || abs($worst) > 1e-3} {
+    fail "slack export: no constrained setup path at corner $corner"
+  }
+  set lines [list "clutha-slack 1" "corner $corner worst [format %.4f [expr {$worst * 1e9}]]"]
+  foreach cell [all_registers -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slack inf
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value] && abs($value) < 1e6 && ($slack eq "inf" || $value < $slack)} {
+        set slack $value
+      }
+    }
+    if {$slack ne "inf"} {
+      set slack [format %.4f $slack]
+    }
+    lappend lines "slack $corner [$inst getName] $slack"
+  }
+  set channel [open [dict get $request out] w]
+  puts $channel [join $lines "\n"]
+  close $channel
 }
 
 proc clutha::copy_output {channel log corner} {
@@ -1646,7 +1757,7 @@ proc clutha::step_options {command arguments keys_spec required} {
       fail "$command: $key is required"
     }
   }
-  foreach key {-setup -scandef -sdc} {
+  foreach key {-setup -scandef -sdc -functional_sdc} {
     if {[info exists keys($key)]} {
       if {![file readable $keys($key)]} {
         fail "$command: cannot read $keys($key)"
@@ -1686,25 +1797,46 @@ proc clutha::timing_options {keys_var} {
   return $options
 }
 
+# Functional slack view for a step, when the step was given a functional SDC
+proc clutha::slack_arguments {keys_var views tree_built} {
+  upvar 1 $keys_var keys
+  if {![info exists keys(-functional_sdc)]} {
+    return {}
+  }
+  set options [list -sdc $keys(-functional_sdc)]
+  foreach key {-corners -fast_libs -slow_libs -rc_script} {
+    if {[info exists keys($key)]} {
+      lappend options $key $keys($key)
+    }
+  }
+  if {$tree_built} {
+    lappend options -tree_built
+  }
+  return [list --slack [export_slack [file join $views slack.txt] {*}$options]]
+}
+
 proc clutha::stitch {args} {
-  step_options stitch $args {-setup -out} {-setup -out}
+  set spec {-setup -out -functional_sdc -corners -fast_libs -slow_libs -rc_script}
+  step_options stitch $args $spec {-setup -out}
   set views [views_folder $keys(-out)]
   progress "stitch: exporting the placed database"
   set design [export_design [file join $views design.txt]]
-  engine_step stitch [list --design $design --setup $keys(-setup) --out $keys(-out)]
+  set slack [slack_arguments keys $views 0]
+  engine_step stitch [concat [list --design $design --setup $keys(-setup)] $slack [list --out $keys(-out)]]
   apply_changes [file join $keys(-out) changes.txt]
   progress "stitch: done, SCANDEF [file join $keys(-out) scan.def], report [file join $keys(-out) stitch.rpt]"
 }
 
 proc clutha::reorder {args} {
-  set spec {-setup -scandef -sdc -out -corners -fast_libs -slow_libs -spef -rc_script}
+  set spec {-setup -scandef -sdc -out -corners -fast_libs -slow_libs -spef -rc_script -functional_sdc}
   step_options reorder $args $spec {-setup -scandef -sdc -out}
   set views [views_folder $keys(-out)]
   progress "reorder: exporting the database after the clock tree"
   set design [export_design [file join $views design.txt]]
   set timing [export_timing [file join $views timing.txt] {*}[timing_options keys]]
-  engine_step reorder [list --design $design --setup $keys(-setup) --scandef $keys(-scandef) \
-    --timing $timing --out $keys(-out)]
+  set slack [slack_arguments keys $views 1]
+  engine_step reorder [concat [list --design $design --setup $keys(-setup) --scandef $keys(-scandef) \
+    --timing $timing] $slack [list --out $keys(-out)]]
   apply_changes [file join $keys(-out) changes.txt]
   progress "reorder: done, SCANDEF [file join $keys(-out) scan.def], report [file join $keys(-out) reorder.rpt]"
 }

@@ -17,8 +17,8 @@ struct UsageError : InputError {
 };
 
 const char* usage =
-    "usage: clutha stitch      --design D --setup S --out DIR\n"
-    "       clutha reorder     --design D --setup S --scandef F --timing T --out DIR\n"
+    "usage: clutha stitch      --design D --setup S [--slack V] --out DIR\n"
+    "       clutha reorder     --design D --setup S --scandef F --timing T [--slack V] --out DIR\n"
     "       clutha holdfix     --design D --setup S --scandef F --timing T --out DIR\n"
     "       clutha trace       --design D --setup S --scandef F --out DIR\n"
     "       clutha fingerprint --design D\n";
@@ -45,6 +45,7 @@ int run_cli(int argc, char** argv) {
                             : flag == "--setup"   ? &options.setup
                             : flag == "--scandef" ? &options.scandef
                             : flag == "--timing"  ? &options.timing
+                            : flag == "--slack"   ? &options.slack
                             : flag == "--out"     ? &options.out
                                                   : nullptr;
       if (!target) throw UsageError("unknown option '" + flag + "'");
@@ -56,15 +57,15 @@ int run_cli(int argc, char** argv) {
     // Check the inputs of the command
     struct Needs {
       const char* name;
-      bool setup, scandef, timing, out;
+      bool setup, scandef, timing, out, slack;
       int (*run)(const Options&);
     };
     static const Needs commands[] = {
-        {"stitch", true, false, false, true, command_stitch},
-        {"reorder", true, true, true, true, command_reorder},
-        {"holdfix", true, true, true, true, command_holdfix},
-        {"trace", true, true, false, true, command_trace},
-        {"fingerprint", false, false, false, false, command_fingerprint},
+        {"stitch", true, false, false, true, true, command_stitch},
+        {"reorder", true, true, true, true, true, command_reorder},
+        {"holdfix", true, true, true, true, false, command_holdfix},
+        {"trace", true, true, false, true, false, command_trace},
+        {"fingerprint", false, false, false, false, false, command_fingerprint},
     };
     const Needs* needs = nullptr;
     for (const auto& candidate : commands)
@@ -79,6 +80,7 @@ int run_cli(int argc, char** argv) {
     require(needs->scandef, options.scandef, "--scandef");
     require(needs->timing, options.timing, "--timing");
     require(needs->out, options.out, "--out");
+    if (!needs->slack && !options.slack.empty()) throw UsageError(command + " does not take --slack");
     if (needs->out) check_output_folder(options.out);
     return needs->run(options);
   } catch (const UsageError& error) {

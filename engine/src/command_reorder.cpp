@@ -4,6 +4,7 @@
 #include <stdexcept>
 
 #include "commands.h"
+#include "critical.h"
 #include "planinput.h"
 #include "report.h"
 #include "session.h"
@@ -71,6 +72,8 @@ int command_reorder(const Options& options) {
     for (const auto& segment : chain)
       for (const auto& item : segment.items) instances.push_back(design.find_instance(item.inst));
   PlanContext context = build_plan_input(design, setup, session->classes, instances);
+  std::vector<CriticalLauncher> critical;
+  if (!options.slack.empty()) critical = mark_critical(context, *session, read_slack(options.slack, design), setup.critical_launchers);
   const PlanInput& input = context.input;
 
   // Rebuild the present plan
@@ -197,6 +200,31 @@ int command_reorder(const Options& options) {
               format_fixed(link.hold_slack, 3), format_fixed(link.setup_slack, 3), reason});
   }
 
+  // Critical launchers and the wire that their links add to their output nets, where the receiver is a flop of the
+  // same segment
+  auto successors = [&](const StitchPlan& plan) {
+    std::vector<int> next(input.elements.size(), -1);
+    for (const auto& chain : plan.chains)
+      for (const auto& segment : chain.segments)
+        for (size_t k = 0; k + 1 < segment.elements.size(); ++k) next[segment.elements[k]] = segment.elements[k + 1];
+    return next;
+  };
+  std::vector<int> next_before = successors(current), next_after = successors(result.plan);
+  TextTable critical_table({"launcher", "corner", "slack_ns", "worst_ns", "added_wire_before_um", "added_wire_after_um"});
+  double added_before = 0, added_after = 0;
+  for (const auto& launcher : critical) {
+    const Element& element = input.elements[launcher.element];
+    auto added = [&](int receiver) {
+      return receiver < 0 ? 0.0 : static_cast<double>(added_wire(element.output_box, input.elements[receiver].position)) / dbu;
+    };
+    int before = next_before[launcher.element], after = next_after[launcher.element];
+    added_before += added(before);
+    added_after += added(after);
+    critical_table.add({element.name, launcher.corner, format_fixed(launcher.slack, 3), format_fixed(launcher.worst, 3),
+                        before < 0 ? "segment end" : format_fixed(added(before), 1),
+                        after < 0 ? "segment end" : format_fixed(added(after), 1)});
+  }
+
   Report report;
   report.title("clutha reorder report");
   TextTable overview({"item", "value"});
@@ -221,6 +249,9 @@ int command_reorder(const Options& options) {
   report.table(overview);
   report.section("Chains");
   report.table(chain_table);
+  report.section("Critical launchers");
+  if (options.slack.empty()) report.line("No slack view was given, so no launcher was treated as critical.");
+  report.table(critical_table);
   report.section("Hold paths left");
   report.line("Links from a port or lockup latch and into a latch or port keep their place; the hold-cell step times them.");
   report.table(left);
@@ -247,6 +278,9 @@ int command_reorder(const Options& options) {
       .add("hold_paths_left", hold_left)
       .add("links_changed", changed)
       .add("moved_between_chains", moved)
+      .add("critical_launchers", critical.size())
+      .add("critical_added_wire_before_um", added_before, 3)
+      .add("critical_added_wire_um", added_after, 3)
       .add("changes", changes.records().size());
 
   write_outputs(options.out, {{"changes.txt", changes.text()},

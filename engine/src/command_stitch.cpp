@@ -5,6 +5,7 @@
 #include <stdexcept>
 
 #include "commands.h"
+#include "critical.h"
 #include "planinput.h"
 #include "report.h"
 #include "session.h"
@@ -105,6 +106,8 @@ int command_stitch(const Options& options) {
 
   // Plan the chains
   PlanContext context = build_plan_input(design, setup, classes, scan_element_instances(classes));
+  std::vector<CriticalLauncher> critical;
+  if (!options.slack.empty()) critical = mark_critical(context, *session, read_slack(options.slack, design), setup.critical_launchers);
   const PlanInput& input = context.input;
   int flops = static_cast<int>(input.elements.size());
   std::vector<int> sizes;
@@ -133,6 +136,7 @@ int command_stitch(const Options& options) {
   TextTable segment_table({"chain", "segment", "partition", "length", "first", "last"});
   TextTable crossing_table({"chain", "segment", "launch", "receive", "latch", "cell"});
   std::vector<long long> lengths;
+  std::vector<Point> receiver_of(input.elements.size());
   int latches = 0;
   int64_t total_wire = 0;
   double dbu = static_cast<double>(design.dbu);
@@ -151,7 +155,7 @@ int command_stitch(const Options& options) {
       changes.connect_port(in_port.name, previous);
     }
     ScanEnd start = port_end(in_port.name);
-    int position = 0, chain_latches = 0;
+    int position = 0, chain_latches = 0, last_element = -1;
     int64_t wire = 0;
     Point last_point = in_port.position;
 
@@ -176,14 +180,20 @@ int command_stitch(const Options& options) {
           std::string latch = changes.unique_inst_name("clutha_lockup_" + std::to_string(c) + "_" + std::to_string(s));
           std::vector<std::string> pins = {cell.data, cell.enable, cell.output};
           if (!cell.reset.empty()) pins.push_back(cell.reset);
-          Point at = beside(design, launch.box, cell.width, 0, false);
+          // Put a critical launcher's latch on the side that faces its functional sinks
+          const Element& launch_element = input.elements[before.elements.back()];
+          bool left = launch_element.critical &&
+                      launch_element.output_box.x0 + launch_element.output_box.x1 < launch.box.x0 + launch.box.x1;
+          Point at = beside(design, launch.box, cell.width, 0, left);
           changes.add_inst(latch, cell.master, pins, at.x, at.y, launch.orient);
+          receiver_of[before.elements.back()] = {at.x + cell.width / 2, at.y + launch.box.y1 / 2 - launch.box.y0 / 2};
+          last_element = -1;
           std::string clock_net = changes.net_of(launch.name, design.master_of(launcher).pins[launch_seq.clock_pin].name);
           changes.connect(latch, cell.enable, clock_net);
           changes.connect(latch, cell.data, previous);
           if (!cell.reset.empty()) {
             std::string tie = changes.unique_inst_name(latch + "_tie");
-            Point tie_at = beside(design, {at.x, at.y, at.x + cell.width, at.y}, tie_high.width, 0, false);
+            Point tie_at = beside(design, {at.x, at.y, at.x + cell.width, at.y}, tie_high.width, 0, left);
             changes.add_inst(tie, tie_high.master, {tie_high.output}, tie_at.x, tie_at.y, launch.orient);
             std::string tie_net = changes.unique_net_name(latch + "_tie");
             changes.add_net(tie_net);
@@ -238,6 +248,8 @@ int command_stitch(const Options& options) {
         previous = q_net;
         out.items.push_back({element.name, scan_pin, q_pin, 0});
         Point here = input.elements[e].position;
+        if (last_element >= 0) receiver_of[last_element] = here;
+        last_element = e;
         wire += distance.distance(last_point, here);
         last_point = here;
         ++position;
@@ -250,6 +262,7 @@ int command_stitch(const Options& options) {
     // Move the scan-out port onto the last output
     if (changes.port_net(out_port.name) != previous) changes.connect_port(out_port.name, previous);
     segments.back().stop = port_end(out_port.name);
+    if (last_element >= 0) receiver_of[last_element] = out_port.position;
     wire += distance.distance(last_point, out_port.position);
     total_wire += wire;
     latches += chain_latches;
@@ -330,6 +343,20 @@ int command_stitch(const Options& options) {
   report.section("Flops left out");
   report.table(left_table);
 
+  // Critical launchers and the wire that their links add to their output nets
+  TextTable critical_table({"launcher", "corner", "slack_ns", "worst_ns", "added_wire_um"});
+  double critical_added = 0;
+  for (const auto& launcher : critical) {
+    double added = static_cast<double>(added_wire(input.elements[launcher.element].output_box, receiver_of[launcher.element])) / dbu;
+    critical_added += added;
+    critical_table.add({input.elements[launcher.element].name, launcher.corner, format_fixed(launcher.slack, 3),
+                        format_fixed(launcher.worst, 3), format_fixed(added, 1)});
+  }
+  report.section("Critical launchers");
+  if (options.slack.empty())
+    report.line("No slack view was given, so no launcher was treated as critical.");
+  report.table(critical_table);
+
   TextTable imbalance({"chain", "length", "L", "reason"});
   for (int c = 0; c < setup.chains; ++c)
     if (lengths[c] != size)
@@ -365,6 +392,8 @@ int command_stitch(const Options& options) {
       .add("wirelength_um", static_cast<double>(total_wire) / dbu, 3)
       .add("ties_added", ties_added)
       .add("ties_removed", ties_removed)
+      .add("critical_launchers", critical.size())
+      .add("critical_added_wire_um", critical_added, 3)
       .add("changes", changes.records().size());
 
   write_outputs(options.out, {{"changes.txt", changes.text()},

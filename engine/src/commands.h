@@ -6,7 +6,7 @@
 namespace clutha {
 
 struct Options {
-  std::string design, setup, scandef, timing, out;
+  std::string design, setup, scandef, timing, slack, out;
 };
 
 int command_stitch(const Options& options);

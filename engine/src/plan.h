@@ -1,6 +1,7 @@
 // Planner data model
 #pragma once
 
+#include <algorithm>
 #include <cstdint>
 #include <memory>
 #include <stdexcept>
@@ -31,7 +32,19 @@ struct Element {
   Point position;
   int domain = 0;
   Edge edge = Edge::Rise;
+
+  // Critical launcher: its functional output slack lies near the worst at some corner
+  bool critical = false;
+  Rect output_box;  // the element and its functional sinks
 };
+
+// Wire that a link adds to a critical launcher's functional output net, taken as the distance from the receiver to
+// the box of the net's functional pins
+inline int64_t added_wire(const Rect& box, Point to) {
+  int64_t dx = std::max<int64_t>({box.x0 - to.x, to.x - box.x1, 0});
+  int64_t dy = std::max<int64_t>({box.y0 - to.y, to.y - box.y1, 0});
+  return dx + dy;
+}
 
 struct PortPair {
   std::string scan_in;
@@ -48,7 +61,15 @@ struct PlanInput {
   Rect core;
   std::vector<Rect> obstacles;  // macros grown by their halos, hard blockages
   int64_t grid_pitch = 0;       // about two rows
+  double critical_weight = 0;   // cost of a DBU added to a critical launcher's output net, in DBU of scan wire
 };
+
+// Link cost of the stitch and reorder planners: scan wire, plus the weighted wire that it adds to a critical launcher's
+// output net
+inline double critical_penalty(const PlanInput& input, int from, Point to) {
+  if (from < 0 || from >= int(input.elements.size()) || !input.elements[from].critical) return 0.0;
+  return input.critical_weight * double(added_wire(input.elements[from].output_box, to));
+}
 
 // Result of a stitch or reorder, in shift order from scan-in to scan-out
 struct Segment {

@@ -125,7 +125,8 @@ struct LinkCost {
   bool symmetric() const { return false; }
   double link(int u, int v) const {
     int64_t wire = model->map.distance(model->at(u), model->at(v));
-    return double(wire) + (model->needs_cell(u, v, wire) ? model->input.hold_cell_cost : 0.0);
+    return double(wire) + (model->needs_cell(u, v, wire) ? model->input.hold_cell_cost : 0.0) +
+           critical_penalty(*model->input.base, u, model->at(v));
   }
 };
 

@@ -66,8 +66,13 @@ struct Piece {
 struct WireCost {
   const std::vector<Point>* points = nullptr;
   const DistanceMap* map = nullptr;
-  bool symmetric() const { return true; }
-  double link(int u, int v) const { return double(map->distance((*points)[u], (*points)[v])); }
+  const PlanInput* input = nullptr;
+  bool any_critical = false;
+  bool symmetric() const { return !any_critical; }
+  double link(int u, int v) const {
+    double wire = double(map->distance((*points)[u], (*points)[v]));
+    return any_critical ? wire + critical_penalty(*input, u, (*points)[v]) : wire;
+  }
 };
 
 Point centroid(const std::vector<Point>& points, const std::vector<int>& ids) {
@@ -491,7 +496,8 @@ class Stitcher {
         start_order.push_back(a);
       }
     }
-    WireCost cost{&points_, &map_};
+    bool any_critical = std::any_of(input_.elements.begin(), input_.elements.end(), [](const Element& e) { return e.critical; });
+    WireCost cost{&points_, &map_, &input_, any_critical};
     PathSet<WireCost> set(paths, nodes, cost);
     detail::improve_paths(set, candidates, start_order, int64_t(50) * nodes + 1000);
 

@@ -11,7 +11,7 @@ Setup read_setup(const std::string& path) {
   RecordFile file = read_record_file(path, "clutha-setup", 1);
   Setup setup;
   setup.path = path;
-  int chains_line = 0, hold_line = 0, last_line = 1;
+  int chains_line = 0, hold_line = 0, critical_line = 0, last_line = 1;
   for (const auto& [line, f] : file.records) {
     last_line = line;
     const std::string& key = f[0];
@@ -56,6 +56,13 @@ Setup read_setup(const std::string& path) {
       once(hold_line);
       if (!parse_double(f[1], setup.hold_margin)) fail_at(path, line, "bad hold margin '" + f[1] + "'");
       hold_line = line;
+    } else if (key == "critical_launchers") {
+      count(2);
+      once(critical_line);
+      int64_t value = 0;
+      if (!parse_int(f[1], value) || value < 0 || value > 1000000) fail_at(path, line, "bad critical launcher count '" + f[1] + "'");
+      setup.critical_launchers = static_cast<int>(value);
+      critical_line = line;
     } else {
       fail_at(path, line, "unknown record '" + key + "'");
     }

@@ -28,6 +28,7 @@ struct Setup {
   std::vector<Line> registers;
   std::vector<ShiftValue> shift_values;
   double hold_margin = 0;
+  int critical_launchers = 32;  // per corner
 
   // Resolved against a design
   std::vector<int> scan_in_ports, scan_out_ports;  // natural order

@@ -25,6 +25,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
 export FLOW_SDC = $(FLOW_DIR)/flow.sdc
 export SHIFT_SDC = $(FLOW_DIR)/shift.sdc
+export FUNC_SDC = $(FLOW_DIR)/func.sdc
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 15000
 
