@@ -72,7 +72,7 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # Keep the settings that the stage reads
-set skipped {OPENROAD_ARGS DESIGN_CONFIG DESIGN_DIR WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VARIANT NUM_CORES
+set skipped {BLOCK OPENROAD_ARGS DESIGN_CONFIG DESIGN_DIR WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VARIANT NUM_CORES
   SDC_FILE_CLOCK_PERIOD ISSUE_VARIABLES ISSUE_VARIABLES_NAMES COMMAND_LINE_ARGS}
 set material {}
 set handle [open $vars_file]
@@ -80,10 +80,14 @@ while {[gets $handle line] >= 0} {
   if {![regexp {^export ([A-Za-z0-9_]+)="?(.*?)"?$} $line -> name value]} continue
   if {$name eq "FLOW_HOME" || $name in $skipped || $name in $ignored} continue
   if {[info exists stages($name)] && $stage ni $stages($name) && "All stages" ni $stages($name)} continue
-  set value [string map [list {${FLOW_HOME}} $::env(FLOW_HOME) $root <root>] $value]
+  set value [string map [list {${FLOW_HOME}} $::env(FLOW_HOME)] $value]
+  if {$work_home ne ""} {
+    set value [string map [list $work_home <work>] $value]
+  }
+  set value [string map [list $root <root>] $value]
   lappend material "$name=$value"
   foreach word [split $value " :"] {
-    set path [string map [list <root> $root] $word]
+    set path [string map [list <root> $root <work> $work_home] $word]
     if {$work_home ne "" && [string first $work_home/ [file normalize $path]] == 0} continue
     if {[string match /* $path] && [file isfile $path]} {
       lappend material "file $word [sha256_file $path]"
