@@ -134,11 +134,16 @@ domain, no flop count and no instance outside the test-control register.
    * - ``hold_margin``
      - ns
      - hold slack below which the hold-cell planner inserts a delay
+   * - ``critical_launchers``
+     - N
+     - scan elements that count as critical launchers at each corner of a slack
+       view; an integer of at least 0, 32 when the record is absent
 
-Every record is required, ``register`` and ``shift_value`` at least once and
-every other record exactly once. Each pattern must match at least one object, and a
-``shift_value`` or ``scan_enable`` pattern only register members. The numbers of
-scan-in and scan-out ports must equal ``chains``.
+Every record except ``critical_launchers`` is required, ``register`` and
+``shift_value`` at least once and every other record exactly once.
+``critical_launchers`` may be given once. Each pattern must match at least one
+object, and a ``shift_value`` or ``scan_enable`` pattern only register members.
+The numbers of scan-in and scan-out ports must equal ``chains``.
 
 Timing view
 -----------
@@ -188,6 +193,64 @@ common-path pessimism removal. The file holds both corners.
      - corner from_inst from_pin to_inst to_pin hold_slack setup_slack
      - only in a links view: the slack of each chain link after the reorder, as
        OpenSTA reports it; a port end is written as ``PIN port_name``
+
+Slack view
+----------
+
+The first line is ``clutha-slack 1``. Written by ``clutha::export_slack`` with
+the functional SDC, from one separate ``openroad`` process for each corner that
+loads that corner's Liberty files alone. Each process applies the 0.95 early and
+1.05 late derates and reads the SPEF or estimates parasitics from placement, as
+for the timing view. The SDC is read with ``::clock_tree_built`` set to 1 when
+you pass ``-tree_built`` and to 0 otherwise, so one SDC can serve before and
+after clock-tree synthesis. You give the view to ``clutha stitch`` and
+``clutha reorder`` with ``--slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+     - meaning
+   * - ``corner``
+     - name ``worst`` slack
+     - a corner and its worst functional setup slack in ns; one record per
+       corner, all of them before the first ``slack`` record
+   * - ``slack``
+     - corner inst slack
+     - the worst setup slack over the output pins of a register that is not a
+       macro, in ns, or ``inf`` when no constrained path passes through them;
+       one record per register at each corner
+
+.. code-block:: text
+
+   clutha-slack 1
+   corner fast worst 0.1803
+   corner slow worst -0.2929
+   slack fast a3_reg 0.1803
+   slack fast tcr_shift_0_reg inf
+   slack slow a3_reg -0.2929
+   slack slow tcr_shift_0_reg inf
+
+A corner without any constrained setup path fails the export. The engine
+rejects a repeated corner, a non-numeric worst slack, a ``slack`` record for a
+corner that no ``corner`` record names or for an instance that is not in the
+design, a second record for one instance at one corner, a non-numeric slack,
+and a view in which some scan element has no record at some corner.
+
+At each corner the engine takes the ``critical_launchers`` scan elements of
+lowest finite slack as critical launchers. Instances that are not scan
+elements, such as the test-control register, take no place in that count. The
+output box of a critical launcher spans its own centre and the centres of the
+functional sinks on its ``Q`` and ``Q_N`` nets. Scan data pins of scan flops,
+``clutha_`` cells and scan-out ports are left out, because they belong to the
+chains. The stitch and the reorder then cost each link as its scan wire plus
+eight times the wire that it adds to a critical launcher's output net, which is
+the rectilinear distance from the receiver to the output box. A critical
+launcher's lockup latch is placed on the side that faces its output box. With
+``critical_launchers 0``, or without a view, the plan is the same as without
+the feature. The stitch and reorder reports list the critical launchers and the
+wire that their links add.
 
 Change list
 -----------
@@ -286,7 +349,9 @@ The engine is one program, ``clutha``, with a subcommand for each step. Every
 subcommand reads all of its inputs and checks them before it writes anything.
 It writes its files into a hidden folder beside ``--out`` and renames that
 folder to ``--out`` only when every file is written. An existing ``--out`` is
-replaced as a whole and may hold only files named in the table below.
+replaced as a whole and may hold only files named in the table below. An
+option that a subcommand does not take, such as ``--slack`` for ``holdfix`` or
+``trace``, is a usage error with exit status 2.
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +360,11 @@ replaced as a whole and may hold only files named in the table below.
      - inputs
      - outputs in ``--out``
    * - ``clutha stitch``
-     - ``--design`` ``--setup``
+     - ``--design`` ``--setup``, and ``--slack`` when you have a slack view
      - ``changes.txt``, ``scan.def``, ``stitch.rpt``, ``summary.json``
    * - ``clutha reorder``
-     - ``--design`` ``--setup`` ``--scandef`` ``--timing``
+     - ``--design`` ``--setup`` ``--scandef`` ``--timing``, and ``--slack``
+       when you have a slack view
      - ``changes.txt``, ``scan.def``, ``reorder.rpt``, ``summary.json``
    * - ``clutha holdfix``
      - ``--design`` ``--setup`` ``--scandef`` ``--timing`` (a links view)

@@ -40,6 +40,7 @@ SlackView read_slack(const std::string& path, const Design& design) {
     }
   }
   if (view.corners.empty()) fail_at(path, 1, "no corner records");
+  if (!file.records.empty()) view.last_line = file.records.back().first;
   return view;
 }
 
@@ -55,7 +56,7 @@ std::vector<CriticalLauncher> mark_critical(PlanContext& context, const Session&
   std::vector<const std::vector<double>*> slacks;
   for (const Element& element : input.elements) {
     auto found = view.slack.find(element.name);
-    if (found == view.slack.end()) fail_at(view.path, 0, "no slack for scan element '" + element.name + "'");
+    if (found == view.slack.end()) fail_at(view.path, view.last_line, "no slack for scan element '" + element.name + "'");
     for (size_t c = 0; c < view.corners.size(); ++c)
       if (std::isnan(found->second[c]))
         fail_at(view.path, view.line_of.at(element.name),

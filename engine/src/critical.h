@@ -21,6 +21,7 @@ struct SlackView {
   std::vector<Corner> corners;
   std::unordered_map<std::string, std::vector<double>> slack;  // per instance, per corner; NaN where absent
   std::unordered_map<std::string, int> line_of;
+  int last_line = 1;
 };
 
 SlackView read_slack(const std::string& path, const Design& design);
