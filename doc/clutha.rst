@@ -15,6 +15,15 @@ and applies the change list that the engine returns. The engine never reads or
 writes a database, and nothing in either part names a block, a clock or an
 instance of one. The file formats that pass between them are given in the
 Exchange formats document, and this guide refers to it for field-level detail.
+If you are bringing up a new block, the `Block bring-up guide <bringup.rst>`_
+lists what the block must provide, where each step goes in
+OpenROAD-flow-scripts and what to do about each message and report item.
+
+This guide describes version 1.0. ``clutha --version`` prints ``clutha 1.0``,
+and ``clutha::version`` in the Tcl layer returns ``1.0``. Before it runs the
+engine, the Tcl layer asks it for its version and stops with an error when the
+major version differs from its own, because the exchange formats can change
+between major versions.
 
 Flow
 ----
@@ -34,11 +43,13 @@ trace the result after each step.
    * - stitch
      - on the placed database, after detailed placement and before clock-tree
        synthesis
-     - design view, setup
+     - design view, setup, and the functional slack view when you give a
+       functional SDC
      - change list, SCANDEF, stitch report
    * - reorder
      - after clock-tree synthesis, before the flow's timing repair
-     - design view, setup, SCANDEF of the stitch, timing view
+     - design view, setup, SCANDEF of the stitch, timing view, and the
+       functional slack view when you give a functional SDC
      - change list, SCANDEF, reorder report
    * - holdfix
      - right after the reorder's changes are applied
@@ -603,6 +614,19 @@ among each flop's eight nearest neighbours in the segment. The search stops when
 no move shortens the path or after 50 moves per flop. Moves stay within a
 segment, so the segment order is kept.
 
+*Functional criticality.* A link rides on its launcher's functional output
+net, so a long link slows that net's functional paths. When you give the stitch
+a functional SDC, the Tcl layer exports the functional setup slack at each scan
+element's output (see Tcl layer). At each exported corner, the setup's
+``critical_launchers`` elements of lowest slack (32 unless you set it) are
+critical launchers. A count serves better than a window here, because the
+slow corner's worst slack before repair can stand several nanoseconds below
+the paths that end up binding. The link out of a critical launcher is charged
+eight times for the wire that it adds outside the box of the launcher's
+functional sinks, so the ordering keeps chains off critical ``Q`` nets. A
+lockup latch after a critical launcher is placed on the side of its sinks. The
+stitch report lists the critical launchers with the wire that their links add.
+
 *Connections.* Each link drives the receiver's scan data pin (``SCD`` of a flop,
 ``D`` of a latch, or the scan-out port) from the launcher's ``Q`` net, so the
 scan data rides on the existing functional net and is never inverted. The
@@ -654,17 +678,20 @@ hold slack at the fast corner of a link from flop i to flop j is::
 
    hold(i, j) = early(i) + clk_to_q_min(i) + w_fast * d(i, j)
                 - late(j) - hold_j
-                + late(c) - early(c)
+                + late(c) - early(c) - u_hold
 
-where c is the deepest tree pin shared by the clock paths of i and j, and the
-last term is the common-path credit. The predicted setup slack at the slow
-corner is::
+where c is the deepest tree pin shared by the clock paths of i and j,
+``late(c) - early(c)`` is the common-path credit, and u\ :sub:`hold` is the
+test clock's hold uncertainty from the shift SDC. The predicted setup slack at
+the slow corner is::
 
    setup(i, j) = T + early(j) - late(i) - clk_to_q_max(i) - w_slow * d(i, j)
-                 - setup_j + late(c) - early(c)
+                 - setup_j + late(c) - early(c) - u_setup
 
-with T the test clock period. At each tree pin the engine takes the arrival of
-the transition that clocks the sinks below it. A pin above sinks of both
+with T the test clock period and u\ :sub:`setup` its setup uncertainty. The
+timing view carries both uncertainties, so the prediction takes them off as
+OpenSTA does. At each tree pin the engine takes the arrival of the transition
+that clocks the sinks below it. A pin above sinks of both
 polarities takes the earlier of its rise and fall arrivals as both its early and
 late arrival, so a link that shares only such pins gets no common-path credit.
 The reorder report counts these pins.
@@ -690,10 +717,11 @@ because a hold cell adds a cell and a second connection. The moves are 2-opt and
 Or-opt within a segment and one-for-one exchanges of flops between segments of
 different chains that share a partition. Each flop's candidates are its ten
 nearest neighbours in its partition. A move is taken only if it lowers the
-cost, and the search stops when no move does or after 40 moves per flop. The
-predicted setup slack of each link is reported but does not steer the moves,
-since a move changes a link by tens of microns, worth tens of picoseconds
-against a test clock period of nanoseconds. These stay as they are:
+cost, and the search stops when no move does or after 40 moves per flop. When
+you give a functional SDC, a link out of a critical launcher is charged as in
+the stitch. The predicted setup slack of each link is reported but does not
+steer the moves, since a move changes a link by tens of microns, worth tens of
+picoseconds against a test clock period of nanoseconds. These stay as they are:
 
 * the first and last flop of each segment, so each latch keeps its place and
   its clock leaf (after the tree, that leaf may already drive the kit's limit of
@@ -712,8 +740,10 @@ Hold cells
 
 Once the reordered links are applied, the Tcl layer times each link in OpenSTA
 with the sign-off derates and common-path pessimism removal and exports its hold
-and setup slack at both corners. The hold margin then covers only the step from
-estimated to extracted parasitics.
+and setup slack at both corners. OpenSTA takes the shift SDC's clock uncertainty
+off these slacks, as the reorder's prediction does, so the hold margin holds no
+allowance for it and covers only the step from estimated to extracted
+parasitics.
 
 The margin is the setup's ``hold_margin``, in the reorder's prediction and in
 holdfix alike. A setup without it is rejected, because a margin of 0 ns would
@@ -880,6 +910,9 @@ other content is bad input.
    * - ``clutha fingerprint``
      - ``--design``
      - nothing (prints the fingerprint on standard output)
+   * - ``clutha --version``
+     - none
+     - nothing (prints ``clutha 1.0`` on standard output)
 
 .. list-table::
    :header-rows: 1
@@ -895,12 +928,16 @@ other content is bad input.
      - the SCANDEF written by the previous step (stitch, then reorder)
    * - ``--timing FILE``
      - timing view for ``reorder``, links view for ``holdfix``
+   * - ``--slack FILE``
+     - functional slack view for ``stitch`` and ``reorder``, written by
+       ``clutha::export_slack`` (optional)
    * - ``--out DIR``
      - output folder
 
-The program has no help option. A missing or unknown command, an unknown
-option, an option that the command does not take, a missing required option or
-an option given twice prints the usage on standard error and is bad input.
+The program has no help option, and ``--version`` takes no other argument. A
+missing or unknown command, an unknown option, an option that the command does
+not take, a missing required option or an option given twice prints the usage
+on standard error and is bad input.
 
 .. list-table::
    :header-rows: 1
@@ -968,6 +1005,10 @@ with its reason, and each scan cell left out, with its blocking pin.
    * -
      - Flops left out
      - each scan cell left out with its master, blocking pin and reason
+   * -
+     - Critical launchers
+     - each critical launcher with its corner, slack, the corner's worst
+       slack and the wire its link adds, when a functional slack view was given
    * -
      - Imbalance
      - each chain shorter than L, with its length and the reason (F is not a
@@ -1187,6 +1228,9 @@ untouched.
      - a links view made from the stitch's SCANDEF, given with the reorder's
    * - a change list whose fingerprint does not match the database
      - applying a stitch to the database after clock-tree synthesis
+   * - an engine whose major version differs from the Tcl layer's, or that
+       does not answer ``--version``
+     - ``CLUTHA_BIN`` pointing at an engine built from an older checkout
 
 Tcl layer
 ---------
@@ -1207,9 +1251,17 @@ the database, so your session keeps its constraints. Progress lines start with
    * - procedure
      - arguments
      - what it does
+   * - ``clutha::version``
+     - none
+     - returns the Tcl layer's version, ``1.0``
    * - ``clutha::export_design``
      - ``FILE``
      - writes the design view of the loaded database and returns the file name
+   * - ``clutha::export_slack``
+     - ``FILE -sdc SDC`` and optionally ``-corners {fast slow}``
+     - writes the functional slack view, the functional setup slack at each scan
+       element's output under the functional SDC ``SDC``, timed in one
+       ``openroad`` process per corner
    * - ``clutha::export_timing``
      - ``FILE -sdc SDC`` and the timing options below
      - writes the timing view
@@ -1222,14 +1274,17 @@ the database, so your session keeps its constraints. Progress lines start with
      - ``FILE``
      - checks the change list, applies it and returns the number of records
    * - ``clutha::stitch``
-     - ``-setup FILE -out DIR``
-     - exports the design view, runs ``clutha stitch`` and applies
+     - ``-setup FILE -out DIR``, and ``-functional_sdc SDC`` to weigh
+       functional criticality
+     - exports the design view (and with ``-functional_sdc`` the functional
+       slack view, passed as ``--slack``), runs ``clutha stitch`` and applies
        ``DIR/changes.txt``
    * - ``clutha::reorder``
-     - ``-setup FILE -scandef FILE -sdc SDC -out DIR`` and the timing options
-       ``-corners``, ``-fast_libs``, ``-slow_libs``, ``-spef``, ``-rc_script``
-     - exports the design and timing views, runs ``clutha reorder`` and applies
-       its change list
+     - ``-setup FILE -scandef FILE -sdc SDC -out DIR``, the timing options
+       ``-corners``, ``-fast_libs``, ``-slow_libs``, ``-spef``, ``-rc_script``,
+       and ``-functional_sdc SDC``
+     - exports the design and timing views (and the functional slack view),
+       runs ``clutha reorder`` and applies its change list
    * - ``clutha::holdfix``
      - as ``clutha::reorder``, with the reorder's SCANDEF
      - exports the design and links views, runs ``clutha holdfix`` and applies
@@ -1279,7 +1334,9 @@ parasitics. The corners never share a process, because with both corners loaded
 the fast view would get slow delays. ``FILE.work`` is removed when
 every corner succeeds, and kept with each corner's log otherwise. The
 processes run the ``openroad`` named by ``OPENROAD_EXE``, or the one on
-``PATH``.
+``PATH``. The timing view also carries the test clock's setup and hold
+uncertainty from the shift SDC, which the reorder takes off its predicted
+slacks.
 
 ``clutha::apply_changes`` exports the database into a temporary folder next to
 the change list to compare fingerprints, then checks every record as below. It
@@ -1349,18 +1406,26 @@ same setup. The Exchange formats document gives each record's fields and rules.
    shift_value u_test_ctrl.update_input_hold_reg 1
    shift_value u_test_ctrl.update_output_hold_reg 1
    scan_enable u_test_ctrl.update_scan_enable_reg Q
-   hold_margin 0.05
+   hold_margin 0.10
+   critical_launchers 32
 
 Scan ports pair up in natural order, so ``scan_in[3]`` and ``scan_out[3]`` form
 port pair 3. Dont-touch never comes from the setup, only from the database
-flags that the flow sets from the RTL.
+flags that the flow sets from the RTL. ``critical_launchers`` is optional and
+defaults to 32. It sets how many scan elements of lowest functional output
+slack count as critical launchers at each corner, and it has an effect only
+when you give a functional SDC.
 
-The hold margin is calibrated on the reduced packet buffer as the largest drop,
-over all links, from the links-view hold slack to the signed-off extracted hold
-slack, rounded up to the next 0.01 ns, and the calibrated value goes into each
-block's setup. The ``hold_margin`` record is required, and the engine rejects
-a setup without it rather than assume 0 ns, which would leave no allowance for
-extraction.
+The hold margin covers only the step from estimated to extracted parasitics,
+since the prediction, the links view and sign-off all take the test clock's
+hold uncertainty off. It is the largest drop, over every chain link of the
+full-size packet buffer, from the predicted link hold slack to the signed-off
+link hold slack, rounded up to the next 0.01 ns. FIGURES-PENDING: the margin of
+FIGURES-PENDING ns covers a largest drop of FIGURES-PENDING ns over
+FIGURES-PENDING links at the fast corner, where the mean drop is
+FIGURES-PENDING ns. The ``hold_margin`` record is required, and the engine
+rejects a setup without it rather than assume 0 ns, which would leave no
+allowance for extraction.
 
 Measurement
 -----------

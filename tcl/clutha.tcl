@@ -1,6 +1,7 @@
 # clutha-scan Tcl layer
 
 namespace eval clutha {
+  variable version 1.0
   variable script_file [file normalize [info script]]
   variable early_derate 0.95
   variable late_derate 1.05
@@ -294,19 +295,42 @@ proc clutha::export_design {file} {
 
 # Engine program
 
+proc clutha::version {} {
+  variable version
+  return $version
+}
+
 proc clutha::engine_program {} {
   if {[info exists ::env(CLUTHA_BIN)] && $::env(CLUTHA_BIN) ne ""} {
     set program $::env(CLUTHA_BIN)
     if {![file executable $program]} {
       fail "engine $program (CLUTHA_BIN) is not an executable file"
     }
-    return $program
+  } else {
+    set program [auto_execok clutha]
+    if {$program eq ""} {
+      fail "engine not found: set CLUTHA_BIN or put clutha on PATH"
+    }
+    set program [lindex $program 0]
   }
-  set program [auto_execok clutha]
-  if {$program eq ""} {
-    fail "engine not found: set CLUTHA_BIN or put clutha on PATH"
+  check_engine_version $program
+  return $program
+}
+
+# Refuse an engine of another major version, because the exchange formats may differ
+proc clutha::check_engine_version {program} {
+  variable version
+  if {[catch {exec -ignorestderr -- $program --version 2>@1} output]} {
+    set output [lindex [split [string trim $output] "\n"] 0]
+    fail "engine $program does not report its version ('$output'); this Tcl layer needs clutha $version"
   }
-  return [lindex $program 0]
+  set output [string trim $output]
+  if {![regexp {^clutha ([0-9]+)\.[0-9]+$} $output -> major]} {
+    fail "engine $program reports '$output', not 'clutha MAJOR.MINOR'; this Tcl layer needs clutha $version"
+  }
+  if {$major != [lindex [split $version .] 0]} {
+    fail "engine $program is $output, but this Tcl layer is $version; use an engine of the same major version"
+  }
 }
 
 # Run the engine and return its exit status and output

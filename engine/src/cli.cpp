@@ -21,7 +21,8 @@ const char* usage =
     "       clutha reorder     --design D --setup S --scandef F --timing T [--slack V] --out DIR\n"
     "       clutha holdfix     --design D --setup S --scandef F --timing T --out DIR\n"
     "       clutha trace       --design D --setup S --scandef F --out DIR\n"
-    "       clutha fingerprint --design D\n";
+    "       clutha fingerprint --design D\n"
+    "       clutha --version\n";
 
 }  // namespace
 
@@ -36,6 +37,17 @@ int run_cli(int argc, char** argv) {
     return 2;
   }
   std::string command = argv[1];
+
+  // Print the version
+  if (command == "--version") {
+    if (argc == 2) {
+      std::cout << "clutha " << version << "\n";
+      return 0;
+    }
+    std::cerr << "clutha --version: takes no other argument\n" << usage;
+    return 2;
+  }
+
   Options options;
   try {
     // Read the options

@@ -5,6 +5,9 @@
 
 namespace clutha {
 
+// Major.minor; the Tcl layer refuses an engine of another major version
+inline constexpr const char* version = "1.0";
+
 struct Options {
   std::string design, setup, scandef, timing, slack, out;
 };

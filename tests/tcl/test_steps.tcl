@@ -2,11 +2,14 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
-# The fake engine hands fingerprints to the real one and otherwise does what FAKE_MODE says
+# The fake engine hands version and fingerprint queries to the real one and otherwise does what FAKE_MODE says
 proc write_fake_engine {file} {
   write_text $file {#!/usr/bin/env bash
 command=$1
 shift
+if [ "$command" = --version ]; then
+  exec "$REAL_ENGINE" --version
+fi
 if [ "$command" = fingerprint ]; then
   exec "$REAL_ENGINE" fingerprint "$@"
 fi
