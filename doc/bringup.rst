@@ -206,7 +206,7 @@ The packet buffer's setup is a good starting point:
    shift_value *u_tcr.in_hold* 1
    shift_value *u_tcr.out_hold* 1
    scan_enable *u_tcr.scan_en* Q
-   hold_margin 0.10
+   hold_margin 0.06
 
 The longest chain holds ``ceil(F / N)`` flops, where F is the scan-element
 count that the stitch report gives, so N follows from the shift time that the

@@ -1406,7 +1406,7 @@ same setup. The Exchange formats document gives each record's fields and rules.
    shift_value u_test_ctrl.update_input_hold_reg 1
    shift_value u_test_ctrl.update_output_hold_reg 1
    scan_enable u_test_ctrl.update_scan_enable_reg Q
-   hold_margin 0.10
+   hold_margin 0.06
    critical_launchers 32
 
 Scan ports pair up in natural order, so ``scan_in[3]`` and ``scan_out[3]`` form
@@ -1416,16 +1416,25 @@ defaults to 32. It sets how many scan elements of lowest functional output
 slack count as critical launchers at each corner, and it has an effect only
 when you give a functional SDC.
 
-The hold margin covers only the step from estimated to extracted parasitics,
-since the prediction, the links view and sign-off all take the test clock's
-hold uncertainty off. It is the largest drop, over every chain link of the
-full-size packet buffer, from the predicted link hold slack to the signed-off
-link hold slack, rounded up to the next 0.01 ns. FIGURES-PENDING: the margin of
-FIGURES-PENDING ns covers a largest drop of FIGURES-PENDING ns over
-FIGURES-PENDING links at the fast corner, where the mean drop is
-FIGURES-PENDING ns. The ``hold_margin`` record is required, and the engine
-rejects a setup without it rather than assume 0 ns, which would leave no
-allowance for extraction.
+The hold margin covers only the step from the links view, which OpenSTA times
+with placement parasitics, to the routed and extracted block that sign-off
+times. Both include the shift SDC's clock uncertainty, and the reorder takes it
+off its own prediction, so the margin holds no allowance for it. Derive the
+margin from a finished full-size run of your block with
+``scripts/hold_compare/hold_compare.sh``, which lists every chain link with its
+hold slack at the hold-cell step (planned cells included) beside its signed-off
+hold slack at the fast corner in shift mode. Take the largest optimistic error
+(predicted less signed-off slack) over the flop-to-flop links and the links
+into lockup latches, and round it up to the next 0.01 ns. Use the largest
+error rather than the mean plus a multiple of the standard deviation, because
+the errors have a long tail. On the packet buffer's run at 22f8daa the 5,919
+such links had a mean error of +1.9 ps, a standard deviation of 4.6 ps and a
+largest error of 58.4 ps, so the margin is 0.06 ns. Links from scan-in ports,
+into scan-out ports and out of lockup latches are not covered by it: their
+errors reached 445, 255 and 197 ps there, all on links with ample slack, and
+their cause has not been shown. Sign-off's shift timing covers them. The
+``hold_margin`` record is required, and the engine rejects a setup without it
+rather than assume 0 ns.
 
 Measurement
 -----------

@@ -189,10 +189,21 @@ common-path pessimism removal. The file holds both corners.
    * - ``wire``
      - corner res_per_um cap_per_um
      - the signal wire model of the session (ohm and fF per micron)
+   * - ``uncertainty``
+     - corner setup hold
+     - the test clock's setup and hold uncertainty, as OpenSTA holds them
+       after reading the SDC. Every corner has exactly one record
    * - ``link``
      - corner from_inst from_pin to_inst to_pin hold_slack setup_slack
      - only in a links view: the slack of each chain link after the reorder, as
        OpenSTA reports it; a port end is written as ``PIN port_name``
+
+The reorder subtracts the slow corner's setup uncertainty and the fast corner's
+hold uncertainty from the slacks that it predicts from arrivals and Liberty
+figures. Link slacks come from OpenSTA's paths and already include the
+uncertainty, so the hold-cell planner uses them as they are. The export refuses
+an SDC that sets an uncertainty at a pin or from the test clock to itself,
+because one pair of figures per corner cannot describe it.
 
 Slack view
 ----------

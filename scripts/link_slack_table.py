@@ -278,6 +278,7 @@ class TimingView:
         self.elements = {}
         self.liberty = []
         self.cap_per_um = None
+        self.hold_uncertainty = None
         corner = None
         lines = read_lines(path, 'clutha-timing 1')
         for line_number, line in enumerate(lines[1:], 2):
@@ -305,6 +306,8 @@ class TimingView:
                 self.elements[plain(fields[2])] = [number(v, path, line_number) for v in fields[3:7]]
             elif fields[0] == 'wire' and len(fields) == 4 and fields[1] == corner:
                 self.cap_per_um = number(fields[3], path, line_number)
+            elif fields[0] == 'uncertainty' and len(fields) == 4 and fields[1] == corner:
+                self.hold_uncertainty = number(fields[3], path, line_number)
         self.parent = []
         for label, parent in zip(self.nodes, self.parent_label):
             if parent is not None and parent not in self.index:
@@ -315,6 +318,8 @@ class TimingView:
             raise CheckError(f'{path}: no {corner} arrival at {missing[0]} and {len(missing) - 1} more tree pins')
         if not self.liberty:
             raise CheckError(f'{path}: no Liberty file for corner {corner}')
+        if self.hold_uncertainty is None:
+            raise CheckError(f'{path}: no uncertainty record for corner {corner}')
 
 
 def read_library(paths):
@@ -645,7 +650,8 @@ def main():
                 credit = 0.0 if common < 0 else clock.late[common] - clock.early[common]
                 row['length_um'] = length / reorder_design.dbu
                 row['predicted'] = (clock.early[launch] + timing.elements[source[0]][0] + length * wire_per_dbu
-                                    - clock.late[capture] - timing.elements[target[0]][3] + credit)
+                                    - clock.late[capture] - timing.elements[target[0]][3] + credit
+                                    - timing.hold_uncertainty)
             key = link_key(link)
             if key not in links_view:
                 raise CheckError(f'{links_view_path}: no {timing.corner} link {pin_name(source)} -> {pin_name(target)}')

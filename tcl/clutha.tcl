@@ -1462,6 +1462,7 @@ proc clutha::timing_corner {request} {
   set clock [find_test_clock [dict get $request test_clock]]
   set port [get_full_name [lindex [get_property $clock sources] 0]]
   lappend lines "clock [get_name $clock] $port [format %.4f [expr {[$clock period] * 1e9}]]"
+  lappend lines "uncertainty $corner [clock_uncertainty [get_name $clock] [file rootname [dict get $request out]].sdc]"
 
   # Walk the tree and write arrivals
   set tree [clock_tree $clock $port]
@@ -1517,6 +1518,79 @@ proc clutha::find_test_clock {port} {
     }
   }
   fail "no clock in the SDC has the source port $port"
+}
+
+# Setup and hold uncertainty of a clock, read back from the SDC that the timer writes of its own state.
+# The timing view carries one pair per corner, so an uncertainty between the clock and itself or at a pin is refused.
+proc clutha::clock_uncertainty {clock file} {
+  # Collect every set_clock_uncertainty of the timer's own SDC
+  write_sdc -no_timestamp -digits 6 $file
+  set reader [interp create -safe]
+  $reader eval {
+    set found {}
+    proc unknown {args} {}
+    proc set_clock_uncertainty {args} {
+      lappend ::found $args
+    }
+  }
+  foreach kind {clocks pins ports} {
+    $reader eval [list proc get_$kind {args} "list $kind \[lindex \$args end\]"]
+  }
+  if {[catch {$reader invokehidden source $file} message]} {
+    interp delete $reader
+    fail "cannot read back the SDC written to $file: $message"
+  }
+  set commands [$reader eval {set found}]
+  interp delete $reader
+
+  # Take the clock's own figures and refuse the forms that the view cannot carry
+  set value(setup) 0.0
+  set value(hold) 0.0
+  foreach arguments $commands {
+    set sides {}
+    set ends {}
+    set rest {}
+    for {set i 0} {$i < [llength $arguments]} {incr i} {
+      set word [lindex $arguments $i]
+      switch -- $word {
+        -setup - -hold {
+          lappend sides [string range $word 1 end]
+        }
+        -from - -rise_from - -fall_from - -to - -rise_to - -fall_to {
+          lappend ends [lindex $arguments [incr i]]
+        }
+        default {
+          lappend rest $word
+        }
+      }
+    }
+    if {[llength $sides] == 0} {
+      set sides {setup hold}
+    }
+    set text "set_clock_uncertainty [join $arguments]"
+    if {[llength $ends] > 0} {
+      if {[llength [lsearch -all -exact -not $ends [list clocks $clock]]] == 0} {
+        fail "the SDC sets an uncertainty from clock $clock to itself ($text), which the timing view cannot carry"
+      }
+      continue
+    }
+    if {[llength $rest] != 2 || ![string is double -strict [lindex $rest 0]]} {
+      fail "cannot read '$text' in the SDC written to $file"
+    }
+    lassign $rest number object
+    if {[llength $object] == 2 && [lindex $object 0] eq "clocks"} {
+      set object [lindex $object 1]
+    } elseif {[llength $object] != 1} {
+      fail "the SDC sets a clock uncertainty on $object ($text), which the timing view cannot carry"
+    }
+    if {$object ne $clock} {
+      continue
+    }
+    foreach side $sides {
+      set value($side) [sta::time_ui_sta $number]
+    }
+  }
+  return "[ns $value(setup)] [ns $value(hold)]"
 }
 
 # Database name of an STA pin: inst/pin or the port name

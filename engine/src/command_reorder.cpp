@@ -109,6 +109,8 @@ int command_reorder(const Options& options) {
   reorder.wire_delay_per_dbu_fast = wire_delay_per_dbu(*session, timing, timing.fast, context);
   reorder.wire_delay_per_dbu_slow = wire_delay_per_dbu(*session, timing, timing.slow, context);
   reorder.period = timing.period;
+  reorder.setup_uncertainty = timing.corners[timing.slow].setup_uncertainty;
+  reorder.hold_uncertainty = timing.corners[timing.fast].hold_uncertainty;
   reorder.hold_margin = setup.hold_margin;
 
   // A hold cell costs about one average link of wire, since it adds a cell and a second connection
@@ -240,6 +242,8 @@ int command_reorder(const Options& options) {
   overview.add({"links reconnected", std::to_string(changed)});
   overview.add({"flops moved between chains", std::to_string(moved)});
   overview.add({"hold margin (ns)", format_fixed(setup.hold_margin, 3)});
+  overview.add({"clock uncertainty setup slow, hold fast (ns)", format_fixed(reorder.setup_uncertainty, 3) + ", " +
+                                                                 format_fixed(reorder.hold_uncertainty, 3)});
   overview.add({"wire delay fast, slow (ps/um)", format_fixed(reorder.wire_delay_per_dbu_fast * dbu * 1000, 4) + ", " +
                                                     format_fixed(reorder.wire_delay_per_dbu_slow * dbu * 1000, 4)});
   overview.add({"hold cell cost (um of wire)", format_fixed(reorder.hold_cell_cost / dbu, 1)});

@@ -134,6 +134,8 @@ struct ReorderInput {
   double wire_delay_per_dbu_fast = 0;
   double wire_delay_per_dbu_slow = 0;
   double period = 0;
+  double setup_uncertainty = 0;       // test clock, slow corner
+  double hold_uncertainty = 0;        // test clock, fast corner
   double hold_margin = 0;
   double hold_cell_cost = 0;          // in DBU of wire, per predicted hold cell
 };

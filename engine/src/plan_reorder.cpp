@@ -104,7 +104,7 @@ struct Model {
     const ElementTiming& t = input.fast_timing[to];
     const ClockTree& tree = input.fast;
     double arrival = tree.early[f.clock_node] + f.clk_to_q_min + double(wire) * input.wire_delay_per_dbu_fast;
-    double required = tree.late[t.clock_node] + t.hold;
+    double required = tree.late[t.clock_node] + t.hold + input.hold_uncertainty;
     return arrival - required + credit(tree, fast_depth, f.clock_node, t.clock_node);
   }
 
@@ -113,7 +113,7 @@ struct Model {
     const ElementTiming& t = input.slow_timing[to];
     const ClockTree& tree = input.slow;
     double arrival = tree.late[f.clock_node] + f.clk_to_q_max + double(wire) * input.wire_delay_per_dbu_slow;
-    double required = input.period + tree.early[t.clock_node] - t.setup;
+    double required = input.period + tree.early[t.clock_node] - t.setup - input.setup_uncertainty;
     return required - arrival + credit(tree, slow_depth, f.clock_node, t.clock_node);
   }
 
@@ -206,7 +206,7 @@ double predicted_hold_slack(const ReorderInput& input, int from, int to, const D
   const ClockTree& tree = input.fast;
   int64_t wire = distance.distance(input.base->elements[from].position, input.base->elements[to].position);
   double arrival = tree.early[f.clock_node] + f.clk_to_q_min + double(wire) * input.wire_delay_per_dbu_fast;
-  double required = tree.late[t.clock_node] + t.hold;
+  double required = tree.late[t.clock_node] + t.hold + input.hold_uncertainty;
   int common = common_node(tree, f.clock_node, t.clock_node, nullptr);
   double credit = common < 0 ? 0.0 : tree.late[common] - tree.early[common];
   return arrival - required + credit;

@@ -69,6 +69,9 @@ TimingView read_timing(const std::string& path, bool load_liberty) {
     } else if (key == "wire") {
       count(4);
       later.push_back({line, f});
+    } else if (key == "uncertainty") {
+      count(4);
+      later.push_back({line, f});
     } else if (key == "link") {
       count(8);
       later.push_back({line, f});
@@ -144,6 +147,12 @@ TimingView read_timing(const std::string& path, bool load_liberty) {
       c.cap_per_um = number(raw.line, f[3]);
       if (c.res_per_um < 0 || c.cap_per_um < 0) fail_at(path, raw.line, "negative wire parameter");
       c.has_wire = true;
+    } else if (f[0] == "uncertainty") {
+      auto& c = view.corners[corner];
+      if (c.has_uncertainty) fail_at(path, raw.line, "second uncertainty record for corner '" + f[1] + "'");
+      c.setup_uncertainty = number(raw.line, f[2]);
+      c.hold_uncertainty = number(raw.line, f[3]);
+      c.has_uncertainty = true;
     } else if (f[0] == "link") {
       TimingView::Link link;
       link.corner = corner;
@@ -157,6 +166,10 @@ TimingView read_timing(const std::string& path, bool load_liberty) {
       view.links.push_back(link);
     }
   }
+
+  // Require the clock uncertainty, which the predicted slacks must include as OpenSTA's do
+  for (const auto& corner : view.corners)
+    if (!corner.has_uncertainty) fail_at(path, corner.line, "corner '" + corner.name + "' has no uncertainty record");
 
   if (load_liberty) {
     for (auto& corner : view.corners) {

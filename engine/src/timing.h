@@ -21,6 +21,8 @@ struct TimingView {
     std::shared_ptr<Liberty> liberty;
     bool has_wire = false;
     double res_per_um = 0, cap_per_um = 0;
+    bool has_uncertainty = false;
+    double setup_uncertainty = 0, hold_uncertainty = 0;  // the test clock's, as in the SDC
   };
   struct Node {
     std::string pin;  // inst/pin or a port

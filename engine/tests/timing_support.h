@@ -54,7 +54,8 @@ inline std::string number(double value) {
 // Timing view for both corners. Each sink's clock comes later by skew[inst] ns, so the
 // order that the test picks decides which links miss hold.
 inline std::string timing_view(const View& view, const std::vector<cli::DefChain>& segments,
-                               const std::map<std::string, double>& skew, const std::string& home) {
+                               const std::map<std::string, double>& skew, const std::string& home,
+                               double setup_uncertainty = 0, double hold_uncertainty = 0) {
   std::vector<std::string> lines = {"clutha-timing 1", "corner fast fast", "corner slow slow",
                                     "liberty fast " + home + "/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
                                     "liberty slow " + home + "/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
@@ -83,6 +84,8 @@ inline std::string timing_view(const View& view, const std::vector<cli::DefChain
   }
   lines.push_back("wire fast 0.1200 0.1700");
   lines.push_back("wire slow 0.1500 0.1900");
+  for (const char* corner : {"fast", "slow"})
+    lines.push_back(std::string("uncertainty ") + corner + " " + number(setup_uncertainty) + " " + number(hold_uncertainty));
   return cli::join_lines(lines);
 }
 

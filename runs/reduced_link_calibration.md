@@ -145,3 +145,12 @@ those recomputed from the flow's views. Sign-off's
 timing group failed in functional mode (-1.004 ns setup at the slow corner from
 `clutha_lockup_0_4/Q` to `u_ingress_fifo.storage[5][5]` `SCD`), which this run
 does not address.
+
+## Superseded
+
+The margin is now derived from the full-size packet buffer, with the test
+clock's uncertainty taken out of the reorder's prediction: 0.06 ns, from the
+largest optimistic error over 5,919 flop-to-flop and latch links of the run at
+22f8daa (user guide, Setup file). The scan-out links that set 0.10 ns here are
+no longer covered by the margin, because their errors at full size reached
+255 ps on links with ample slack. Sign-off's shift timing covers them.

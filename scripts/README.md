@@ -140,6 +140,34 @@ Because the proof ignores clocks, the script also traces the clock pin of every
 register in both netlists back through buffers and inverters and requires the
 same source and polarity.
 
+## Hold comparison
+
+The comparison measures how well the hold-cell step's slacks foresee sign-off,
+so that the setup's `hold_margin` can be set from a finished full-size run. It
+is a measurement with no verdict. It runs on the clutha variant's results and
+the sign-off of the same `6_final.odb`:
+
+    bash scripts/hold_compare/hold_compare.sh --block packet_buffer [--build build]
+    bash scripts/hold_compare/hold_compare.sh --results DIR --signoff DIR --out DIR
+
+For every chain link of `clutha_reorder/scan.def`, the predicted hold slack is
+the fast-corner slack of the links view (`clutha_holdfix.views/links.txt`) plus
+the fast delays of the cells that `clutha_holdfix/holdfix.rpt` planned on that
+link. The signed-off slack is the worst hold slack at the link's receiving pin
+in sign-off's facts file (`timing/shift/fast_*/sta.tsv`), which must start at
+the link's launcher. Both slacks come from OpenSTA and include the clock
+uncertainty. The error is the predicted less the signed-off slack, so a
+positive error is an optimistic prediction. A link whose cells in the final
+netlist differ from those at the hold-cell step plus the planned ones (a cell
+of the flow's repair, say) is marked and left out of the second set of figures.
+
+The script writes `hold_compare.csv` and `summary.json` and prints the mean,
+standard deviation and worst optimism of the error for all links, for the
+unchanged links and for each kind of link. It exits with status 2 when a file
+is missing, a line does not parse, the facts file has no end record, the links
+view is short of a link at either corner, a link has no endpoint in the facts
+file or its worst path starts elsewhere, or sign-off timed another database.
+
 ## Undriven inputs
 
     bash scripts/undriven.sh --odb 6_final.odb [--allow 'INST/PIN']...
