@@ -3,6 +3,7 @@
 BUILD   ?= build
 JOBS    ?= 8
 BLOCK   ?= packet_buffer
+NOISE   ?= 0
 export CLUTHA_BIN := $(abspath $(BUILD))/engine/clutha
 
 .PHONY: engine test test-engine test-tcl test-checks ci-block ci baseline full clean-engine
@@ -34,12 +35,13 @@ ci:
 	bash tests/run_suites.sh engine tcl checks smoke block faults
 
 # full-size runs, outside CI
-# full builds the shared placement, the baseline, the clutha variant and two rerun-noise variants, then judges and signs them off
+# full builds the shared placement, then the baseline, the clutha variant and the clutha stitch without the reorder, judges and signs them off
+# NOISE=1 adds the two rerun-noise variants, which are signed off for timing
 baseline: engine
 	bash flow/run_block.sh $(BLOCK) stock
 
 full: engine
-	bash flow/full_block.sh $(BLOCK)
+	NOISE=$(NOISE) bash flow/full_block.sh $(BLOCK)
 
 clean-engine:
 	rm -rf $(BUILD)/engine

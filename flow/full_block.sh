@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Full-size block runs
 #
-# Usage: flow/full_block.sh BLOCK
+# Usage: [NOISE=1] flow/full_block.sh BLOCK
 #
 # Builds the shared placement, then the stock baseline, the clutha variant and
-# two rerun-noise variants side by side, judges the stock and clutha variants,
-# and signs off all four. Logs go to build/BLOCK/full/.
+# the clutha stitch without the reorder (clutha_noreorder) side by side, with
+# the two rerun-noise variants as well when NOISE=1. Judges the three, counts
+# their hold cells on chain links and signs off every variant built. Logs go to
+# build/BLOCK/full/.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -24,12 +26,14 @@ status=0
 echo "full_block: $block shared stages started $(date +%H:%M:%S)"
 bash flow/run_block.sh "$block" stock place || { echo "full_block: shared stages FAILED" >&2; exit 1; }
 
-# Run the variants side by side, the judged pair with a core more
-variants="stock clutha stock_r1 stock_r2"
+# Run the variants side by side. Rerun noise is measured once, when the block is frozen, and read from the freeze record, so the noise reruns come only when asked
+compared="stock clutha clutha_noreorder"
+variants=$compared
+[ "${NOISE:-0}" = 1 ] && variants="$variants stock_r1 stock_r2"
+count=$(wc -w <<<"$variants")
 declare -A jobs
 for variant in $variants; do
-  share=$(( (cores - 2) / 4 ))
-  case $variant in stock|clutha) share=$((share + 1)) ;; esac
+  share=$(( cores / count ))
   [ $share -ge 1 ] || share=1
   NUM_CORES=$share bash flow/run_block.sh "$block" "$variant" >"$log_dir/$variant.log" 2>&1 &
   jobs[$variant]=$!
@@ -47,7 +51,7 @@ for variant in $variants; do
   fi
 done
 
-# Sign off: the judged pair in full but for the bench groups, the reruns for timing
+# Sign off the judged pair in full but for the bench groups, clutha_noreorder for timing and cell area, and the reruns for timing
 checks_full=timing,layout,decks,logic
 declare -A signoffs
 for variant in $built; do
@@ -55,6 +59,7 @@ for variant in $built; do
   only=timing
   case $variant in
     clutha) stitcher=clutha; only=$checks_full ;;
+    clutha_noreorder) stitcher=clutha; only=timing,placement ;;
     stock) only=$checks_full ;;
   esac
   signoff run "signoff/$block.toml" -D variant=$variant -D stitcher=$stitcher --only $only \
@@ -63,21 +68,22 @@ for variant in $built; do
   echo "full_block: sign-off of $block/$variant started ($only)"
 done
 
-# Judge the stock and clutha variants meanwhile; the stock stitcher is expected to fail balance and the flush
-for variant in stock clutha; do
+# Judge meanwhile. The stock stitcher is expected to fail balance and the flush
+for variant in $compared; do
   [[ " $built " == *" $variant "* ]] || continue
   if bash flow/judge_block.sh "$block" "$variant" >"$log_dir/judge_$variant.log" 2>&1; then
     echo "full_block: judge of $block/$variant passed"
   else
     echo "full_block: judge of $block/$variant failed, see $log_dir/judge_$variant.log"
-    [ "$variant" = clutha ] && status=1
+    [ "$variant" = stock ] || status=1
   fi
 done
 
 # Count hold cells on chain links
-for variant in stock clutha; do
+for variant in $compared; do
   [[ " $built " == *" $variant "* ]] || continue
-  LINK_HOLD_ODB=build/$block/results/ihp-sg13g2/$block/$variant/6_final.odb \
+  setup=$(sed -n 's/^export CLUTHA_SETUP="\(.*\)"$/\1/p' "build/$block/objects/ihp-sg13g2/$block/$variant/vars.sh")
+  CLUTHA_SETUP=$setup LINK_HOLD_ODB=build/$block/results/ihp-sg13g2/$block/$variant/6_final.odb \
     openroad -exit -no_init flow/link_hold_cells.tcl >"$log_dir/hold_cells_$variant.log" 2>&1 \
     || { echo "full_block: hold-cell count of $block/$variant FAILED" >&2; status=1; }
 done
@@ -87,6 +93,6 @@ for variant in $built; do
   wait "${signoffs[$variant]}"
   echo "full_block: sign-off of $block/$variant: $(tail -1 "$log_dir/signoff_$variant.log")"
 done
-python3 flow/summarize_block.py "$block" $built >"$log_dir/summary.md" || status=1
+python3 flow/summarize_block.py "$block" $variants >"$log_dir/summary.md" || status=1
 echo "full_block: summary in $log_dir/summary.md"
 exit $status

@@ -68,9 +68,13 @@ for lib in "${macro_libs[@]}"; do
   flush_macro_args+=(--macro-liberty "$lib")
 done
 
-# Find the variant's SCANDEF
-scandef=
-[ -f "$results/$variant/4_cts.scandef" ] && scandef=$results/$variant/4_cts.scandef
+# Find the variant's SCANDEF, the reorder's or, where no reorder ran, the stitch's. The stock variants' chains are traced from the netlist instead
+case $variant in
+  clutha) scandef=$results/$variant/4_cts.scandef ;;
+  clutha_noreorder) scandef=$results/$variant/3_8_stitch.scandef ;;
+  *) scandef= ;;
+esac
+[ -z "$scandef" ] || [ -f "$scandef" ] || { echo "judge_block: missing $scandef"; exit 2; }
 if [ -n "$scandef" ]; then
   chain_source=(--scandef "$scandef")
 else

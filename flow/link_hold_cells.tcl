@@ -1,17 +1,25 @@
 # Hold cells on chain links
 #
 # Usage: openroad -exit link_hold_cells.tcl with LINK_HOLD_ODB set to a database
+# and CLUTHA_SETUP to the block's scan setup
 #
 # Counts the cells that timing repair inserted for hold (OpenROAD names them
 # hold*) and the engine's hold cells (clutha_hold*), split into those whose
-# output reaches a scan data pin (SCD of a scan flop or D of a lockup latch)
-# through buffers only, and the rest.
+# output reaches a scan data pin (SCD of a scan flop or D of a lockup latch) or
+# a scan-out port through buffers only, and the rest.
 
 read_db $::env(LINK_HOLD_ODB)
+source [file join [file dirname [file normalize [info script]]] scan_setup.tcl]
 set block [ord::get_db_block]
+set scan_out_ports [scan_setup_ports scan_out]
 
-# Tell whether a net reaches a scan data pin through buffers and hold cells only
+# Tell whether a net reaches a scan data pin or a scan-out port through buffers and hold cells only
 proc reaches_scan_pin {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $::scan_out_ports} {
+      return 1
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[[$iterm getInst] getMaster] getName]

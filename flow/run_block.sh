@@ -6,8 +6,10 @@
 # Takes BLOCK (tests/cases/*/flow/BLOCK.mk) through OpenROAD-flow-scripts to a
 # placed database that every variant shares, then the VARIANT from a copy of
 # that database through stitching, clock tree, routing and fill. The variants
-# are stock (the stock stitcher), clutha, and stock_rN, a rerun of stock whose
-# chains are rotated by N over the scan port pairs to measure rerun noise.
+# are stock (the stock stitcher), clutha, clutha_noreorder (the clutha stitch
+# with shift hold left to the flow's own repair), and stock_rN, a rerun of
+# stock whose chains are rotated by N over the scan port pairs to measure
+# rerun noise.
 # A stage is redone only when the key of what it reads has changed (see
 # stage_key.tcl). Every stage's database stays under build/BLOCK.
 set -euo pipefail
@@ -29,7 +31,7 @@ last_stage=${3:-final}
 config=$(ls "$root"/tests/cases/*/flow/"$block".mk 2>/dev/null | head -1)
 [ -n "$config" ] || { echo "run_block: no flow configuration for $block" >&2; exit 2; }
 case $variant in
-  stock|clutha) ;;
+  stock|clutha|clutha_noreorder) ;;
   stock_r[0-9]*) export SCAN_PORT_ROTATION=${variant#stock_r} ;;
   *) echo "run_block: unknown variant $variant" >&2; exit 2 ;;
 esac
@@ -146,12 +148,14 @@ stage branch "$variant" branch "3_7_branch.odb 3_7_branch.sdc" "$base/3_place.od
   branch
 
 # Stitch
-if [ "$variant" = clutha ]; then
+stitch_ignored=
+if [ "$variant" = clutha ] || [ "$variant" = clutha_noreorder ]; then
   stitch_script=$root/flow/stitch_clutha.tcl
   stitch_inputs="$own/3_7_branch.odb $own/3_7_branch.sdc $root/flow/stitch_clutha.tcl $root/flow/after_stitch.tcl $root/flow/scan_setup.tcl $root/flow/dont_touch.tcl $root/tcl/clutha.tcl $CLUTHA_BIN"
 else
   stitch_script=$root/flow/stitch_stock.tcl
   stitch_inputs="$own/3_7_branch.odb $own/3_7_branch.sdc $root/flow/stitch_stock.tcl $root/flow/after_stitch.tcl $root/flow/scan_setup.tcl $root/flow/dont_touch.tcl"
+  stitch_ignored=FUNC_SDC
 fi
 stitch() {
   orfs "$variant" run RUN_SCRIPT="$stitch_script" RUN_LOG_NAME_STEM=3_8_stitch
@@ -159,15 +163,15 @@ stitch() {
   cp "$own/3_8_stitch.odb" "$own/3_place.odb"
   cp "$own/3_7_branch.sdc" "$own/3_place.sdc"
 }
-stage stitch "$variant" stitch "3_8_stitch.odb 3_place.odb 3_place.sdc" "$stitch_inputs" "" \
+stage stitch "$variant" stitch "3_8_stitch.odb 3_8_stitch.scandef 3_place.odb 3_place.sdc" "$stitch_inputs" "$stitch_ignored" \
   stitch
 [ "$last_stage" = stitch ] && exit 0
 
-# Clock tree, with the clutha reorder and hold cells in its post hook
+# Clock tree, with the clutha reorder and hold cells in its post hook for the clutha variant alone
 cts_inputs="$own/3_place.odb $own/3_place.sdc"
-cts_ignored=SHIFT_SDC
+cts_ignored="SHIFT_SDC FUNC_SDC"
 if [ "$variant" = clutha ]; then
-  cts_inputs="$cts_inputs $root/tcl/clutha.tcl $CLUTHA_BIN"
+  cts_inputs="$cts_inputs $root/tcl/clutha.tcl $root/flow/clutha_after_tree.tcl $CLUTHA_BIN"
   cts_ignored=
 fi
 stage cts "$variant" cts "4_cts.odb 4_cts.sdc" "$cts_inputs" "$cts_ignored" \

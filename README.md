@@ -38,11 +38,17 @@ equivalence with the pre-stitch netlist, the undriven-input check and scan
 wirelength. `make test` runs the first three suites alone.
 
 Full-size runs are outside CI. `make full BLOCK=packet_buffer` builds the
-shared placement, then the stock baseline, the clutha variant and two
-rerun-noise variants side by side from that one placed database, judges the
-baseline and the clutha variant, signs all four off and writes a summary to
-`build/packet_buffer/full/summary.md`. It takes about two and a quarter hours on
-15 cores. One variant is signed off by hand with
+shared placement, then the stock baseline, the clutha variant and the clutha
+stitch without the reorder (`clutha_noreorder`, whose shift hold is left to the
+flow's own repair) side by side from that one placed database. It judges all
+three and counts their hold cells on chain links, signs off the baseline and
+the clutha variant in full and `clutha_noreorder` for timing and cell area, and
+writes a summary to `build/packet_buffer/full/summary.md`. `make full NOISE=1`
+adds the two rerun-noise variants, signed off for timing. They are needed only
+when a block is frozen, and otherwise the rerun noise comes from the run record
+"Packet buffer rerun noise". The last full run, with the noise variants and
+without `clutha_noreorder`, took about two and a quarter hours on 15 cores.
+One variant is signed off by hand with
 `signoff run signoff/packet_buffer.toml -D variant=clutha -D stitcher=clutha`.
 Every stage's database stays under `build/`, and a stage is redone only when
 the content of its inputs changes.
