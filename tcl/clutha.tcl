@@ -121,6 +121,26 @@ proc clutha::loaded_liberty_files {} {
 
 # Design view
 
+# Records of one kind, sorted on their first field
+proc clutha::sorted_records {kind entries} {
+  set records {}
+  foreach entry [lsort -index 0 $entries] {
+    lappend records "$kind [join $entry { }]"
+  }
+  return $records
+}
+
+# Comma-separated names of the flags that are set, or - for none
+proc clutha::flag_field {flags} {
+  set names {}
+  foreach {set name} $flags {
+    if {$set} {
+      lappend names $name
+    }
+  }
+  return [expr {[llength $names] > 0 ? [join $names ,] : "-"}]
+}
+
 proc clutha::export_design {file} {
   set block [current_block]
   set lines [list "clutha-design 1"]
@@ -177,9 +197,7 @@ proc clutha::export_design {file} {
       set use [expr {$sig_type eq "CLOCK" ? "clock" : "signal"}]
       lappend pins [list [$mterm getName] [lowercase_direction [$mterm getIoType]] $use]
     }
-    foreach pin [lsort -index 0 $pins] {
-      lappend lines "mterm $name [join $pin { }]"
-    }
+    lappend lines {*}[sorted_records "mterm $name" $pins]
   }
 
   # Write signal nets
@@ -188,21 +206,9 @@ proc clutha::export_design {file} {
     if {[is_supply [$net getSigType]]} {
       continue
     }
-    set flags {}
-    if {[$net isDoNotTouch]} {
-      lappend flags dont_touch
-    }
-    if {[$net isSpecial]} {
-      lappend flags special
-    }
-    if {$flags eq ""} {
-      set flags -
-    }
-    lappend net_lines [list [$net getName] [join $flags ,]]
+    lappend net_lines [list [$net getName] [flag_field [list [$net isDoNotTouch] dont_touch [$net isSpecial] special]]]
   }
-  foreach entry [lsort -index 0 $net_lines] {
-    lappend lines "net [join $entry { }]"
-  }
+  lappend lines {*}[sorted_records net $net_lines]
 
   # Write ports with pin-shape centres. Supply ports are left out, as supply nets are.
   set port_lines {}
@@ -227,30 +233,16 @@ proc clutha::export_design {file} {
     set net_name [expr {[is_null $net] ? "-" : [$net getName]}]
     lappend port_lines [list [$bterm getName] [lowercase_direction [$bterm getIoType]] $x $y $net_name]
   }
-  foreach entry [lsort -index 0 $port_lines] {
-    lappend lines "port [join $entry { }]"
-  }
+  lappend lines {*}[sorted_records port $port_lines]
 
   # Write instances
   foreach name $inst_names {
     set inst $insts($name)
     set master [$inst getMaster]
     set box [$inst getBBox]
-    set flags {}
-    if {[$inst isDoNotTouch]} {
-      lappend flags dont_touch
-    }
-    if {[$master isBlock]} {
-      lappend flags macro
-    }
-    if {[$inst isFixed]} {
-      lappend flags fixed
-    }
-    if {$flags eq ""} {
-      set flags -
-    }
+    set flags [flag_field [list [$inst isDoNotTouch] dont_touch [$master isBlock] macro [$inst isFixed] fixed]]
     lappend lines "inst $name [$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]\
-      [$inst getOrient] [placement_status $inst] [join $flags ,]"
+      [$inst getOrient] [placement_status $inst] $flags"
   }
 
   # Write halos and placement blockages
@@ -282,9 +274,7 @@ proc clutha::export_design {file} {
       }
       lappend pins [list [$mterm getName] [$net getName]]
     }
-    foreach pin [lsort -index 0 $pins] {
-      lappend lines "conn $name [join $pin { }]"
-    }
+    lappend lines {*}[sorted_records "conn $name" $pins]
   }
 
   write_lines $file $lines
@@ -522,13 +512,7 @@ proc clutha::check_changes {block changes} {
           if {[state_pin_net $block pin_state $name $pin] ne ""} {
             set reason "pin $name/$pin is already connected to\
               [state_pin_net $block pin_state $name $pin]"
-          } elseif {![state_net_exists $block net_state $net]} {
-            set reason "net $net does not exist"
-          } elseif {[state_net_supply $block $net]} {
-            set reason "net $net is a supply net"
-          } elseif {[state_net_protected $block $net] ne ""} {
-            set reason [state_net_protected $block $net]
-          } else {
+          } elseif {[set reason [state_net_refusal $block net_state $net]] eq ""} {
             state_count_terms $block net_terms $net
             incr net_terms($net)
             set pin_state($name/$pin) $net
@@ -540,13 +524,7 @@ proc clutha::check_changes {block changes} {
         set bterm [$block findBTerm $port]
         if {[is_null $bterm]} {
           set reason "port $port does not exist"
-        } elseif {![state_net_exists $block net_state $net]} {
-          set reason "net $net does not exist"
-        } elseif {[state_net_supply $block $net]} {
-          set reason "net $net is a supply net"
-        } elseif {[state_net_protected $block $net] ne ""} {
-          set reason [state_net_protected $block $net]
-        } else {
+        } elseif {[set reason [state_net_refusal $block net_state $net]] eq ""} {
           if {[info exists port_state($port)]} {
             set old $port_state($port)
           } else {
@@ -660,6 +638,18 @@ proc clutha::state_net_exists {block state_var net} {
     return [expr {$state($net) ne "removed"}]
   }
   return [expr {![is_null [$block findNet $net]]}]
+}
+
+# Why a new connection to a net is refused, or "" when it may be made
+proc clutha::state_net_refusal {block state_var net} {
+  upvar 1 $state_var state
+  if {![state_net_exists $block state $net]} {
+    return "net $net does not exist"
+  }
+  if {[state_net_supply $block $net]} {
+    return "net $net is a supply net"
+  }
+  return [state_net_protected $block $net]
 }
 
 proc clutha::state_net_supply {block net} {
@@ -1361,16 +1351,20 @@ proc clutha::export_slack {file args} {
   return $file
 }
 
-proc clutha::slack_corner {request} {
+# Loads one corner's Liberty files, the database and the SDC into this process, with the sign-off derates and
+# parasitics from the SPEF or from placement
+proc clutha::load_corner {request tree_built propagated} {
   variable early_derate
   variable late_derate
-  set corner [dict get $request corner]
   foreach lib [dict get $request libs] {
     read_liberty $lib
   }
   read_db [dict get $request odb]
-  set ::clock_tree_built [dict get $request tree_built]
+  set ::clock_tree_built $tree_built
   read_sdc [dict get $request sdc]
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+  }
   set_timing_derate -early $early_derate
   set_timing_derate -late $late_derate
   sta::set_crpr_enabled 1
@@ -1381,6 +1375,11 @@ proc clutha::slack_corner {request} {
     estimate_parasitics -placement
   }
   sta::find_timing
+}
+
+proc clutha::slack_corner {request} {
+  set corner [dict get $request corner]
+  load_corner $request [dict get $request tree_built] 0
 
   # Worst slack of the corner, in ns, then each register's worst output slack
   set worst [sta::worst_slack_cmd max]
@@ -1428,30 +1427,10 @@ proc clutha::copy_output {channel log corner} {
 # Corner process
 
 proc clutha::timing_corner {request} {
-  variable early_derate
-  variable late_derate
   set corner [dict get $request corner]
 
-  # Load this corner only
-  foreach lib [dict get $request libs] {
-    read_liberty $lib
-  }
-  read_db [dict get $request odb]
-
   # Read the SDC as after the clock tree, since timing is exported only then. Port budgets that count from the mean clock arrival need this, or scan-port links are timed from the ideal clock
-  set ::clock_tree_built 1
-  read_sdc [dict get $request sdc]
-  set_propagated_clock [all_clocks]
-  set_timing_derate -early $early_derate
-  set_timing_derate -late $late_derate
-  sta::set_crpr_enabled 1
-  source [dict get $request rc_script]
-  if {[dict get $request spef] ne ""} {
-    read_spef [dict get $request spef]
-  } else {
-    estimate_parasitics -placement
-  }
-  sta::find_timing
+  load_corner $request 1 1
 
   set lines [list "clutha-corner 1"]
   foreach lib [dict get $request libs] {
