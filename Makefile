@@ -30,9 +30,10 @@ test:
 ci-block: engine
 	bash flow/run_block.sh packet_buffer_reduced clutha
 	bash flow/judge_block.sh packet_buffer_reduced clutha
+	bash flow/shift_timing.sh packet_buffer_reduced clutha
 
 ci:
-	bash tests/run_suites.sh engine tcl checks smoke block faults
+	bash tests/run_suites.sh engine tcl checks smoke block shift faults
 
 # full-size runs, outside CI
 # full builds the shared placement, then the baseline, the clutha variant and the clutha stitch without the reorder, judges and signs them off

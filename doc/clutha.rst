@@ -1493,6 +1493,34 @@ a crash or a time-out) fails.
      - a check of the final netlist
      - each cell input is driven
 
+In CI the routed reduced packet buffer is timed in shift mode by
+``flow/shift_timing.sh``. It runs sign-off's timing checks on the final
+database::
+
+    signoff run signoff/packet_buffer_reduced.toml -D variant=clutha -D stitcher=clutha \
+        --only timing --out build/packet_buffer_reduced/shift_timing/clutha
+
+Sign-off extracts the layout afresh and times both modes at the slow, typical
+and fast corners, and its own verdict fails on either mode. The step therefore
+reads sign-off's report and judges shift mode alone. It fails when any
+shift-mode slack item is below zero (setup, hold, recovery, removal, pulse width
+and the scan and output ports), and when extraction, the corners or the shift
+SDC's own checks fail, the 5% derate among them. Functional slack is printed but
+not judged, because the functional bar compares full-size runs with the
+baseline. A missing report, a corner without its setup or hold item, a line that
+does not parse, a report made from another database or a sign-off crash also
+fails the step. A lockup latch that borrows time shows 0 ns of setup slack at
+its ``D`` pin, so the step also prints the worst shift setup slack with the
+latches' ``D`` pins set aside. OpenSTA is not run on its own, because sign-off
+serves every case here.
+
+The step's tests (``tests/shift/run.sh``) take the first engine hold cell off
+its chain link in a copy of the routed database and time the copy in the same
+way, which must fail shift-mode hold at the fast corner on that link. The copy
+keeps both routed wires of the link and joins them with a Metal1 strap across
+the empty site, because routing the copy again takes the whole block through
+the detailed router, which takes about three minutes on the reduced block.
+
 Scan wirelength is the sum, over every chain link, of the routed wire that leads
 from the driver to the receiving scan data pin (a flop's scan input, a latch's
 ``D``, a hold cell's input on a chain, or a scan-out port) and feeds no

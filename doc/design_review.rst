@@ -79,7 +79,7 @@ First review
      - ``cli_trace`` (scan enable not 1 at one flop); shift-mode sign-off of
        the full-size packet buffer, both variants, with no violation at any
        corner (run records "Packet buffer baseline" and "Packet buffer clutha
-       run")
+       run"); shift-mode timing of the reduced block in CI
    * - 5
      - Rerun noise was taken as the spread over three placement seeds, while
        the comparison is paired on one placement and the flow after placement

@@ -28,14 +28,20 @@ the project uses and runs the test command:
 
     make ci
 
-It builds the engine and runs six suites: the engine's unit and command tests,
+It builds the engine and runs seven suites: the engine's unit and command tests,
 the Tcl-layer tests, the tests of the independent checks, the packet buffer's
 smoke test, the reduced packet buffer (two SRAMs, four chains) through stitch,
-clock tree, reorder and hold cells, routing and the judge, and the planted
-faults. The judge traces every chain with the engine in a fresh process, and
-runs the independent chain judge, the flush with its position check,
-equivalence with the pre-stitch netlist, the undriven-input check and scan
-wirelength. `make test` runs the first three suites alone.
+clock tree, reorder and hold cells, routing, the judge and shift-mode timing,
+the tests of the shift-mode timing step, and the planted faults. The judge
+traces every chain with the engine in a fresh process, and runs the independent
+chain judge, the flush with its position check, equivalence with the pre-stitch
+netlist, the undriven-input check and scan wirelength. Shift-mode timing
+(`flow/shift_timing.sh`) runs sign-off's timing checks on the routed block and
+fails on any shift-mode slack below zero at any corner. It prints the
+functional slack without judging it, because the functional bar compares
+full-size runs with the baseline. Its tests take a hold cell off a chain link
+in a copy of the routed database, which must then fail shift-mode hold.
+`make test` runs the first three suites alone.
 
 Full-size runs are outside CI. `make full BLOCK=packet_buffer` builds the
 shared placement, then the stock baseline, the clutha variant and the clutha
@@ -97,9 +103,11 @@ sign-off's DRC, LVS, routing, antenna, structure, crossings, constraint,
 equivalence (with the synthesised netlist and with the RTL), power and IR
 checks, and draw 28.3 mW on the workload at the signed-off periods.
 
-On the reduced block, `make ci` passes all six suites from a clean checkout
-in about 11 minutes, and the judge passes all six of its checks on the routed
-clutha variant.
+On the reduced block, `make ci` passes all seven suites from a fresh clone in
+19 minutes on four cores of a loaded machine, of which shift-mode timing and its
+tests take 73 s (run record "Reduced packet buffer: shift-mode timing in CI").
+The judge passes all six of its checks on the routed clutha variant, and its
+worst shift-mode hold slack is 0.053 ns, at the fast corner.
 
 The first release's bars are therefore met on the packet buffer, except
 functional timing at the typical and fast corners, which lies 13 and 5 ps
