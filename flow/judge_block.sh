@@ -5,7 +5,8 @@
 #
 # Judges a variant's final database in fresh processes: clutha trace, the
 # independent chain judge, the flush, equivalence with the pre-stitch netlist,
-# undriven inputs and scan wirelength. Results go to build/BLOCK/judge/VARIANT.
+# undriven inputs, scan wirelength and the dont-touch and register flops kept
+# from the placed database. Results go to build/BLOCK/judge/VARIANT.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -46,10 +47,19 @@ run_check() {
   fi
 }
 
-# Write the netlists, one database a process
+# Write the netlists, one database a process, each with the list of its dont-touch instances
 for pair in "prestitch:$place" "final:$final"; do
   name=${pair%%:*}
   printf 'read_db %s\nwrite_verilog %s\n' "${pair#*:}" "$out/$name.v" >"$out/$name.tcl"
+  cat >>"$out/$name.tcl" <<TCL
+set handle [open $out/$name.dont_touch w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[\$inst isDoNotTouch]} {
+    puts \$handle [\$inst getName]
+  }
+}
+close \$handle
+TCL
   openroad -exit -no_init -threads 4 "$out/$name.tcl" >"$out/$name.log" 2>&1 \
     || { echo "judge_block: cannot write the $name netlist, see $out/$name.log"; exit 2; }
 done
@@ -95,7 +105,7 @@ TCL
 fi
 
 # Judge, flush and equivalence from the netlists
-judge_args=(--netlist "$out/final.v" "${liberty_args[@]}" --setup "$setup" --dont-touch '*sync_stage*')
+judge_args=(--netlist "$out/final.v" "${liberty_args[@]}" --setup "$setup" --dont-touch-list "$out/final.dont_touch")
 [ -n "$scandef" ] && judge_args+=(--scandef "$scandef")
 run_check judge python3 "$root/scripts/judge/judge.py" "${judge_args[@]}"
 run_check flush bash "$root/scripts/flush/run_flush.sh" --out "$out/flush" --netlist "$out/final.v" --setup "$setup" \
@@ -106,6 +116,8 @@ run_check undriven bash "$root/scripts/undriven.sh" --odb "$final"
 wirelength_args=(--odb "$final" --setup "$setup" --report "$out/scan_wirelength.rpt")
 [ -n "$scandef" ] && wirelength_args+=(--scandef "$scandef")
 run_check scan_wirelength bash "$root/scripts/scan_wirelength.sh" "${wirelength_args[@]}"
+run_check kept python3 "$root/scripts/kept/kept.py" --placed "$place" --final "$final" --setup "$setup" \
+  "${liberty_args[@]}" --out "$out/kept"
 
 [ ${#names[@]} -gt 0 ] && echo "judge_block: failed checks: ${names[*]}"
 echo "judge: $passed passed, $failed failed"

@@ -34,6 +34,21 @@ def read_approved(path, eligible):
     return approved
 
 
+def read_dont_touch(path, instances):
+    """Names of the instances that carry the dont-touch flag, as the database lists them."""
+    flagged = set()
+    with open(path, encoding='utf-8') as handle:
+        for number, line in enumerate(handle, 1):
+            name = line.strip()
+            if not name:
+                continue
+            name = scandef.plain_name(name)
+            if name not in instances:
+                raise CheckError(f'{path}:{number}: dont-touch instance {name} is not in the netlist')
+            flagged.add(name)
+    return flagged
+
+
 def scan_enable_source(design, inst, pin):
     """Walk back from a pin through buffers to the driving pin; return (driver, parity)."""
     net = design.net(inst, pin)
@@ -81,9 +96,8 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--setup', required=True)
     parser.add_argument('--scandef', help='compare the traced chains with this SCANDEF')
-    parser.add_argument('--dont-touch', action='append',
-                        help='instance pattern of the flow\'s dont-touch flops, may be repeated '
-                             '(default *sync_stage*)')
+    parser.add_argument('--dont-touch-list', required=True,
+                        help='instances that carry the dont-touch flag in the judged database, one a line')
     parser.add_argument('--approved', help='file of approved omissions: instance and reason per line')
     parser.add_argument('--top')
     args = parser.parse_args()
@@ -110,16 +124,14 @@ def main():
         # Count eligible flops
         scan_cells = sorted(name for name, inst in design.netlist.instances.items()
                             if design.roles.get(inst.master) and design.roles.get(inst.master).kind == 'scan_flop')
-        dont_touch = set()
-        for pattern in args.dont_touch or ['*sync_stage*']:
-            if not any(pattern_match(pattern, n) for n in design.netlist.instances):
-                raise CheckError(f'dont-touch pattern {pattern} matches no instance')
-            dont_touch |= {n for n in scan_cells if pattern_match(pattern, n)}
+        flagged = read_dont_touch(args.dont_touch_list, design.netlist.instances)
+        dont_touch = {n for n in scan_cells if n in flagged}
         registers = {n for n in design.netlist.instances if setup.is_register(n)}
         for pattern in setup.registers:
             if not any(pattern_match(pattern, n) for n in design.netlist.instances):
                 raise CheckError(f'{args.setup}: register pattern {pattern} matches no instance')
         eligible = [n for n in scan_cells if n not in dont_touch and n not in registers]
+        progress(f'{len(flagged)} dont-touch instances in the database')
         progress(f'{len(scan_cells)} scan flops: {len(dont_touch)} dont-touch, '
                  f'{len(registers & set(scan_cells))} in the register, {len(eligible)} eligible')
         approved = read_approved(args.approved, set(eligible)) if args.approved else {}

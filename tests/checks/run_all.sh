@@ -92,11 +92,16 @@ edit() {
 }
 edit "$work/unrouted.odb" "unroute a2_qn"
 edit "$work/floating.odb" "float br4_reg SCE"
+edit "$work/buffered.odb" "buffer b_sync_stage_reg D"
+edit "$work/swapped.odb" "swap tcr_se_reg sg13g2_sdfrbp_2"
+edit "$work/reconnected.odb" "reconnect b_sync_stage_reg D a2_q"
+edit "$work/untouched.odb" "untouch b_sync_stage_reg"
+echo no_such_flop >"$work/missing.dont_touch"
 KNOWN_IN=$odb KNOWN_OUT=$work/known.odb KNOWN_EXPECT=$work/known.txt \
   openroad -no_init -no_splash -exit tests/checks/known_wires.tcl > "$work/known_wires.log" 2>&1
 
 echo "=== independent judge"
-judge=(python3 scripts/judge/judge.py --liberty "$stdcells" --setup "$setup")
+judge=(python3 scripts/judge/judge.py --liberty "$stdcells" --setup "$setup" --dont-touch-list "$work/tiny/tiny.dont_touch")
 check judge_good pass 'JUDGE PASS' "${judge[@]}" --netlist "$routed" --scandef "$scandef"
 check judge_swapped fail 'chain 1 element 5: SCANDEF has flop br4_reg' \
   "${judge[@]}" --netlist "$routed" --scandef "$work/variants/swapped.scandef"
@@ -108,8 +113,8 @@ check judge_omission fail 'eligible flop br3_reg is in no chain' \
   "${judge[@]}" --netlist "$work/variants/omitted.v" --scandef "$scandef"
 check judge_double_driven fail 'net scan_out\[0\] has several drivers' \
   "${judge[@]}" --netlist "$work/variants/double_driven.v" --scandef "$scandef"
-check judge_no_dont_touch error 'pattern \*no_such_flop\* matches no instance' \
-  "${judge[@]}" --netlist "$routed" --scandef "$scandef" --dont-touch '*no_such_flop*'
+check judge_unknown_dont_touch error 'dont-touch instance no_such_flop is not in the netlist' \
+  "${judge[@]}" --netlist "$routed" --scandef "$scandef" --dont-touch-list "$work/missing.dont_touch"
 
 echo "=== flush"
 flush=(bash scripts/flush/run_flush.sh --liberty "$stdcells" --setup "$setup" --hold rst_n=0)
@@ -142,6 +147,18 @@ echo "=== equivalence"
 equiv=(python3 scripts/equiv/equiv.py --liberty "$stdcells" --setup "$setup" --gold "$case_dir/tiny_prestitch.v")
 check equiv_good pass 'proof: proved' "${equiv[@]}" --gate "$routed" --out "$work/equiv_good"
 check equiv_moved fail 'proof: different' "${equiv[@]}" --gate "$work/variants/moved.v" --out "$work/equiv_moved"
+
+echo "=== kept dont-touch and register flops"
+kept=(python3 scripts/kept/kept.py --liberty "$stdcells" --setup "$setup" --placed "$odb")
+check kept_good pass 'KEPT PASS' "${kept[@]}" --final "$odb" --out "$work/kept_good"
+check kept_buffered pass 'KEPT PASS' "${kept[@]}" --final "$work/buffered.odb" --out "$work/kept_buffered"
+check kept_swapped fail 'tcr_se_reg changed from sg13g2_sdfrbp_1 to sg13g2_sdfrbp_2' \
+  "${kept[@]}" --final "$work/swapped.odb" --out "$work/kept_swapped"
+check kept_reconnected fail 'b_sync_stage_reg/D was driven from pin a3_reg/Q, now from pin a2_reg/Q' \
+  "${kept[@]}" --final "$work/reconnected.odb" --out "$work/kept_reconnected"
+check kept_flag_lost fail 'b_sync_stage_reg lost its dont-touch flag' \
+  "${kept[@]}" --final "$work/untouched.odb" --out "$work/kept_flag_lost"
+check kept_no_database error 'missing database' "${kept[@]}" --final "$work/no_such.odb" --out "$work/kept_missing"
 
 echo "=== undriven inputs"
 check undriven_good pass 'UNDRIVEN PASS' bash scripts/undriven.sh --odb "$odb"

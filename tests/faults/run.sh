@@ -137,14 +137,14 @@ block_check() {
       WORK_HOME="$work_home" FLOW_VARIANT=clutha "$@") >>"$log" 2>&1
   }
 
-  # Take the setup, Liberty and dont-touch patterns from the copy's own flow variables
+  # Take the setup and Liberty from the copy's own flow variables
   orfs vars || return 2
   local variables
   variables=$(FLOW_HOME=$FLOW_HOME bash -c 'source "$1" >/dev/null 2>&1
-    printf "%s\n" "$CLUTHA_SETUP" "$LIB_FILES" "$DONT_TOUCH_PATTERNS"' _ \
+    printf "%s\n" "$CLUTHA_SETUP" "$LIB_FILES"' _ \
     "$work_home/objects/ihp-sg13g2/$block/clutha/vars.sh") || return 2
-  local setup libs patterns
-  { read -r setup; read -r libs; read -r patterns; } <<<"$variables"
+  local setup libs
+  { read -r setup; read -r libs; } <<<"$variables"
   [ -n "$setup" ] && [ -n "$libs" ] || { echo "no CLUTHA_SETUP or LIB_FILES in the flow variables" >>"$log"; return 2; }
 
   # Stitch, as the flow's stitch step does
@@ -155,20 +155,16 @@ block_check() {
   # Trace in a fresh process
   echo "=== trace" >>"$log"
   orfs run RUN_SCRIPT="$copy/tests/faults/trace_block.tcl" RUN_LOG_NAME_STEM=3_9_trace
-  [ -f "$results/3_8_stitch.v" ] || return 1
+  [ -f "$results/3_8_stitch.v" ] && [ -f "$results/3_8_stitch.dont_touch" ] || return 1
 
-  # Judge the netlist on its own
+  # Judge the netlist on its own, with the dont-touch instances of its database
   echo "=== judge" >>"$log"
-  local arguments=(--netlist "$results/3_8_stitch.v" --setup "$setup" --scandef "$results/3_8_stitch.scandef")
-  local lib pattern
+  local arguments=(--netlist "$results/3_8_stitch.v" --setup "$setup" --scandef "$results/3_8_stitch.scandef"
+    --dont-touch-list "$results/3_8_stitch.dont_touch")
+  local lib
   for lib in $libs; do
     arguments+=(--liberty "$lib")
   done
-  set -f
-  for pattern in $patterns; do
-    arguments+=(--dont-touch "$pattern")
-  done
-  set +f
   timeout 600 python3 "$copy/scripts/judge/judge.py" "${arguments[@]}" >>"$log" 2>&1 || return 1
 }
 

@@ -13,5 +13,12 @@ set out $::env(RESULTS_DIR)/fault_trace
 file delete -force $out $out.views
 clutha::trace -setup $::env(CLUTHA_SETUP) -scandef $::env(RESULTS_DIR)/3_8_stitch.scandef -out $out
 
-# Write the netlist for the judge only after a clean trace
+# Write the netlist and its dont-touch instances for the judge only after a clean trace
+set handle [open $::env(RESULTS_DIR)/3_8_stitch.dont_touch w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
 write_verilog $::env(RESULTS_DIR)/3_8_stitch.v

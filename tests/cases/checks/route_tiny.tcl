@@ -42,4 +42,13 @@ detailed_route -verbose 0
 file mkdir $out_dir
 write_db $out_dir/tiny.odb
 write_verilog $out_dir/tiny.v
+
+# List the dont-touch instances for the judge
+set handle [open $out_dir/tiny.dont_touch w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
 puts "wrote $out_dir/tiny.odb"

@@ -13,6 +13,7 @@ Python parts use the standard library only, and the shared readers live in
 | scan wirelength | `bash scan_wirelength.sh` | `SCAN WIRELENGTH PASS` |
 | equivalence | `python3 equiv/equiv.py` | `EQUIV PASS` |
 | undriven inputs | `bash undriven.sh` | `UNDRIVEN PASS` |
+| kept flops | `python3 kept/kept.py` | `KEPT PASS` |
 
 | exit status | meaning |
 |---|---|
@@ -37,13 +38,16 @@ The judge counts the eligible flops in the final netlist and follows every
 chain from its scan-in port to its scan-out port.
 
     python3 scripts/judge/judge.py --netlist final.v --liberty STDCELL.lib [--liberty SRAM.lib] \
-        --setup clutha.setup [--scandef scan.def] [--dont-touch '*sync_stage*'] [--approved omissions.txt]
+        --setup clutha.setup --dont-touch-list final.dont_touch [--scandef scan.def] [--approved omissions.txt]
 
 A scan cell is any cell whose Liberty `next_state` is a two-way mux between its
 data pin and its scan pin. The eligible flops are the scan cells less those that
-a `--dont-touch` pattern names (default `*sync_stage*`, the flow's marking rule)
-and those that the setup's `register` patterns name. A pattern that matches
-nothing is an input error. The judge fails on:
+carry the dont-touch flag and those that the setup's `register` patterns name.
+The flags come from the judged database: `--dont-touch-list` names one instance
+a line, as the database names it, and `flow/judge_block.sh` writes it in the
+process that writes the netlist. A listed instance that is not in the netlist,
+or a `register` pattern that matches nothing, is an input error. The judge
+fails on:
 
 - a chain that breaks, forks or loops, or a flop whose output feeds two chain
   inputs;
@@ -167,6 +171,26 @@ unchanged links and for each kind of link. It exits with status 2 when a file
 is missing, a line does not parse, the facts file has no end record, the links
 view is short of a link at either corner, a link has no endpoint in the facts
 file or its worst path starts elsewhere, or sign-off timed another database.
+## Kept flops
+
+The check compares the placed database before the stitch with the final one,
+each dumped by `kept/dump.tcl` in a fresh `openroad` process.
+
+    python3 scripts/kept/kept.py --placed 3_7_branch.odb --final 6_final.odb --setup clutha.setup \
+        --liberty STDCELL.lib [--liberty SRAM.lib] --out DIR
+
+It follows every instance that carries the dont-touch flag in the placed
+database and every flop that the setup's `register` patterns name. Each input
+pin is traced back through buffers and inverters to the pin or port that drives
+it, and each output pin forward to every pin or port that it reaches, with the
+parity of the inverters passed. A tie cell counts by its cell, not its name,
+and cells without outputs (antenna diodes, fill) are no loads. The check fails
+when such an instance is missing from the final database, has another cell or
+has lost its flag, when an input is driven from elsewhere, or when an output
+loses a load or gains one. Only the output that the setup's `scan_enable`
+record names may gain loads, because the stitch joins the scan-enable pins to
+it. A placed database with no dont-touch instance fails too, since the flow
+always marks the synchronisers.
 
 ## Undriven inputs
 
