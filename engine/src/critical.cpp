@@ -109,6 +109,7 @@ std::vector<CriticalLauncher> mark_critical(PlanContext& context, const Session&
       }
     }
     element.critical = true;
+    element.critical_margin = (*slacks[e])[nearest[e]] - view.corners[nearest[e]].worst;
     element.output_box = box;
     launchers.push_back({static_cast<int>(e), view.corners[nearest[e]].name, (*slacks[e])[nearest[e]], view.corners[nearest[e]].worst});
   }

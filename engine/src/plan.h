@@ -35,7 +35,8 @@ struct Element {
 
   // Critical launcher: its functional output slack lies near the worst at some corner
   bool critical = false;
-  Rect output_box;  // the element and its functional sinks
+  double critical_margin = 0;  // output slack above the corner's worst, in ns
+  Rect output_box;             // the element and its functional sinks
 };
 
 // Wire that a link adds to a critical launcher's functional output net, taken as the distance from the receiver to

@@ -451,6 +451,22 @@ class Stitcher {
             entry[s + 1] = found.front().second;
           }
         }
+
+        // End the segment at its most critical launcher instead. Its link then goes to the lockup latch, which is
+        // placed beside it on the side of its sinks and loads its output less than a scan pin would.
+        int critical = -1;
+        for (int e : here) {
+          if (here.size() > 1 && e == entry[s]) continue;
+          if (input_.elements[e].critical &&
+              (critical < 0 || input_.elements[e].critical_margin < input_.elements[critical].critical_margin))
+            critical = e;
+        }
+        if (critical >= 0 && critical != exit[s]) {
+          next_grid.nearest(points_[critical], 1, [&](int id) { return double(distance(points_[critical], points_[id])); },
+                            [](int) { return false; }, found);
+          exit[s] = critical;
+          entry[s + 1] = found.front().second;
+        }
       }
 
       // lay a greedy path through each segment between its fixed ends
