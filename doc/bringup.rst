@@ -505,8 +505,9 @@ corner (``-corners``, default ``fast slow``), and the step passes the view to
 the engine as ``--slack FILE``. At each exported corner, the
 ``critical_launchers`` scan elements of lowest output slack are critical
 launchers. The link out of one is charged eight times for the wire that it adds
-outside the box of the launcher's functional sinks, and a lockup latch after it
-goes on the side of those sinks. The stitch and reorder reports list the
+outside the box of the launcher's functional sinks. A segment that ends in a
+lockup latch ends at its most critical launcher, and the latch goes beside it
+on the side of its sinks. The stitch and reorder reports list the
 critical launchers. The packet buffer's hooks pass its functional SDC as
 ``FUNC_SDC`` to both steps.
 

@@ -624,8 +624,11 @@ slow corner's worst slack before repair can stand several nanoseconds below
 the paths that end up binding. The link out of a critical launcher is charged
 eight times for the wire that it adds outside the box of the launcher's
 functional sinks, so the ordering keeps chains off critical ``Q`` nets. A
-lockup latch after a critical launcher is placed on the side of its sinks. The
-stitch report lists the critical launchers with the wire that their links add.
+segment that ends in a lockup latch ends at its most critical launcher, if it
+holds one, and the latch is placed beside it on the side of its sinks. The
+latch's ``D`` pin loads the net less than a scan pin, and the link adds almost
+no wire. The stitch report lists the critical launchers with the wire that
+their links add.
 
 *Connections.* Each link drives the receiver's scan data pin (``SCD`` of a flop,
 ``D`` of a latch, or the scan-out port) from the launcher's ``Q`` net, so the
