@@ -625,7 +625,10 @@ the paths that end up binding. The link out of a critical launcher is charged
 eight times for the wire that it adds outside the box of the launcher's
 functional sinks, so the ordering keeps chains off critical ``Q`` nets. A
 segment that ends in a lockup latch ends at its most critical launcher, if it
-holds one, and the latch is placed beside it on the side of its sinks. The
+holds one other than the flop that the junction before it made its first, and
+the latch is placed beside it on the side of its sinks. A chain's first segment
+is entered from the scan-in port after its end is chosen, so any of its
+critical launchers can end it. The
 latch's ``D`` pin loads the net less than a scan pin, and the link adds almost
 no wire. The stitch report lists the critical launchers with the wire that
 their links add.
