@@ -212,3 +212,92 @@ fixed only once its fix is built and a test covers it.
      - fixed: ``judge_omission``, ``judge_swapped`` and ``flush_swapped``
        (check tests); the judge and the flush with its position check on the
        reduced block in CI
+
+Review of functional criticality and the hold margin
+----------------------------------------------------
+
+The critical launchers, the segment ends of critical launchers, the test
+clock's uncertainty in the reorder's prediction and the derivation of the hold
+margin were given, as the user guide and the exchange formats describe them,
+to a reviewer who had no part in them, with the requirements. The delays in
+the cases are read from the kit's fast and slow Liberty at about 3.7 fF. None of
+these fixes is built yet, so each row stands open in the known issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 40 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - status
+   * - 1
+     - The hold-cell planner sizes a string for the worse corner's deficit with
+       fast-corner delays. A scan-in link at -0.40 ns fast and -1.08 ns slow,
+       with 5 ns of setup room, needs 1.14 ns by that rule, which four
+       ``sg13g2_dlygate4sd3_1`` (1.00 ns fast) cannot give, so it is left as
+       unfixable, although three cells close it at both corners (+0.35 and
+       +0.66 ns).
+     - high
+     - Require at each corner that the string's minimum delay there covers the
+       margin less that corner's hold slack.
+     - open; pending a holdfix unit case with these slacks that inserts three
+       cells or fewer
+   * - 2
+     - Links from scan-in ports, into scan-out ports and out of lockup latches
+       are not covered by the margin: their errors reached 445, 255 and 197 ps
+       in the run at 22f8daa, so a scan-in link at +0.25 ns in the links view
+       gets no cell and could sign off at -0.195 ns.
+     - high
+     - Find why the links view and sign-off disagree on these links, and until
+       then give each link class its own measured margin, or run the hold-cell
+       step again after routing on extracted parasitics.
+     - open; the release run's comparison and shift sign-off show whether any
+       such link fails
+   * - 3
+     - Into a lockup latch at a same-edge crossing, hold is an ordinary
+       zero-cycle check, not half a period. With the falling-edge inverter
+       cloned by the tree, a launcher's clock at T/2 + 0.52 ns and the latch's
+       gate at T/2 + 0.70 ns leave -0.064 ns, and the hold-cell planner files
+       the link as latch timing without a cell.
+     - high
+     - Let the planner put cells on links into a latch at a same-edge crossing,
+       and keep the latch-timing reason for links out of a latch.
+     - open; pending a unit case with 0.2 ns of skew at a rising-to-rising
+       latch
+   * - 4
+     - The planner's cell delays carry no derate, and it uses setup room down
+       to zero. A link at -0.93 ns fast and -0.60 ns slow with 2.46 ns of setup
+       room takes four ``sg13g2_dlygate4sd3_1``, which sign off at +0.02 ns
+       hold and -0.098 ns setup.
+     - medium
+     - Derate fast minimum delays by 0.95 and slow maximum delays by 1.05, load
+       each cell with its real next pin, and keep a setup margin.
+     - open; pending a unit case with these figures
+   * - 5
+     - The margin is the largest error of one run (58.4 ps against 60 ps), so a
+       second run of the same size exceeds it with a probability of about one
+       half, and only the fast corner is calibrated.
+     - medium
+     - Check the margin on a run that did not set it, at both corners, or run
+       the hold-cell step after routing.
+     - open; the release run's comparison at the fast corner is the first
+       such check
+   * - 6
+     - The output box takes the sinks of ``Q_N`` as well as ``Q``, though a link
+       rides ``Q`` alone, and a box charges nothing for a receiver inside it: a
+       launcher at the centre of four sinks on a 200 um square gains 50 um of
+       tree from a receiver at (50, 150) at no charge.
+     - medium
+     - Take the sinks of the link's own net, and charge the distance to the
+       net's Steiner tree.
+     - open; the kit's scan cells in the packet buffer have no ``Q_N``
+   * - 7
+     - The exported clock-to-output carries the present link's load, and the
+       prediction adds the candidate link's wire again, so an unchanged
+       150 um link is predicted about 52 ps optimistic.
+     - medium
+     - Take the present link's wire off the clock-to-output, or export it at
+       the functional load alone.
+     - open; pending a reorder case that keeps a 150 um link
