@@ -697,8 +697,9 @@ module pb_bench #(
     tcr_load(4'b0000, 4'b0100, "functional");
     mgmt_expect(ADDRESS_PAUSE, 0, "tcr: write during input hold");
 
+    // Capture mode: test mode without scan enable, since a stitched netlist shifts its flops while scan enable is on
     $display("tcr: test mode on the test clock with every reset asserted");
-    tcr_load(4'b0011, 4'b0000, "test mode");
+    tcr_load(4'b0010, 4'b0000, "test mode");
     functional_clocks = 0;
     mgmt_on_test_clock = 1;
     rst_ing_n = 0;
@@ -710,7 +711,7 @@ module pb_bench #(
     mgmt_expect(ADDRESS_QUANTUM + 8'd1, 32'h2A5, "tcr: register access on the test clock");
 
     $display("tcr: shift mode");
-    tcr_load(4'b1111, 4'b0011, "shift mode");
+    tcr_load(4'b1111, 4'b0010, "shift mode");
     if (ing_ready || mgmt_ready || eg_valid) fail("tcr: shift mode leaves a port active");
 
     $display("tcr: asynchronous reset back to functional mode");
