@@ -101,6 +101,10 @@ static void check_reorder(const clutha::ReorderInput& input, const clutha::Reord
                 objective(result.wirelength_before, result.hold_cells_before, input.hold_cell_cost),
             "cost rose");
 
+  // reported wire runs from port to port
+  CHECK_EQ(result.wirelength_before, support::wirelength(base, before, distance));
+  CHECK_EQ(result.wirelength_after, support::wirelength(base, after, distance));
+
   // every prediction between two flops of a segment is the predicted hold slack of that pair
   int checked = 0, wrong = 0;
   for (const clutha::LinkPrediction& link : result.links) {

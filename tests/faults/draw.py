@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # Planted fault draw
-# usage: tests/faults/draw.py --add N --group engine|setup | --mark ID STATUS | --rows | --apply ID COPY
+# usage: tests/faults/draw.py --add N --group engine|setup|tcl|sdc [--file PATH] | --mark ID STATUS | --rows | --apply ID COPY
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -28,13 +29,27 @@ TARGETS = {
     'setup': [
         'tests/cases/packet_buffer/flow/clutha_reduced.setup',
     ],
+    'tcl': [
+        'tcl/clutha.tcl',
+    ],
+    # The shift-mode SDC alone, because its check reuses CI's routed block. A fault in the flow SDC needs the whole
+    # flow again, and functional timing is no CI bar on the reduced block.
+    'sdc': [
+        'tests/cases/packet_buffer/flow/shift.sdc',
+    ],
 }
-CHECKS = {'engine': 'engine-ctest', 'setup': 'block-stitch'}
+CHECKS = {'engine': 'engine-ctest', 'setup': 'block-stitch', 'tcl': 'tcl-suite', 'sdc': 'shift-timing'}
 OPERATORS = {
     'engine': ['invert_comparison', 'off_by_one', 'swap_logical', 'replace_boolean', 'delete_statement'],
     'setup': ['flip_bit', 'delete_line', 'scale'],
+    'tcl': ['invert_comparison', 'swap_logical', 'replace_flag', 'delete_statement'],
+    'sdc': ['delete_line', 'flip_case', 'scale'],
 }
 SCALE_FACTORS = [0.5, 2.0]
+
+# Tcl procedures that draws may touch: the change list's parse, check, apply and roll-back
+TCL_PROCEDURES = ['parse_changes', 'check_changes', 'state_*', 'apply_checked', 'roll_back', 'legalise_new',
+                  'apply_changes']
 
 
 def fail(message):
@@ -246,6 +261,156 @@ def setup_sites(lines):
     return sites
 
 
+# Tcl operators
+
+TCL_COMPARISONS = {'<': '>=', '>': '<=', '<=': '>', '>=': '<', '==': '!=', '!=': '==',
+                   'eq': 'ne', 'ne': 'eq', 'in': 'ni', 'ni': 'in'}
+TCL_COMPARISON_SITE = re.compile(r'(?<=\s)(==|!=|<=|>=|<|>|eq|ne|in|ni)(?=\s)')
+EXPRESSION_OPENER = re.compile(r'\b(?:if|elseif|expr|while)\s+\{$')
+FLAG_COMMANDS = {'return', 'set', 'dict'}
+DATA_COMMANDS = {'set', 'variable', 'array'}
+SCRIPT_DICT_COMMANDS = {'for', 'map', 'update', 'with', 'filter'}
+
+
+def tcl_masks(lines):
+    """Each line with comments and quoted words blanked. A line that ends inside a quoted word gets a
+    trailing backslash, so that it reads as continued."""
+    masks = []
+    quoted = False
+    for line in lines:
+        if not quoted and line.strip().startswith('#'):
+            masks.append(' ' * len(line))
+            continue
+        mask = []
+        index = 0
+        while index < len(line):
+            char = line[index]
+            if char == '\\':
+                mask.append('  ' if quoted else line[index:index + 2])
+                index += 2
+                continue
+            if char == '"':
+                quoted = not quoted
+                mask.append(' ')
+            else:
+                mask.append(' ' if quoted else char)
+            index += 1
+        mask = ''.join(mask)[:len(line)]
+        masks.append(mask[:-1] + '\\' if quoted else mask)
+    return masks
+
+
+def tcl_contexts(masks):
+    """Which lines hold exactly one whole command where a script runs, and each line with everything blanked
+    but the text of if, elseif, expr and while conditions."""
+    commands = set()
+    expressions = []
+    stack = []
+    continued = False
+    for index, mask in enumerate(masks):
+        stripped = mask.strip()
+        balanced = all(stripped.count(left) == stripped.count(right) for left, right in ('()', '[]', '{}'))
+        if (stripped and (not stack or stack[-1] == 'script') and not continued and balanced
+                and not mask.rstrip().endswith('\\') and not stripped.startswith(('{', '}', 'proc '))):
+            commands.add(index)
+
+        # A brace after if, elseif, expr or while opens a condition, and one that ends a line opens a script
+        # unless its command takes a list there
+        words = stripped.split() + ['', '']
+        data = words[0] in DATA_COMMANDS or (words[0] == 'dict' and words[1] not in SCRIPT_DICT_COMMANDS)
+        expression = []
+        for position, char in enumerate(mask):
+            if char == '{' and EXPRESSION_OPENER.search(mask[:position + 1]):
+                stack.append('expr')
+            elif char == '{' and mask[position + 1:].strip() == '':
+                stack.append('switch' if words[0] == 'switch' else 'data' if data else 'script')
+            elif char == '{':
+                stack.append('data')
+            elif char == '[':
+                stack.append('command')
+            elif char in '}]' and stack:
+                stack.pop()
+            inside = stack and stack[-1] == 'expr' and char not in '{}'
+            expression.append(char if inside else ' ')
+        expressions.append(''.join(expression))
+        continued = mask.rstrip().endswith('\\')
+    return commands, expressions
+
+
+def procedure_lines(lines, patterns):
+    """Line indexes of every procedure whose name matches one of the patterns; each pattern must match."""
+    chosen = set()
+    for pattern in patterns:
+        found = False
+        for index, line in enumerate(lines):
+            match = re.match(r'proc\s+(?:\w+::)?(\S+)\s', line)
+            if not match or not fnmatch.fnmatchcase(match.group(1), pattern):
+                continue
+            end = next((number for number in range(index + 1, len(lines)) if lines[number] == '}'), None)
+            if end is None:
+                fail(f'procedure {match.group(1)} has no closing brace in column 1')
+            chosen.update(range(index, end + 1))
+            found = True
+        if not found:
+            fail(f'no procedure matches {pattern}')
+    return chosen
+
+
+def tcl_sites(lines):
+    masks = tcl_masks(lines)
+    commands, expressions = tcl_contexts(masks)
+    inside = procedure_lines(lines, TCL_PROCEDURES)
+    sites = []
+    for index in sorted(inside):
+        expression = expressions[index]
+        for match in TCL_COMPARISON_SITE.finditer(expression):
+            sites.append((index, 'invert_comparison', match.start(), match.end(), [TCL_COMPARISONS[match.group()]]))
+        for match in LOGICAL_SITE.finditer(expression):
+            sites.append((index, 'swap_logical', match.start(), match.end(),
+                          ['||' if match.group() == '&&' else '&&']))
+        if index not in commands:
+            continue
+
+        # Flags and return values of 0 or 1, as the last word of the command
+        mask = masks[index]
+        words = mask.split()
+        match = re.search(r'(?<=\s)([01])\s*$', mask)
+        if match and words[0] in FLAG_COMMANDS:
+            sites.append((index, 'replace_flag', match.start(1), match.end(1),
+                          ['1' if match.group(1) == '0' else '0']))
+        sites.append((index, 'delete_statement', 0, len(lines[index]), [None]))
+    return sites
+
+
+# SDC operators
+
+SDC_NUMBER = re.compile(r'(?<![\w.$*-])(\d+\.\d*|\.\d+|\d+)(?![\w.*])')
+
+
+def sdc_sites(lines):
+    masks = tcl_masks(lines)
+    sites = []
+    commands, _ = tcl_contexts(masks)
+    for index in sorted(commands):
+        mask = masks[index]
+        words = mask.split()
+        if words[0] == 'source':
+            continue
+        sites.append((index, 'delete_line', 0, len(lines[index]), [None]))
+        case = re.match(r'\s*set_case_analysis\s+([01])\s', mask)
+        if case:
+            sites.append((index, 'flip_case', case.start(1), case.end(1), ['1' if case.group(1) == '0' else '0']))
+        for match in SDC_NUMBER.finditer(mask):
+            if case and match.start() == case.start(1):
+                continue
+            if float(match.group()) == 0:
+                continue
+            choices = [value for value in (scaled(match.group(), factor) for factor in SCALE_FACTORS) if value]
+            if choices:
+                sites.append((index, 'scale', match.start(), match.end(), choices))
+    return sites
+
+
 # Draw
 
 def mutate(line, start, end, replacement):
@@ -254,12 +419,17 @@ def mutate(line, start, end, replacement):
     return line[:start] + replacement + line[end:]
 
 
-def draw(group, count):
+SITE_FINDERS = {'engine': cpp_sites, 'setup': setup_sites, 'tcl': tcl_sites, 'sdc': sdc_sites}
+
+
+def draw(group, count, only_file=None):
     rows = read_table()
+    if only_file is not None and only_file not in TARGETS[group]:
+        fail(f'{only_file} is not a target of group {group} ({", ".join(TARGETS[group])})')
     eligible = []
-    for path in TARGETS[group]:
+    for path in [only_file] if only_file else TARGETS[group]:
         lines = checkout_lines(path)
-        sites = cpp_sites(lines) if group == 'engine' else setup_sites(lines)
+        sites = SITE_FINDERS[group](lines)
         by_line = {}
         for site in sites:
             by_line.setdefault(site[0], []).append(site)
@@ -270,11 +440,18 @@ def draw(group, count):
         # Leave out every line already in the table, removed rows included
         used = {(row['file'], row['original'].strip()) for row in rows}
         candidates = [entry for entry in eligible if (entry[0], entry[1][entry[2]].strip()) not in used]
-        print(f'draw: {len(candidates)} eligible lines left in group {group}')
+        scope = f'{only_file} of group {group}' if only_file else f'group {group}'
+        print(f'draw: {len(candidates)} eligible lines left in {scope}')
         if not candidates:
-            fail(f'no eligible line left in group {group}')
-        drawn = sum(1 for row in rows if row['check'] == CHECKS[group])
-        generator = random.Random(f'{SEED}/{group}/{drawn}')
+            fail(f'no eligible line left in {scope}')
+
+        # Seed each draw from the rows already drawn in its scope, so that the table can be drawn again
+        if only_file:
+            drawn = sum(1 for row in rows if row['check'] == CHECKS[group] and row['file'] == only_file)
+            generator = random.Random(f'{SEED}/{group}/{only_file}/{drawn}')
+        else:
+            drawn = sum(1 for row in rows if row['check'] == CHECKS[group])
+            generator = random.Random(f'{SEED}/{group}/{drawn}')
 
         # Draw the line, then its operator, then the site and replacement
         path, lines, index, sites = candidates[generator.randrange(len(candidates))]
@@ -352,6 +529,7 @@ def main():
     parser = argparse.ArgumentParser(description='Draw planted faults into tests/faults/table.tsv.')
     parser.add_argument('--add', type=int, metavar='N', help='draw N more rows')
     parser.add_argument('--group', choices=sorted(TARGETS), help='target group to draw from')
+    parser.add_argument('--file', metavar='PATH', help='draw only from this target file of the group')
     parser.add_argument('--mark', nargs=2, metavar=('ID', 'STATUS'), help='set the status of one row')
     parser.add_argument('--rows', action='store_true', help='list id, file, check and status of every row')
     parser.add_argument('--apply', nargs=2, metavar=('ID', 'COPY'), help='plant one fault in a copy of the project')
@@ -363,9 +541,9 @@ def main():
     elif arguments.apply:
         apply(*arguments.apply)
     elif arguments.add and arguments.group:
-        draw(arguments.group, arguments.add)
+        draw(arguments.group, arguments.add, arguments.file)
     else:
-        parser.error('give --add N with --group, --mark ID STATUS, --rows or --apply ID COPY')
+        parser.error('give --add N with --group (and --file), --mark ID STATUS, --rows or --apply ID COPY')
 
 
 if __name__ == '__main__':

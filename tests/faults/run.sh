@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Planted fault runner
-# usage: tests/faults/run.sh [ID...]   (needs the reduced block's placed database from flow/run_block.sh)
+# usage: tests/faults/run.sh [ID...]   (needs the reduced block's placed and routed databases from make ci-block)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,6 +9,7 @@ draw=$root/tests/faults/draw.py
 block=packet_buffer_reduced
 block_config=tests/cases/packet_buffer/flow/packet_buffer_reduced.mk
 placed=${FAULT_PLACED:-$root/build/$block/results/ihp-sg13g2/$block/base}
+routed=${FAULT_ROUTED:-$root/build/$block/results/ihp-sg13g2/$block}
 work=$faults/work
 mkdir -p "$faults"
 started=$SECONDS
@@ -31,6 +32,8 @@ listing=$(python3 "$draw" --rows) || give_up "cannot read the table"
 selected=("$@")
 engine_rows=()
 block_rows=()
+tcl_rows=()
+sdc_rows=()
 skipped=()
 while IFS=$'\t' read -r id file check status; do
   [ -n "$id" ] || continue
@@ -44,6 +47,8 @@ while IFS=$'\t' read -r id file check status; do
   case $check in
     engine-ctest) engine_rows+=("$id") ;;
     block-stitch) block_rows+=("$id") ;;
+    tcl-suite) tcl_rows+=("$id") ;;
+    shift-timing) sdc_rows+=("$id") ;;
     *) give_up "$id names an unknown check $check" ;;
   esac
 done <<<"$listing"
@@ -53,10 +58,15 @@ done
 
 # A full run needs at least three live faults, one of them outside the engine
 if [ ${#selected[@]} -eq 0 ]; then
-  [ $((${#engine_rows[@]} + ${#block_rows[@]})) -ge 3 ] || give_up "fewer than three active rows in the table"
-  [ ${#block_rows[@]} -ge 1 ] || give_up "no active row in the setup or constraints"
+  [ $((${#engine_rows[@]} + ${#block_rows[@]} + ${#tcl_rows[@]} + ${#sdc_rows[@]})) -ge 3 ] \
+    || give_up "fewer than three active rows in the table"
+  [ $((${#block_rows[@]} + ${#sdc_rows[@]})) -ge 1 ] || give_up "no active row in the setup or constraints"
 fi
-say "${#engine_rows[@]} engine rows, ${#block_rows[@]} block rows, ${#skipped[@]} not run"
+if [ ${#sdc_rows[@]} -gt 0 ]; then
+  command -v signoff >/dev/null || give_up "missing tool signoff"
+fi
+say "${#engine_rows[@]} engine rows, ${#block_rows[@]} block rows, ${#tcl_rows[@]} Tcl rows," \
+  "${#sdc_rows[@]} SDC rows, ${#skipped[@]} not run"
 for entry in "${skipped[@]}"; do
   say "not run: $entry"
 done
@@ -176,6 +186,117 @@ same_stitch() {
       "$faults/$1/block/results/$results/clutha_stitch/changes.txt"
 }
 
+# Run the Tcl-layer suite in a copy, with the engine built from the same commit
+tcl_check() {
+  local copy=$1 log=$2
+  if [ ! -f "$copy/tests/tcl/run_all.sh" ]; then
+    echo "the copy has no tests/tcl/run_all.sh" >>"$log"
+    return 2
+  fi
+  (cd "$copy" && CLUTHA_BIN=$faults/pristine/engine/clutha timeout 600 bash tests/tcl/run_all.sh) >>"$log" 2>&1
+  [ $? = 0 ] || return 1
+}
+
+# Time CI's routed clutha variant in shift mode with a copy's constraints, sign-off configuration and verdict.
+# Status 0 means a pass, 1 a miss or a report that cannot be judged, 2 that the check could not start,
+# and 3 that the timer could not read the constraints, which is a constraint file's build failure.
+shift_check() {
+  local copy=$1 log=$2
+  local results=build/$block/results/ihp-sg13g2/$block
+  local file
+  for file in flow/shift_timing.sh flow/shift_verdict.py; do
+    if [ ! -f "$copy/$file" ]; then
+      echo "the copy has no $file" >>"$log"
+      return 2
+    fi
+  done
+
+  # Link the routed block into the copy where its sign-off configuration looks for it
+  for file in base/1_2_yosys.v clutha/6_final.odb clutha/6_final.gds; do
+    if [ ! -f "$routed/$file" ]; then
+      echo "missing $routed/$file (run make ci-block first)" >>"$log"
+      return 2
+    fi
+    mkdir -p "$copy/$results/$(dirname "$file")"
+    ln -sfn "$routed/$file" "$copy/$results/$file"
+  done
+  (cd "$copy" && NUM_CORES=$signoff_jobs timeout 600 bash flow/shift_timing.sh $block clutha) >>"$log" 2>&1
+  local status=$?
+  local unread
+  unread=$(grep -oE 'Error: [^ ]+\.sdc:[0-9]+: .*' "$copy/build/$block/shift_timing/clutha.log" 2>/dev/null | head -1)
+  if [ -n "$unread" ]; then
+    echo "shift_timing: the constraints do not load: ${unread%%; see *}" >>"$log"
+    return 3
+  fi
+  case $status in
+    0) return 0 ;;
+    1|2) return 1 ;;
+    *) return 2 ;;
+  esac
+}
+
+# Plant each row of a lane in its own copy and require the lane's check to fail there
+run_lane() {
+  local name=$1 check=$2
+  shift 2
+  local id status log lane_start
+  for id in "$@"; do
+    lane_start=$SECONDS
+    plant "$id"
+    status=$?
+    if [ $status = 3 ]; then
+      record "$id" "LINE-GONE" "mark the row 'removed: line gone' and draw another"
+      continue
+    elif [ $status != 0 ]; then
+      record "$id" "NOT-JUDGED" "cannot plant the fault"
+      continue
+    fi
+    log=$faults/$id/check.log
+    : >"$log"
+    $check "$faults/$id/copy" "$log"
+    case $? in
+      0) record "$id" "ESCAPED" "the $name check passed with the fault in place, log $log" ;;
+      1) record "$id" "CAUGHT" "in $((SECONDS - lane_start)) s: $(caught_by "$name" "$log")" ;;
+      3) record "$id" "DOES-NOT-BUILD" "$(tail -1 "$log" | cut -c15-); mark the row 'removed: does not build'" \
+           "and draw another" ;;
+      *) record "$id" "NOT-JUDGED" "the $name check could not start, log $log" ;;
+    esac
+  done
+}
+
+# Name what failed, from a check's log
+caught_by() {
+  local name=$1 log=$2
+  case $name in
+    tcl) grep -E '^failed: ' "$log" | tail -1 ;;
+    shift) grep -E '^(shift_timing: miss: |shift_timing: cannot judge: )' "$log" | head -1 | cut -c15- ;;
+  esac
+}
+
+# Give each check of the unmutated copy its own log, and run the lane only if that check passes
+pristine_lane() {
+  local name=$1 check=$2
+  shift 2
+  [ $# -gt 0 ] || return 0
+  local log=$faults/pristine/$name.log id
+  : >"$log"
+  say "$name: check of the unmutated copy (log $log)"
+  local lane_start=$SECONDS
+  $check "$faults/pristine/copy" "$log"
+  local status=$?
+  if [ $status != 0 ]; then
+    say "$name: the unmutated copy fails the check (status $status, see $log), its last lines:"
+    tail -n 3 "$log" | sed 's/^/    /'
+    for id in "$@"; do
+      mkdir -p "$faults/$id"
+      record "$id" "NOT-JUDGED" "the check fails without a fault, see $log"
+    done
+    return
+  fi
+  say "$name: unmutated copy passes in $((SECONDS - lane_start)) s"
+  run_lane "$name" "$check" "$@"
+}
+
 # Unmutated copy first: every check must pass on it, or no catch can count
 say "copying HEAD into build/faults/pristine"
 make_copy "$faults/pristine/copy" || give_up "cannot copy the project"
@@ -289,11 +410,30 @@ if [ -n "$block_pid" ]; then
   wait "$block_pid"
 fi
 
+# SDC rows beside the Tcl rows, once the engine and block rows are done, so that the lanes stay within four jobs
+signoff_jobs=3
+shift_pid=
+if [ ${#sdc_rows[@]} -gt 0 ]; then
+  pristine_lane shift shift_check "${sdc_rows[@]}" &
+  shift_pid=$!
+fi
+if [ $engine_ready = 1 ]; then
+  pristine_lane tcl tcl_check "${tcl_rows[@]}"
+else
+  for id in "${tcl_rows[@]}"; do
+    mkdir -p "$faults/$id"
+    record "$id" "NOT-JUDGED" "the unmutated engine is not available"
+  done
+fi
+if [ -n "$shift_pid" ]; then
+  wait "$shift_pid"
+fi
+
 # Summary
 passed=0
 failed=0
 say "summary after $((SECONDS - started)) s"
-for id in "${engine_rows[@]}" "${block_rows[@]}"; do
+for id in "${engine_rows[@]}" "${block_rows[@]}" "${tcl_rows[@]}" "${sdc_rows[@]}"; do
   result=$(cat "$faults/$id/result" 2>/dev/null || echo "NOT-JUDGED no result")
   case $result in
     CAUGHT*) passed=$((passed + 1)) ;;

@@ -47,3 +47,67 @@ suite failed once on those two rows before the change.
 
 `bash tests/faults/run.sh` then caught all six active rows (F002, F004, F006,
 F007, F008, F010) in 31 s.
+
+## Fourth run
+
+No active row yet sat in the reorder planner, the hold-cell planner, the Tcl
+layer's change-list apply or a constraint file. `draw.py` now takes `--file`
+to draw from one target file of a group, seeded by the rows already drawn in
+that file, and has two more groups.
+
+| group | lines drawn from | operators | check |
+|---|---|---|---|
+| `tcl` | the procedures of `tcl/clutha.tcl` that parse, check, apply and roll back a change list, found by name at each draw | invert a comparison, swap `&&` and `\|\|`, flip a 0 or 1 flag or return value, delete a command line | the Tcl-layer suite in the copy, with the engine built from the same commit |
+| `sdc` | the packet buffer's shift-mode SDC | delete a command line, flip a case-analysis value, halve or double a number | shift-mode timing (`flow/shift_timing.sh`) of CI's routed clutha variant, with the copy's SDC, sign-off configuration and verdict |
+
+The `sdc` group holds the shift-mode SDC alone. A fault in the flow SDC
+changes every stage from placement on, so its check would be the whole reduced
+flow again (about seven minutes here). The functional SDC is timed by the same
+sign-off run, but the reduced block's functional slack is printed and not
+judged, so nothing in CI could fail on it. The shift-mode check reuses the
+routed database of the block suite and takes about 30 s.
+
+The rows were drawn in this order, and each draw was committed in a clone of
+the tree before it was run:
+
+    tests/faults/draw.py --add 1 --group engine --file engine/src/plan_reorder.cpp
+    tests/faults/draw.py --add 1 --group engine --file engine/src/plan_hold.cpp
+    tests/faults/draw.py --add 1 --group tcl
+    tests/faults/draw.py --add 1 --group sdc
+    tests/faults/draw.py --mark F014 'removed: does not build'
+    tests/faults/draw.py --add 1 --group sdc
+
+| row | fault | verdict | what followed |
+|---|---|---|---|
+| F011 | the leg from a chain's last element to its scan-out port deleted from the reorder's wirelength | escaped | segment ends stay fixed, so the plans were the same, but the reported wirelength before and after both lost that leg. `unit_reorder` now checks both figures against the port-to-port wirelength that it computes itself, and 8 checks fail on the mutant (`50000 != 100000` DBU on the hand-made chain) |
+| F012 | the `dont_touch_receiver` entry deleted in the hold-cell planner, so such a link is skipped without a reason | caught by `unit_hold_cells` | |
+| F013 | `ne` to `eq` in the change-list check's "pin already connected" test for `connect` | caught by 6 of 9 Tcl-layer tests | |
+| F014 | `set scan_flops ...` deleted from the shift-mode SDC | does not build | the timer stops at `shift.sdc:58: can't read "scan_flops"`. A constraint file that does not load counts as a build failure, as an engine row that does not compile does, so the row was marked and F015 drawn |
+| F015 | `set_load 0.010` to `0.005` on every output in shift mode | caught by the shift-mode verdict | |
+
+The first run counted F014 as caught, because sign-off timed no mode at all.
+`run.sh` now reports a row whose SDC stops the timer (an `Error: FILE.sdc:LINE:`
+line in sign-off's log) as DOES-NOT-BUILD, which fails the suite until the row
+is marked. F015 was caught by sign-off's own SDC check:
+
+    shift_timing: miss: sdc load/shift: eg_abort, eg_bytes, eg_data[0] and 55 more: 5 fF (above 0 and at least 10)
+
+After the new test, `bash tests/faults/run.sh` caught all ten active rows
+(F002, F004, F006, F007, F008, F010 to F013, F015). The suite now runs in two
+steps of at most four jobs each: the engine rows beside the block rows, then
+the Tcl rows beside the SDC rows. The SDC lane times the unmutated copy and
+then each row, about 30 s each, and it sets the added time. Both columns were
+measured on one machine with a load average of 15 to 21.
+
+| faults suite | six rows, before | ten rows, after |
+|---|---|---|
+| empty `build/faults` | 121 s | 180 s |
+| engine work build kept | 47 s | 116 s and 131 s |
+
+The check of an SDC row times the database that the block suite built from
+the checkout, not one built with the copy's files. It catches a constraint
+fault only where sign-off's SDC checks or a shift slack bound see it, so a
+number relaxed within the block's margin (a longer test-clock period, for
+example) would likely escape. No such row has been drawn. A sign-off run that
+cannot be judged on a mutant is counted as a catch, because CI's shift-mode
+step fails the same way.
