@@ -28,7 +28,7 @@ test:
 
 # reduced packet buffer end to end
 ci-block: engine
-	bash flow/run_block.sh packet_buffer_reduced clutha
+	NUM_CORES=$$(nproc) bash flow/run_block.sh packet_buffer_reduced clutha
 	bash flow/judge_block.sh packet_buffer_reduced clutha
 	bash flow/shift_timing.sh packet_buffer_reduced clutha
 
