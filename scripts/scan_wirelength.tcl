@@ -246,11 +246,12 @@ proc decode_net {net} {
     if {$opcode == $odb::dbWireDecoder_END_DECODE} {
       break
     }
-    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_SHORT
-        || $opcode == $odb::dbWireDecoder_VWIRE} {
+    if {$opcode == $odb::dbWireDecoder_PATH} {
       set layer [[$decoder getLayer] getName]
       set previous ""
-    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT
+              || $opcode == $odb::dbWireDecoder_VWIRE} {
+      # A short or virtual wire, like a junction, starts a path at an earlier point of the net
       set layer [[$decoder getLayer] getName]
       set previous [lrange [dict get $points [$decoder getJunctionValue]] 0 1]
     } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
@@ -557,25 +558,37 @@ for {set index 0} {$index < [llength $links]} {incr index} {
   set length 0
   set nets {}
   set kind whole
+  set measuring 1
   while {1} {
     set net [$term getNet]
     if {$net eq "NULL"} {
       fail "[term_name $term] is not connected"
     }
     set driver [net_driver $net]
-    lassign [branch_length $net $driver $term] part how
-    incr length $part
-    lappend nets [$net getName]
-    if {$how eq "branch"} {
-      set kind branch
+    if {$measuring} {
+      lassign [branch_length $net $driver $term] part how
+      incr length $part
+      lappend nets [$net getName]
+      if {$how eq "branch"} {
+        set kind branch
+      }
     }
     set driver_pin [term_pin $driver]
     if {$expected ne "" && [plain $driver_pin] eq [plain $expected]} {
       break
     }
     set input [pass_input $driver]
-    if {$input eq "" || [llength [net_sinks $net]] != 1} {
+    if {$input eq ""} {
       break
+    }
+
+    # Past a net with functional sinks, such as a repair's fanout buffer, follow the driver back to the launcher but
+    # count no more wire, since that wire feeds functional sinks too
+    if {[llength [net_sinks $net]] != 1} {
+      if {$expected eq ""} {
+        break
+      }
+      set measuring 0
     }
     set term $input
   }
