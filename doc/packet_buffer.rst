@@ -84,6 +84,24 @@ by the write side after the same path back, about six to eight cycles of the slo
 Sixteen entries cover that round trip with margin, so the FIFOs do not limit the port rate. The
 request FIFO is four entries deep, since at most two requests are outstanding.
 
+Egress keeps two requests in flight because a request's round trip is long. From the scheduler
+through the request FIFO, the descriptor fetch and the egress FIFO back to the output register it
+takes about 64 ns at the testbench periods, while the port needs 24 ns for a four-word packet. With
+two requests in flight a drain of stored four-word packets, with egress never stalled, takes about
+8.8 ns per word instead of 16 ns. The core spends six cycles on such a packet (the request, the
+descriptor fetch and four reads), so no drain can be faster than the slower of one egress cycle and
+1.5 core cycles per word. When the ingress writer and the egress reader need the packet RAM in the
+same core cycle they take turns, so neither port can starve the other. While ingress writes at its
+full rate a drain still gets every other core cycle, and a four-word packet then takes about ten
+core cycles, or 2.5 core cycles (10.75 ns) per word.
+
+The ``traffic`` test holds the block to these rates with margin. A drain of stored four-word
+packets must take no more than twice the slower of one egress cycle and 1.5 core cycles per word
+(12.9 ns at the testbench periods). With ingress writing at its full rate, the same drain must take
+no more than 3.5 core cycles per word (15.05 ns), or two egress cycles where that is longer, and
+ingress must meanwhile take a word at least every 3.5 core cycles, or two ingress cycles where that
+is longer.
+
 Every signal that crosses between domains is listed here.
 
 .. list-table::
@@ -179,7 +197,8 @@ number of byte-count bits (4) and ``N`` is ``NUM_SCAN_CHAINS`` (16).
      - out
      - 1, Q
      - egress
-     - frame strobe and queue of the packet, launched on the falling edge
+     - frame strobe and queue of the packet, launched on the falling edge. Between packets
+       ``eg_frame_queue`` keeps the queue of the last packet, and it is 0 after an egress reset.
    * - ``mgmt_valid``, ``mgmt_ready``
      - in, out
      - 1
@@ -313,8 +332,9 @@ Egress reset alone:
 * The core-egress link is reset. The request and egress FIFOs are cleared, and the core's read
   engine stops. Packets whose descriptors were already fetched (at most two, one per outstanding
   request) are lost. Every other stored packet is kept and is sent after the reset.
-* ``eg_valid``, ``eg_frame``, ``mgmt_ready`` and ``mgmt_rvalid`` are low during the reset, and
-  ``mgmt_ready`` rises at the third egress clock edge after the release.
+* ``eg_valid``, ``eg_frame``, ``mgmt_ready`` and ``mgmt_rvalid`` are low during the reset, from the
+  instant it is asserted, and ``mgmt_ready`` rises at the third egress clock edge after the
+  release.
 * A packet that was being sent stops without its last word. The receiver must treat a start of
   packet inside a packet as the end of a truncated packet.
 * Ingress keeps accepting and the core keeps storing packets while egress is in reset.
@@ -519,23 +539,33 @@ appends is ignored, because it gives only the ingress period.
    * - Test
      - What it checks
    * - ``traffic``
-     - 1,500 random packets with idle cycles at ingress and ``eg_ready`` stalls, 8% with an error
-       strobe, 8% with a bad frame check sequence and 5% oversize. Every good packet must arrive
-       whole and in order within its queue, no bad one may arrive, ``eg_frame`` and
+     - the reset value of every management register, and every writable bit written both ways and
+       read back. Then 1,500 random packets with idle cycles at ingress and ``eg_ready`` stalls, 8%
+       with an error strobe, 8% with a bad frame check sequence and 5% oversize. Every good packet
+       must arrive whole and in order within its queue, no bad one may arrive, ``eg_frame`` and
        ``eg_frame_queue`` must be right at every transfer, and the counters must match. A phase with
-       egress 92% stalled must back-pressure ingress. Queue 0 must be served strictly before queue
-       1, and with quanta 1:4 queue 0 may send at most four packets while queue 1 sends eight.
+       egress 92% stalled must back-pressure ingress. A paused queue is filled and good packets and
+       packets with an error strobe are then offered in turn at the closed port, of which only the
+       good ones may arrive. Queue 0 must be served strictly before queue 1, several strict queues
+       (2, 5 and 7 in the full block) must be served lowest index first, and with quanta 1:4 queue 0
+       may send at most four packets while queue 1 sends eight. Last, two drains of stored packets
+       are timed against the rates in `Clock domains and rates`_, one alone and one with ingress
+       writing at full rate.
    * - ``resets``
      - each domain reset alone while idle and four times in mid-traffic, with an access offered on
        the port in the first cycle after each release (the port must still be closed and the packet
        must later arrive), a core reset while egress is sending (the packet must end with an abort
-       word), and an ingress reset in the middle of a packet with the ingress FIFO full and its read
-       pointer at 5 and write pointer at 21 of 32. Ports must be closed during each reset, packets
-       kept by the rules above must arrive, packets flushed must never arrive, and the counters must
-       match.
+       word), an egress reset while egress is sending (the packet must stop without its last word),
+       and an ingress reset in the middle of a packet with the ingress FIFO full and its read
+       pointer at 5 and write pointer at 21 of 32. Ports must be closed from the instant each reset
+       is asserted, packets kept by the rules above must arrive, packets flushed must never arrive,
+       and the counters must match.
    * - ``tcr``
-     - loads the register over its serial port and checks the read-back on ``tcr_do``, output hold,
-       input hold, test mode with the functional clocks stopped and every reset pin asserted
+     - loads the register over its serial port and checks the read-back on ``tcr_do``, output hold
+       and input hold with a packet waiting at the egress port (it must not be taken during input
+       hold although ``eg_ready`` is high, and must arrive whole afterwards) and a packet offered at
+       the ingress port during input hold (it must never arrive), test mode with the
+       functional clocks stopped and every reset pin asserted
        (management access on ``test_clk`` must work), shift mode, then ``tcr_rst_n`` back to
        functional mode, where the resets must take effect again and traffic must pass.
    * - ``workload``

@@ -121,6 +121,10 @@ module pb_bench #(
   int           order_log[$];
   bit           order_logging = 0;
   bit           mgmt_on_test_clock = 0;
+  bit           input_held = 0, output_held = 0, ingress_hidden = 0;
+  int           idle_frame_queue = 0;
+  bit           powered_on = 0;
+  realtime      last_delivery_time = 0;
   bit           core_reset_since_boundary = 0;
   longint       backpressure_cycles = 0, backpressure_run = 0;
   string        test_name;
@@ -243,7 +247,7 @@ module pb_bench #(
     driver_mid_packet = 0;
     if (verbose) $display("%0t: ingress took packet %0d (%s)%s, words up to %0d", $time, p.id, sent_as[p.id],
                           interrupted || link_epoch != start_epoch ? ", cut by a reset" : "", ingress_words);
-    if (interrupted || link_epoch != start_epoch) return;
+    if (interrupted || link_epoch != start_epoch || ingress_hidden) return;
     if (!p.good) total_bad++;
     if (p.good) begin
       p.last_word = ingress_words;
@@ -296,6 +300,7 @@ module pb_bench #(
         delivered_packets[queue]++;
         delivered_octets[queue] += data.size();
         total_delivered++;
+        last_delivery_time = $realtime;
         if (order_logging) order_log.push_back(queue);
         return;
       end
@@ -315,12 +320,16 @@ module pb_bench #(
     if (functional_clocks) begin
       if (!rst_eg_n && (eg_valid || eg_frame || mgmt_ready || mgmt_rvalid))
         fail("egress or management port active during egress reset");
-      if (eg_valid && eg_ready) begin
+      // Between packets eg_frame_queue keeps the queue of the last packet, or 0 after an egress reset
+      if (powered_on && !eg_valid && !receiving && !output_held && int'(eg_frame_queue) != idle_frame_queue)
+        fail($sformatf("eg_frame_queue is %0d between packets, expected %0d", eg_frame_queue, idle_frame_queue));
+      if (eg_valid && eg_ready && !input_held) begin
         if (!eg_frame) fail("eg_frame low during a transfer");
         if (eg_abort) begin
           if (!receiving) fail("abort word outside a packet");
           if (!core_reset_since_boundary) fail("abort word without a core reset");
           receiving = 0;
+          idle_frame_queue = receive_queue;
           abort_count++;
           total_aborted++;
           core_reset_since_boundary = 0;
@@ -338,6 +347,7 @@ module pb_bench #(
             received.push_back(eg_data[8*b +: 8]);
           if (eg_eop) begin
             receiving = 0;
+            idle_frame_queue = receive_queue;
             core_reset_since_boundary = 0;
             match_packet(receive_queue, received);
           end
@@ -475,6 +485,7 @@ module pb_bench #(
     for (int q = 0; q < NUM_QUEUES; q++)
       for (int i = 0; i < expected[q].size() && i < MAX_OUTSTANDING; i++) expected[q][i].may_lose = 1;
     receiving = 0;
+    idle_frame_queue = 0;
     clear_counts();
   endfunction
 
@@ -486,6 +497,11 @@ module pb_bench #(
       default: begin @(posedge clk_eg); #(egress_period / 3); rst_eg_n = 0; model_egress_reset(); end
     endcase
     if (verbose) $display("%0t: domain %0d reset asserted", $time, domain);
+    // The assertion is asynchronous, so the ports must close at once
+    #1;
+    if (domain == 2 && (eg_valid || eg_frame || mgmt_ready || mgmt_rvalid))
+      fail("egress or management port still active just after egress reset was asserted");
+    if (domain != 2 && ing_ready) fail("ingress port still ready just after reset was asserted");
     if (domain == 1) mgmt_expect(ADDRESS_STRICT, 1, "management during core reset");
     if (domain != 2) begin
       if (send_list.size() == 0 && !driver_busy) send(make_packet($urandom_range(0, NUM_QUEUES - 1), 8 + BYTES, 0));
@@ -520,6 +536,7 @@ module pb_bench #(
     #(1700) rst_eg_n = 1;
     repeat (20) @(posedge clk_eg);
     clear_counts();
+    powered_on = 1;
   endtask
 
   task automatic random_traffic(input int count, input string what);
@@ -527,18 +544,85 @@ module pb_bench #(
     drain(what);
   endtask
 
-  task automatic fill_two_queues(input int first, input int second);
+  task automatic fill_queues(input int queues[$]);
     int words = REGION_WORDS / 8;
-    for (int i = 0; i < 8; i++) begin
-      send(make_packet(first, words * BYTES, 0));
-      send(make_packet(second, words * BYTES, 0));
-    end
+    for (int i = 0; i < 8; i++)
+      foreach (queues[k]) send(make_packet(queues[k], words * BYTES, 0));
     wait_sent();
     repeat (100) @(posedge clk_core);
   endtask
 
+  task automatic test_registers();
+    logic [31:0] mask = (32'd1 << NUM_QUEUES) - 1;
+    $display("traffic: register reset values");
+    mgmt_expect(ADDRESS_STRICT, 1, "strict mask after reset");
+    mgmt_expect(ADDRESS_PAUSE, 0, "pause mask after reset");
+    mgmt_expect(ADDRESS_ABORTS, 0, "aborts after reset");
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      mgmt_expect(ADDRESS_QUANTUM + 8'(q), DEFAULT_QUANTUM, "quantum after reset");
+      mgmt_expect(ADDRESS_PACKETS + 8'(q), 0, "sent packets after reset");
+      mgmt_expect(ADDRESS_OCTETS + 8'(q), 0, "sent octets after reset");
+    end
+
+    // Write every bit both ways, all queues before any read-back
+    $display("traffic: register write and read-back");
+    for (int i = 0; i < 2; i++) begin
+      logic [31:0] value = i == 0 ? 32'h5A5A5A5A : 32'hA5A5A5A5;
+      mgmt_write_register(ADDRESS_STRICT, value & mask);
+      mgmt_write_register(ADDRESS_PAUSE, ~value & mask);
+      for (int q = 0; q < NUM_QUEUES; q++) mgmt_write_register(ADDRESS_QUANTUM + 8'(q), 32'(value[11:0] ^ 12'(q)));
+      mgmt_expect(ADDRESS_STRICT, value & mask, "strict mask read-back");
+      mgmt_expect(ADDRESS_PAUSE, ~value & mask, "pause mask read-back");
+      for (int q = 0; q < NUM_QUEUES; q++) mgmt_expect(ADDRESS_QUANTUM + 8'(q), 32'(value[11:0] ^ 12'(q)), "quantum read-back");
+    end
+
+    mgmt_write_register(ADDRESS_STRICT, 1);
+    mgmt_write_register(ADDRESS_PAUSE, 0);
+    for (int q = 0; q < NUM_QUEUES; q++) mgmt_write_register(ADDRESS_QUANTUM + 8'(q), DEFAULT_QUANTUM);
+  endtask
+
+  // Drain packets stored while every queue was paused, egress never stalled, and give the time per word
+  task automatic timed_drain(input int queues, input bit contended, input string what, output real ns_per_word,
+                             output real ns_per_ingress_word);
+    int words = REGION_WORDS / 8, waited = 0;
+    longint ingress_start;
+    realtime start;
+    egress_stall_percent = 0;
+    mgmt_write_register(ADDRESS_PAUSE, '1);
+    for (int i = 0; i < 8; i++)
+      for (int q = 0; q < queues; q++) send(make_packet(q, words * BYTES, 0));
+    wait_sent();
+    repeat (100) @(posedge clk_core);
+
+    // Keep the RAM's write port busy with packets that are written word by word and dropped at the end
+    if (contended) begin
+      ingress_idle_percent = 0;
+      for (int i = 0; i < 40; i++) send(make_packet($urandom_range(queues, NUM_QUEUES - 1), MAX_BYTES, 2));
+      wait (ing_valid);
+      repeat (4) @(posedge clk_ing);
+    end
+
+    start = $realtime;
+    ingress_start = ingress_words;
+    mgmt_write_register(ADDRESS_PAUSE, '0);
+    while (pending_due() > 0) begin
+      @(posedge clk_eg);
+      if (++waited > 100000) fail($sformatf("%s: %0d packets never delivered", what, pending_due()));
+    end
+    ns_per_word = (last_delivery_time - start) / 1000.0 / real'(queues * 8 * words);
+    ns_per_ingress_word = (last_delivery_time - start) / 1000.0 / real'(ingress_words - ingress_start + 1);
+    drain(what);
+    ingress_idle_percent = 30;
+    egress_stall_percent = 30;
+  endtask
+
   task automatic test_traffic();
-    int first_count, second_before;
+    int first_count, second_before, waited, held_queue, short_words;
+    int strict_queues[$], filled[$], order_expected[$];
+    logic [31:0] strict_mask;
+    real alone_ns, contended_ns, ingress_ns, alone_limit, contended_limit, ingress_limit;
+    test_registers();
+
     $display("traffic: %0d random packets, stalls on both sides", TRAFFIC_PACKETS);
     random_traffic(TRAFFIC_PACKETS, "traffic");
     $display("traffic: delivered %0d, dropped as bad %0d", total_delivered, total_bad);
@@ -554,10 +638,29 @@ module pb_bench #(
     $display("traffic: longest back-pressure %0d ingress cycles", backpressure_cycles);
     check_counters("backpressure");
 
+    // Fill one paused queue, then offer good packets and packets with an error strobe in turn, so that
+    // each word waits at the closed port next to one of the other kind
+    $display("traffic: error strobes while the port is held off");
+    held_queue = $urandom_range(0, NUM_QUEUES - 1);
+    short_words = (8 + BYTES - 1) / BYTES;
+    mgmt_write_register(ADDRESS_PAUSE, '1);
+    ingress_idle_percent = 0;
+    for (int i = 0; i < REGION_WORDS / short_words; i++) send(make_packet(held_queue, 8, 0));
+    for (int i = 0; i < 2 * (FIFO_DEPTH / short_words + 4); i++) send(make_packet(held_queue, 8, i % 2));
+    waited = 0;
+    while (backpressure_run < 50) begin
+      @(posedge clk_ing);
+      if (++waited > 100000) fail("error strobes: ingress port never held off");
+    end
+    ingress_idle_percent = 30;
+    mgmt_write_register(ADDRESS_PAUSE, '0);
+    drain("error strobes held off");
+    check_counters("error strobes held off");
+
     $display("traffic: strict priority of queue 0 over queue 1");
     egress_stall_percent = 0;
     mgmt_write_register(ADDRESS_PAUSE, '1);
-    fill_two_queues(1, 0);
+    fill_queues('{1, 0});
     order_log.delete();
     order_logging = 1;
     mgmt_write_register(ADDRESS_PAUSE, '0);
@@ -566,12 +669,38 @@ module pb_bench #(
     if (order_log.size() != 16) fail($sformatf("strict priority: %0d packets seen, 16 sent", order_log.size()));
     for (int i = 0; i < 8; i++) if (order_log[i] != 0) fail("strict priority: queue 1 overtook queue 0");
 
+    $display("traffic: several strict queues, lowest index first");
+    strict_queues = NUM_QUEUES > 2 ? '{2, NUM_QUEUES - 3, NUM_QUEUES - 1} : '{NUM_QUEUES - 1};
+    strict_mask = '0;
+    filled = '{NUM_QUEUES > 2 ? 1 : 0};
+    foreach (strict_queues[k]) begin
+      strict_mask[strict_queues[k]] = 1'b1;
+      filled.push_back(strict_queues[k]);
+    end
+    order_expected.delete();
+    foreach (strict_queues[k]) repeat (8) order_expected.push_back(strict_queues[k]);
+    repeat (8) order_expected.push_back(filled[0]);
+    mgmt_write_register(ADDRESS_STRICT, strict_mask);
+    mgmt_write_register(ADDRESS_PAUSE, '1);
+    fill_queues(filled);
+    order_log.delete();
+    order_logging = 1;
+    mgmt_write_register(ADDRESS_PAUSE, '0);
+    drain("several strict queues");
+    order_logging = 0;
+    if (order_log != order_expected) begin
+      string seen = "";
+      foreach (order_log[i]) seen = {seen, $sformatf(" %0d", order_log[i])};
+      fail({"several strict queues: delivered in queue order", seen});
+    end
+    mgmt_write_register(ADDRESS_STRICT, 1);
+
     $display("traffic: deficit round robin, quantum 1:4");
     mgmt_write_register(ADDRESS_STRICT, '0);
     mgmt_write_register(ADDRESS_QUANTUM + 8'd0, (REGION_WORDS / 8) * BYTES);
     mgmt_write_register(ADDRESS_QUANTUM + 8'd1, 4 * (REGION_WORDS / 8) * BYTES);
     mgmt_write_register(ADDRESS_PAUSE, '1);
-    fill_two_queues(0, 1);
+    fill_queues('{0, 1});
     order_log.delete();
     order_logging = 1;
     mgmt_write_register(ADDRESS_PAUSE, '0);
@@ -591,6 +720,20 @@ module pb_bench #(
     mgmt_write_register(ADDRESS_QUANTUM + 8'd1, DEFAULT_QUANTUM);
     egress_stall_percent = 30;
     check_counters("scheduler");
+
+    $display("traffic: drain rate of stored packets, egress never stalled");
+    alone_limit = 2.0 * (egress_period > 1.5 * core_period ? real'(egress_period) : 1.5 * core_period) / 1000.0;
+    contended_limit = (2 * egress_period > 3.5 * core_period ? 2.0 * egress_period : 3.5 * core_period) / 1000.0;
+    ingress_limit = (2 * ingress_period > 3.5 * core_period ? 2.0 * ingress_period : 3.5 * core_period) / 1000.0;
+    timed_drain(NUM_QUEUES, 0, "drain rate", alone_ns, ingress_ns);
+    $display("traffic: %.2f ns per word alone, at most %.2f allowed", alone_ns, alone_limit);
+    if (alone_ns > alone_limit) fail("drain of stored packets too slow");
+    timed_drain(NUM_QUEUES > 2 ? NUM_QUEUES / 2 : 1, 1, "drain rate with ingress busy", contended_ns, ingress_ns);
+    $display("traffic: %.2f ns per word with ingress at full rate, at most %.2f allowed", contended_ns, contended_limit);
+    if (contended_ns > contended_limit) fail("drain of stored packets too slow while ingress writes");
+    $display("traffic: meanwhile %.2f ns per ingress word, at most %.2f allowed", ingress_ns, ingress_limit);
+    if (ingress_ns > ingress_limit) fail("ingress starved while egress drains");
+    check_counters("drain rate");
   endtask
 
   task automatic test_resets();
@@ -610,8 +753,9 @@ module pb_bench #(
         for (int i = 0; i < 120; i++) send(random_packet());
         repeat ($urandom_range(300, 600)) @(posedge clk_core);
         if (domain != 2) wait (driver_mid_packet);
-        // Cut a packet that egress is sending, which must end with an abort word
-        if (domain == 1) wait (receiving);
+        // Cut a packet that egress is sending, which must end with an abort word after a core reset and
+        // stop without its last word after an egress reset
+        if (domain == 1 || (domain == 2 && round % 2 == 1)) wait (receiving);
         reset_domain(domain, $urandom_range(3, 30));
         drain({names[domain], " mid-traffic reset"});
         driver_abandon = 0;
@@ -665,6 +809,8 @@ module pb_bench #(
     end
     tcr_update = 1;
     #(tcr_period / 2) tcr_clk = 1;
+    input_held = value[2];
+    output_held = value[3];
     #(tcr_period - tcr_period / 2) tcr_clk = 0;
     tcr_update = 0;
     if (seen !== previous) fail($sformatf("%s: tcr_do read back %b, expected %b", what, seen, previous));
@@ -672,11 +818,21 @@ module pb_bench #(
   endtask
 
   task automatic test_tcr();
+    logic [DATA_WIDTH-1:0] held_data;
+    int waited = 0;
     $display("tcr: reset to functional mode");
     tcr_rst_n = 0;
     #(tcr_period) tcr_rst_n = 1;
     repeat (10) @(posedge clk_ing);
     if (!ing_ready || !mgmt_ready) fail("tcr: ports closed in functional mode");
+
+    // Keep a packet waiting at the egress port for both holds
+    egress_stall_percent = 100;
+    send(make_packet($urandom_range(0, NUM_QUEUES - 1), 8 + BYTES, 0));
+    while (!eg_valid) begin
+      @(posedge clk_eg);
+      if (++waited > 2000) fail("tcr: packet never reached the egress port");
+    end
 
     $display("tcr: output hold");
     tcr_load(4'b1000, 4'b0000, "output hold");
@@ -685,7 +841,20 @@ module pb_bench #(
 
     $display("tcr: input hold");
     tcr_load(4'b0100, 4'b1000, "input hold");
-    if (!ing_ready || !mgmt_ready) fail("tcr: input hold closed an output");
+    if (!ing_ready || !mgmt_ready || !eg_valid) fail("tcr: input hold closed an output");
+    held_data = eg_data;
+    egress_stall_percent = 0;
+    repeat (20) begin
+      @(posedge clk_eg);
+      if (!eg_valid || !eg_sop || eg_data !== held_data) fail("tcr: egress word taken during input hold");
+    end
+    egress_stall_percent = 100;
+
+    // Offer a whole packet at the ingress port, which input hold must keep from the block
+    ingress_hidden = 1;
+    send(make_packet($urandom_range(0, NUM_QUEUES - 1), 8 + BYTES, 0));
+    wait_sent();
+    ingress_hidden = 0;
     @(posedge clk_eg);
     #(DRIVE_DELAY);
     mgmt_valid = 1;
@@ -696,6 +865,9 @@ module pb_bench #(
     #(DRIVE_DELAY) mgmt_valid = 0;
     tcr_load(4'b0000, 4'b0100, "functional");
     mgmt_expect(ADDRESS_PAUSE, 0, "tcr: write during input hold");
+    egress_stall_percent = 30;
+    drain("input hold");
+    check_counters("input hold");
 
     // Capture mode: test mode without scan enable, since a stitched netlist shifts its flops while scan enable is on
     $display("tcr: test mode on the test clock with every reset asserted");
@@ -716,6 +888,9 @@ module pb_bench #(
 
     $display("tcr: asynchronous reset back to functional mode");
     tcr_rst_n = 0;
+    input_held = 0;
+    output_held = 0;
+    idle_frame_queue = 0;
     #(tcr_period / 3) tcr_rst_n = 1;
     mgmt_on_test_clock = 0;
     functional_clocks = 1;
