@@ -201,6 +201,17 @@ proc net_sinks {net} {
   return $sinks
 }
 
+# Pins of antenna diodes on a net
+proc antenna_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 # A buffer, inverter or delay cell: one signal input, one output, no state
 proc pass_input {iterm} {
   if {[string match *dbBTerm $iterm]} {
@@ -398,8 +409,9 @@ proc branch_length {net driver target} {
       lappend others $sink
     }
   }
-  # Join wire pieces that meet only on a pin's own shapes, as the router may end two pieces on one pin
-  foreach term [concat [list $driver] [net_sinks $net]] {
+  # Join wire pieces that meet only on a pin's own shapes, as the router may end two pieces on one pin. Antenna
+  # diodes' pins count here, though they are no sinks, because the router may join two pieces through one
+  foreach term [concat [list $driver] [net_sinks $net] [antenna_pins $net]] {
     set nodes [term_nodes $graph $term]
     set hub [lindex $nodes 0]
     foreach node [lrange $nodes 1 end] {
