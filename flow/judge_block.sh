@@ -17,11 +17,14 @@ results=$root/build/$block/results/$platform/$block
 final=$results/$variant/6_final.odb
 place=$results/$variant/3_7_branch.odb
 out=$root/build/$block/judge/$variant
-setup=$(ls "$root"/tests/cases/*/flow/clutha"${block#packet_buffer}".setup 2>/dev/null | head -1)
+# Take the setup file that the variant's flow read
+vars=$root/build/$block/objects/$platform/$block/$variant/vars.sh
+setup=$(sed -n 's/^export CLUTHA_SETUP="\(.*\)"$/\1/p' "$vars" 2>/dev/null)
 export CLUTHA_BIN=${CLUTHA_BIN:-$root/build/engine/clutha}
 
 stdcell=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+[ -n "$setup" ] || { echo "judge_block: no CLUTHA_SETUP in $vars"; exit 2; }
 for file in "$final" "$place" "$setup" "$stdcell"; do
   [ -f "$file" ] || { echo "judge_block: missing $file"; exit 2; }
 done
