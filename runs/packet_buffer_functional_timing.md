@@ -79,5 +79,34 @@ A segment that ends in a lockup latch now ends at its most critical launcher,
 and the latch stands beside it on the side of its sinks. A latch's `D` pin
 (2.0 fF) loads the net less than a scan pin (2.9 fF), and the link adds almost
 no wire. On the placed database this makes `frame_q` the last flop of its
-segment, ahead of `clutha_lockup_0_1`. Attempt 3 is the release run; its
-figures are in the release record.
+segment, ahead of `clutha_lockup_0_1`.
+
+Attempt 3 is the release run (`make full BLOCK=packet_buffer` from a clean
+checkout of f63f6a8, run record "Packet buffer release 1.0"). The baseline in
+that run reproduced its frozen figures to the picosecond. `frame_q`'s `Q` net
+now carries less than the baseline's:
+
+```
+                                        Cap (fF)  Delay (ns)
+baseline  u_egress.frame_q$_DFF_NN0_/Q       7.94   0.2083
+attempt 3 u_egress.frame_q$_DFF_NN0_/Q       5.92   0.2010
+```
+
+| functional setup (ns) | slow | typical | fast |
+|---|---|---|---|
+| baseline | -0.283 | 2.346 | 2.519 |
+| bar | -0.387 | 2.338 | 2.514 |
+| attempt 1 | -0.347 | 2.325 | 2.509 |
+| attempt 2 | -0.530 | 2.339 | 2.515 |
+| attempt 3 | -0.383 | 2.348 | 2.521 |
+
+Attempt 3 meets the bar at all three corners, and beats the baseline at the
+typical and fast corners. At the slow corner it lies 0.100 ns below the
+baseline, 4 ps inside the band. Its worst path is again the egress path from
+`u_egress_fifo.read_bin[1]` through the repair's `sg13g2_buf_1` fanout trees,
+13 of 12,237 endpoints miss (the baseline: 19 of 12,233), and their total is
+-1.03 ns against the baseline's -1.41 ns. Attempts 1 to 3 show that this
+corner moves by up to 0.25 ns between netlists that differ only in their scan
+links, through the repair's choices on that path, while the frozen band comes
+from three runs of the baseline. Functional hold at the fast corner is
+0.050 ns against the baseline's 0.046 ns.
