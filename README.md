@@ -111,10 +111,12 @@ parasitics, clocks, SDC, constrained and exceptions checks, and the function
 group (bench, coverage, gate simulation, mutants). Slack and electrical stay
 open (known issues 1 and 2). The engine stitches the block in under a second.
 
-On the reduced block, `make ci` passed all eight suites from a fresh clone at
-9fd0ce9's predecessor db032df in 18 minutes while the release run shared the
-machine (run record "Reduced packet buffer: shift-mode timing in CI" gives the
-shift figures: worst shift hold 0.053 ns, at the fast corner).
+On the reduced block, `make ci` passed all eight suites from a fresh clone of
+0ec2011 with an empty home folder in 13.5 minutes, the block suite (flow,
+judge and shift-mode timing) taking under 6 of them. A run at db032df took 18
+minutes while the release run shared the machine. The run record "Reduced
+packet buffer: shift-mode timing in CI" gives the reduced block's shift
+figures (worst shift hold 0.053 ns, at the fast corner).
 
 The header parser's RTL, specification, testbench and smoke test are in; its
 flow, clock search, baseline and the packet buffer's netlist drop, which the
@@ -213,6 +215,5 @@ gives its reason.
     release databases only, not by a test case of their own.
 20. **The testbench catches 29 of the default 30 mutants and 19 of 20 in
     control logic, but 23 and 15 with `--seed 2`** (run record "Packet buffer:
-    function checks at full size"), so its new checks are partly fitted to the default draw.
-21. **CI took 18 minutes** from a fresh clone while the release run shared the
-    machine; on an idle machine the earlier runs took 10 to 15 minutes.
+    function checks at full size"), so its new checks are partly fitted to
+    the default draw.
