@@ -1498,6 +1498,11 @@ a crash or a time-out) fails.
    * - no floating input
      - a check of the final netlist
      - each cell input is driven
+   * - dont-touch and register flops kept
+     - ``scripts/kept`` on the placed and the final database, with the flops
+       that either database flags dont-touch and the setup's register flops
+     - each keeps its cell, its flag and the far end of every pin, buffers and
+       inverter pairs aside; only scan enable gains loads
 
 In CI the routed reduced packet buffer is timed in shift mode by
 ``flow/shift_timing.sh``. It runs sign-off's timing checks on the final
