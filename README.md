@@ -70,8 +70,9 @@ the content of its inputs changes.
 | `engine/` | the engine and its tests |
 | `tcl/` | the Tcl layer |
 | `flow/` | the block flow driver, hooks and judge |
-| `scripts/` | independent checks: flush, chain judge, equivalence, scan wirelength, undriven pins |
+| `scripts/` | independent checks: flush, chain judge, equivalence, scan wirelength, undriven pins, dont-touch and register flops kept; the comparison of predicted and signed-off link hold slack |
 | `tests/cases/` | test blocks, unit-test views, small designs |
+| `tests/shift/` | tests of CI's shift-mode timing step |
 | `tests/faults/` | planted faults that CI must catch |
 | `signoff/`, `designs/` | sign-off configurations |
 | `runs/` | records of the runs that decided something |
