@@ -176,10 +176,15 @@ gives its reason.
    computes a 128-bit frame check in one cycle and has long core and egress
    update paths; the periods are the stock flow's limit for that RTL and are
    not eased.
-9. **The second release is not started beyond the header parser's RTL,
-   specification and smoke test.** Its flow, SDCs (first versions only), clock
-   search, baseline and freeze, and the packet buffer's netlist drop with a new
-   queue and a renamed domain, are not written.
+9. **The second release has not gone beyond the header parser's RTL,
+   specification, smoke test and a first flow trial of its reduced
+   configuration** (run record "Header parser flow trial"). The trial stitched
+   the parser (four chains of 535 or 536 flops, no flop left out, the divided
+   clock and its 21 clock gates accepted) and stopped at the clock tree: on the
+   hook below, then, with a scratch copy of it, on hold repair between the
+   parse clock and the divided clock, whose tree starts 2.4 ns late below the
+   divider. Its clock search, baseline and freeze, and the packet buffer's
+   netlist drop with a new queue and a renamed domain, are not started.
 10. **The flow hooks name the packet buffer's clocks** (`flow/post_cts.tcl`
     drops exceptions from `test_clk` and from `clk_ing`, `clk_core` and
     `clk_eg`), the flow stops on any flop that the classifier leaves out
