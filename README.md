@@ -114,7 +114,8 @@ open (known issues 1 and 2). The engine stitches the block in under a second.
 
 On the reduced block, `make ci` passed all eight suites from a fresh clone of
 0ec2011 with an empty home folder in 13.5 minutes, the block suite (flow,
-judge and shift-mode timing) taking under 6 of them. A run at db032df took 18
+judge and shift-mode timing) taking under 6 of them, and again at f2d6478 in
+14.3 minutes. A run at db032df took 18
 minutes while the release run shared the machine. The run record "Reduced
 packet buffer: shift-mode timing in CI" gives the reduced block's shift
 figures (worst shift hold 0.053 ns, at the fast corner).
