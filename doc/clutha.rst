@@ -133,6 +133,44 @@ is the clock that the chain shifts on.
 A partition is one domain and edge, named ``<domain>_<edge>`` (for example
 ``clk_core_fall``). Each partition becomes one SCANDEF ``PARTITION``.
 
+Divided clocks, gated branches and renamed domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock divided inside the block is a domain of its own only when it has its
+own test-clock mux. Its functional trace starts at that mux's functional input
+and ends where the trace cannot pass: at the register that divides the clock,
+or, for a divider made from a clock gate that passes every second pulse, at the
+master's own test-clock mux. Either way the domain is named after the net
+where the trace ends (for example ``u_header_parser.parse_clk``), and that
+name differs from the master's, which is its port. A divided clock without a
+test-clock mux of its own is no domain. Made by a clock gate, its flops belong
+to the master's domain like any gated branch, and made by a register, its flops
+cannot shift and are left out with the register's output as the blocking pin.
+
+The stitch looks only at the shift-mode edge. In shift mode the divided
+clock's mux selects the test clock, so the divided clock's functional phase and
+duty cycle play no part in the order or the latches. They do matter to the
+functional timing that the stitch reads for its critical launchers, which comes
+from your functional SDC. That SDC must therefore define the divided clock as a
+generated clock with its real edges, for example ``-edges {1 2 5}`` for a clock
+gate that passes every second pulse.
+
+A clock gate on a branch of the tree is treated like a buffer. The timing
+view carries its clock pin as a tree pin with early and late arrivals, the
+sinks behind it hang below that pin, and the reorder's common-path credit runs
+through it. A gate is open in shift
+mode when its enable or its test enable is 1 under the constants, and the
+classifier leaves out every flop behind a gate that is not open.
+
+A netlist drop that renames a clock, its reset or its hierarchy renames the
+domain and its partitions (``clk_eg_rise`` becomes ``clk_tx_rise``) and
+nothing else. The setup names no domain, no clock and no instance outside the
+test-control register, so the drop runs with the same setup file. Dont-touch
+comes from the database's flags, which your flow sets from the RTL, so the
+flow's dont-touch patterns are the place to update when a drop renames a
+synchroniser. A drop that renames the test-control register's instance needs a
+new ``register`` record, and the stitch stops with an error until it has one.
+
 Segments and lockup latches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
