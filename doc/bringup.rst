@@ -183,6 +183,11 @@ a silent no-op.
      - required
      - hold slack below which a chain link gets hold cells. The user guide
        derives the value under Setup file
+   * - ``setup_margin``
+     - value
+     - ns
+     - 0.10
+     - shift setup slack that a string of hold cells must leave at each corner
    * - ``critical_launchers``
      - count
      - scan elements
@@ -505,7 +510,8 @@ corner (``-corners``, default ``fast slow``), and the step passes the view to
 the engine as ``--slack FILE``. At each exported corner, the
 ``critical_launchers`` scan elements of lowest output slack are critical
 launchers. The link out of one is charged eight times for the wire that it adds
-outside the box of the launcher's functional sinks. A segment that ends in a
+to the launcher's ``Q`` net, measured to a spanning tree of the net's
+functional sinks. A segment that ends in a
 lockup latch ends at its most critical launcher, and the latch goes beside it
 on the side of its sinks. The stitch and reorder reports list the
 critical launchers. The packet buffer's hooks pass its functional SDC as
@@ -837,17 +843,19 @@ block, in this order.
      - a dont-touch flop should not be on a chain. Check the flags
    * - ``latch_timing``
      - ``holdfix.rpt``, Hold paths left
-     - a link into or out of a lockup latch misses hold. The latch has half a
-       period of margin by construction, so its clock connection is wrong
+     - a link out of a lockup latch, or into an ``sg13g2_dlhq_1`` between a
+       falling-edge and a rising-edge flop, misses hold. Such a latch has half
+       a period of margin by construction, so its clock connection is wrong
      - run the trace, which checks each latch's gate and phase
    * - ``deficit_too_large``
      - ``holdfix.rpt``, Hold paths left
-     - four delay cells cannot cover the deficit
+     - four delay cells cannot cover the deficit at both corners
      - look at the clock skew between the two flops in the reorder's timing
        view
    * - ``no_setup_room``
      - ``holdfix.rpt``, Hold paths left
-     - a string of cells would close hold but break shift setup
+     - a string of cells would close hold but leave shift setup below the
+       setup margin
      - lengthen the test clock period, or list the path as unfixable with its
        figures, as the shift-mode bar allows
    * - ``dont_touch_net``

@@ -133,44 +133,6 @@ is the clock that the chain shifts on.
 A partition is one domain and edge, named ``<domain>_<edge>`` (for example
 ``clk_core_fall``). Each partition becomes one SCANDEF ``PARTITION``.
 
-Divided clocks, gated branches and renamed domains
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A clock divided inside the block is a domain of its own only when it has its
-own test-clock mux. Its functional trace starts at that mux's functional input
-and ends where the trace cannot pass: at the register that divides the clock,
-or, for a divider made from a clock gate that passes every second pulse, at the
-master's own test-clock mux. Either way the domain is named after the net
-where the trace ends (for example ``u_header_parser.parse_clk``), and that
-name differs from the master's, which is its port. A divided clock without a
-test-clock mux of its own is no domain. Made by a clock gate, its flops belong
-to the master's domain like any gated branch, and made by a register, its flops
-cannot shift and are left out with the register's output as the blocking pin.
-
-The stitch looks only at the shift-mode edge. In shift mode the divided
-clock's mux selects the test clock, so the divided clock's functional phase and
-duty cycle play no part in the order or the latches. They do matter to the
-functional timing that the stitch reads for its critical launchers, which comes
-from your functional SDC. That SDC must therefore define the divided clock as a
-generated clock with its real edges, for example ``-edges {1 2 5}`` for a clock
-gate that passes every second pulse.
-
-A clock gate on a branch of the tree is treated like a buffer. The timing
-view carries its clock pin as a tree pin with early and late arrivals, the
-sinks behind it hang below that pin, and the reorder's common-path credit runs
-through it. A gate is open in shift
-mode when its enable or its test enable is 1 under the constants, and the
-classifier leaves out every flop behind a gate that is not open.
-
-A netlist drop that renames a clock, its reset or its hierarchy renames the
-domain and its partitions (``clk_eg_rise`` becomes ``clk_tx_rise``) and
-nothing else. The setup names no domain, no clock and no instance outside the
-test-control register, so the drop runs with the same setup file. Dont-touch
-comes from the database's flags, which your flow sets from the RTL, so the
-flow's dont-touch patterns are the place to update when a drop renames a
-synchroniser. A drop that renames the test-control register's instance needs a
-new ``register`` record, and the stitch stops with an error until it has one.
-
 Segments and lockup latches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -660,8 +622,13 @@ element's output (see Tcl layer). At each exported corner, the setup's
 critical launchers. A count serves better than a window here, because the
 slow corner's worst slack before repair can stand several nanoseconds below
 the paths that end up binding. The link out of a critical launcher is charged
-eight times for the wire that it adds outside the box of the launcher's
-functional sinks, so the ordering keeps chains off critical ``Q`` nets. A
+eight times for the wire that it adds to the launcher's ``Q`` net, so the
+ordering keeps chains off critical ``Q`` nets. That wire is the rectilinear
+distance from the receiver to the net's routing, which the engine estimates by
+a rectilinear minimum spanning tree over the launcher and the functional sinks
+of its ``Q`` net. Each edge of the tree is laid as an L that runs horizontally
+from the pin on the launcher's side and then vertically to the other pin. Sinks
+on ``Q_N`` do not count, because the link never rides that net. A
 segment that ends in a lockup latch ends at its most critical launcher, if it
 holds one other than the flop that the junction before it made its first, and
 the latch is placed beside it on the side of its sinks. A chain's first segment
@@ -720,16 +687,21 @@ After the clock tree exists, the timing view gives the tree itself with early
 and late arrivals at both corners, under the sign-off derates. The predicted
 hold slack at the fast corner of a link from flop i to flop j is::
 
-   hold(i, j) = early(i) + clk_to_q_min(i) + w_fast * d(i, j)
+   hold(i, j) = early(i) + clk_to_q_min(i) + w_fast * (d(i, j) - d(i, i'))
                 - late(j) - hold_j
                 + late(c) - early(c) - u_hold
 
 where c is the deepest tree pin shared by the clock paths of i and j,
 ``late(c) - early(c)`` is the common-path credit, and u\ :sub:`hold` is the
-test clock's hold uncertainty from the shift SDC. The predicted setup slack at
-the slow corner is::
+test clock's hold uncertainty from the shift SDC. The timing view gives the
+clock-to-output at the load that the database holds, which includes the wire of
+i's present link to its successor i' in the stitch's SCANDEF. That wire is taken
+off before the candidate's is added, so an unchanged link is predicted at the
+exported clock-to-output. A flop that ends its segment has no such link, and
+d(i, i') is 0 for it. The predicted setup slack at the slow corner is::
 
-   setup(i, j) = T + early(j) - late(i) - clk_to_q_max(i) - w_slow * d(i, j)
+   setup(i, j) = T + early(j) - late(i) - clk_to_q_max(i)
+                 - w_slow * (d(i, j) - d(i, i'))
                  - setup_j + late(c) - early(c) - u_setup
 
 with T the test clock period and u\ :sub:`setup` its setup uncertainty. The
@@ -794,27 +766,48 @@ holdfix alike. A setup without it is rejected, because a margin of 0 ns would
 leave nothing for the step to extracted parasitics (see Setup file).
 
 Every chain link is considered, including those from the scan-in port, into
-and out of lockup latches, and into the scan-out port. For each link with
-``min(hold_fast, hold_slow) < margin``, the deficit is
-``margin - min(hold_fast, hold_slow)`` and the setup room is
-``min(setup_fast, setup_slow)``. The engine chooses, from
+and out of lockup latches, and into the scan-out port. A link with
+``min(hold_fast, hold_slow) < margin`` gets a string of hold cells, chosen from
 ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and
-``sg13g2_buf_1``, the string of at most four cells with the least area (then the
-fewest cells, then the least slow-corner delay) whose fast-corner minimum delays
-add up to at least the deficit, and whose slow-corner maximum delays leave the
-setup room at zero or above. The slow-corner delay is charged against the
-setup room of both corners, which errs toward less room.
+``sg13g2_buf_1``, at most four cells long. A string closes the link when, at
+the fast and at the slow corner alike:
 
-Each cell's delay is looked up at the load of one scan data pin plus one row
-height of wire, with the input transition that the cell itself produces at that
-load, as it would see inside a string. The fast-corner minimum delay is the
-smaller of the rise and fall delays at the fast corner, and the slow-corner
-maximum delay the larger of the two at the slow corner. The string is inserted
-at the receiving scan pin (for a scan-out port, the port is moved onto the
-string's output net) and placed to the left of the receiver, then legalised.
-The SCANDEF does not change, since hold cells are not scan elements. A link that
-is not closed stays in the report with one of these reasons, checked in this
-order:
+* its minimum delay at that corner is at least the margin less that corner's
+  hold slack, and
+* its maximum delay at that corner leaves that corner's setup slack at or above
+  the setup margin.
+
+Among the strings that close the link, the engine takes the one of least area,
+then the fewest cells, then the least slow-corner delay. Each corner is checked
+against its own deficit, because the corner with the larger deficit also has the
+slower cells. For example, a scan-in link at -0.40 ns fast and -1.08 ns slow
+needs 0.46 and 1.14 ns at a 0.06 ns margin, which three cells give.
+
+The setup margin is the setup's ``setup_margin`` (0.10 ns unless you set it).
+It keeps shift setup clear of the step to extracted parasitics after a string
+has spent most of the room, and it has no effect on links that get no cell.
+
+Delays are looked up in each corner's Liberty and derated as sign-off derates
+them: minimum delays are multiplied by 0.95 and maximum delays by 1.05. Each
+cell of a string is timed at its own load, which is the input pin of the next
+cell or, for the last cell, the receiving pin (nothing for a scan-out port),
+plus one row height of wire. The input transition is the one that the cell
+itself produces at that load. A cell's minimum delay is the smaller of its rise
+and fall delays, and its maximum delay the larger. Since the load depends on
+the next cell, strings are compared in every order.
+
+A lockup latch at a crossing between flops of one edge (rising to rising, or
+falling to falling, both through ``sg13g2_dllrq_1``) closes on the edge at which
+its launcher launches, so the link into it is an ordinary zero-cycle hold check
+and gets cells like a link between flops. The links into an ``sg13g2_dlhq_1``
+from a falling-edge to a rising-edge flop, and the links out of every latch,
+have half a period by construction and get none.
+
+The string is inserted at the receiving scan pin (for a scan-out port, the port
+is moved onto the string's output net) and placed to the left of the receiver,
+then legalised. The SCANDEF does not change, since hold cells are not scan
+elements. A link that is not closed stays in the report with one of these
+reasons, checked in this order:
 
 .. list-table::
    :header-rows: 1
@@ -825,14 +818,15 @@ order:
    * - ``dont_touch_receiver``
      - the receiving pin belongs to a dont-touch instance
    * - ``latch_timing``
-     - the link goes into or out of a lockup latch, which has half a period of
-       margin by construction, so a failure there points at the latch's clock
-       connection and gets no delay
+     - the link goes out of a lockup latch, or into one between a falling-edge
+       and a rising-edge flop. Such a link has half a period of margin by
+       construction, so a failure there points at the latch's clock connection
+       and gets no delay
    * - ``deficit_too_large``
-     - no string of four cells covers the deficit
+     - no string of four cells covers the hold deficit at both corners
    * - ``no_setup_room``
-     - some strings cover the deficit, but each of them would make the setup
-       room negative
+     - some strings cover the hold deficit at both corners, but each of them
+       would leave a setup slack below the setup margin
    * - ``dont_touch_net``
      - a string was chosen, but the net into the receiving pin is dont-touch or
        driven by a dont-touch instance, so the string cannot be inserted
@@ -1074,12 +1068,13 @@ with its reason, and each scan cell left out, with its blocking pin.
        predicted slacks and the reason
    * - ``holdfix.rpt``
      - Summary
-     - hold margin, links timed, links below the margin, links fixed, hold
-       paths left, hold cells added and their area
+     - hold and setup margins, links timed, links below the margin, links
+       fixed, hold paths left, hold cells added and their area
    * -
      - Delay cells
-     - each candidate cell with its fast-corner minimum delay, slow-corner
-       maximum delay and area
+     - each candidate cell with its fast-corner minimum delay and slow-corner
+       maximum delay, derated, as the last cell of a string into the most
+       common scan element's scan data pin, and its area
    * -
      - Hold cells inserted
      - each link fixed, with the fast-corner hold slack, the slow-corner setup
@@ -1179,8 +1174,8 @@ um2 and ns.
      - value
    * - ``command``, ``design``, ``fingerprint``, ``changes``
      - as for the stitch
-   * - ``hold_margin``
-     - the margin used, in ns
+   * - ``hold_margin``, ``setup_margin``
+     - the margins used, in ns
    * - ``links``, ``links_below_margin``
      - chain links timed, and those with ``min(hold_fast, hold_slow)`` below
        the margin
@@ -1458,7 +1453,9 @@ port pair 3. Dont-touch never comes from the setup, only from the database
 flags that the flow sets from the RTL. ``critical_launchers`` is optional and
 defaults to 32. It sets how many scan elements of lowest functional output
 slack count as critical launchers at each corner, and it has an effect only
-when you give a functional SDC.
+when you give a functional SDC. ``setup_margin`` is optional too and defaults to
+0.10 ns. It is the shift setup slack that a string of hold cells must leave at
+each corner (see Hold cells), so a setup written without it works unchanged.
 
 The hold margin covers only the step from the links view, which OpenSTA times
 with placement parasitics, to the routed and extracted block that sign-off

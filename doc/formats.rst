@@ -134,15 +134,20 @@ domain, no flop count and no instance outside the test-control register.
    * - ``hold_margin``
      - ns
      - hold slack below which the hold-cell planner inserts a delay
+   * - ``setup_margin``
+     - ns
+     - shift setup slack, at least 0, that a string of hold cells must leave at
+       each corner; 0.10 when the record is absent
    * - ``critical_launchers``
      - N
      - scan elements that count as critical launchers at each corner of a slack
        view; an integer of at least 0, 32 when the record is absent
 
-Every record except ``critical_launchers`` is required, ``register`` and
-``shift_value`` at least once and every other record exactly once.
-``critical_launchers`` may be given once. Each pattern must match at least one
-object, and a ``shift_value`` or ``scan_enable`` pattern only register members.
+Every record except ``critical_launchers`` and ``setup_margin`` is required,
+``register`` and ``shift_value`` at least once and every other record exactly
+once. ``critical_launchers`` and ``setup_margin`` may each be given once. Each
+pattern must match at least one object, and a ``shift_value`` or
+``scan_enable`` pattern only register members.
 The numbers of scan-in and scan-out ports must equal ``chains``.
 
 Timing view
@@ -200,8 +205,11 @@ common-path pessimism removal. The file holds both corners.
 
 The reorder subtracts the slow corner's setup uncertainty and the fast corner's
 hold uncertainty from the slacks that it predicts from arrivals and Liberty
-figures. Link slacks come from OpenSTA's paths and already include the
-uncertainty, so the hold-cell planner uses them as they are. The export refuses
+figures. An ``element`` record's clock-to-output includes the load of the
+element's present scan link, so the reorder takes that link's wire off before
+it adds a candidate link's wire. Link slacks come from OpenSTA's paths and
+already include the uncertainty, so the hold-cell planner uses them as they
+are. The export refuses
 an SDC that sets an uncertainty at a pin or from the test clock to itself,
 because one pair of figures per corner cannot describe it.
 
@@ -252,13 +260,16 @@ and a view in which some scan element has no record at some corner.
 At each corner the engine takes the ``critical_launchers`` scan elements of
 lowest finite slack as critical launchers. Instances that are not scan
 elements, such as the test-control register, take no place in that count. The
-output box of a critical launcher spans its own centre and the centres of the
-functional sinks on its ``Q`` and ``Q_N`` nets. Scan data pins of scan flops,
+output tree of a critical launcher is a rectilinear minimum spanning tree over
+its own centre and the centres of the functional sinks on its ``Q`` net, which
+the links ride. Sinks on ``Q_N`` are not taken. Scan data pins of scan flops,
 ``clutha_`` cells and scan-out ports are left out, because they belong to the
 chains. The stitch and the reorder then cost each link as its scan wire plus
 eight times the wire that it adds to a critical launcher's output net, which is
-the rectilinear distance from the receiver to the output box. A critical
-launcher's lockup latch is placed on the side that faces its output box. With
+the rectilinear distance from the receiver to the nearest wire of the output
+tree. Each edge of the tree runs horizontally from the pin on the launcher's
+side and then vertically. A critical launcher's lockup latch is placed on the
+side that faces the box of the same pins. With
 ``critical_launchers 0``, or without a view, the plan is the same as without
 the feature. The stitch and reorder reports list the critical launchers and the
 wire that their links add.

@@ -19,11 +19,16 @@ namespace {
 struct ChainLink {
   int chain = 0;
   std::string from_inst, from_pin, to_inst, to_pin;  // PIN and the port name at a port end
+  std::string after_latch;                           // into a latch: the flop that the latch feeds
   bool has[2] = {false, false};                      // fast, slow
 };
 
+struct Delay {
+  double min = 0, max = 0;
+};
+
 // Delay of a buffer at a load, with the input slew taken as its own output slew
-double buffer_delay(const LibCell& cell, const NewCell& names, double load, bool fast, const std::string& where) {
+Delay buffer_delay(const LibCell& cell, const NewCell& names, double load, const std::string& where) {
   const LibPin* out = cell.pin(names.output);
   const TimingArc* arc = nullptr;
   if (out)
@@ -37,7 +42,7 @@ double buffer_delay(const LibCell& cell, const NewCell& names, double load, bool
   }
   double rise = arc->cell_rise.lookup(slew, load);
   double fall = arc->cell_fall.lookup(slew, load);
-  return fast ? std::min(rise, fall) : std::max(rise, fall);
+  return {std::min(rise, fall), std::max(rise, fall)};
 }
 
 }  // namespace
@@ -73,6 +78,7 @@ int command_holdfix(const Options& options) {
       const ScanSegment& segment = scandef.chains[c][s];
       if (s > 0 && !segment.start.port && is_latch(segment.start.name)) {
         add(segment.start.name, scandef.chains[c][s - 1].stop.pin);
+        if (!segment.items.empty()) links.back().after_latch = segment.items.front().inst;
         from_inst = segment.start.name;
         from_pin = segment.start.pin;
       }
@@ -114,11 +120,20 @@ int command_holdfix(const Options& options) {
     int to = link.to_inst == "PIN" ? -1 : design.find_instance(link.to_inst);
     int from = link.from_inst == "PIN" ? -1 : design.find_instance(link.from_inst);
     slack.receiver_dont_touch = to >= 0 && design.instances[to].dont_touch;
+
+    // A latch at a crossing between flops of one edge closes on the launcher's own edge, so the link into it is an
+    // ordinary zero-cycle hold check. Every other latch link has half a period by construction.
     auto latch = [&](int inst) { return inst >= 0 && session->models[design.instances[inst].master].sequential.latch; };
-    slack.latch_link = latch(to) || latch(from);
+    auto edge_of = [&](int inst) {
+      int flop = inst >= 0 ? session->classes.flop_of[inst] : -1;
+      return flop >= 0 ? static_cast<int>(session->classes.flops[flop].edge) : -1;
+    };
+    int launch_edge = edge_of(from), receive_edge = link.after_latch.empty() ? -1 : edge_of(design.find_instance(link.after_latch));
+    bool same_edge = launch_edge >= 0 && launch_edge == receive_edge;
+    slack.latch_link = latch(from) || (latch(to) && !same_edge);
   }
 
-  // Size delay cells at a scan pin and one row of wire
+  // Load each delay cell with the pin that it drives and one row of wire
   std::vector<int> element_instances;
   for (const auto& chain : scandef.chains)
     for (const auto& segment : chain)
@@ -127,35 +142,90 @@ int command_holdfix(const Options& options) {
   int scan_master = common_element_master(*session, context);
   const double row_um = static_cast<double>(context.row_height) / static_cast<double>(design.dbu);
   const std::vector<std::string> masters = {"sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_1"};
-  std::vector<DelayCell> cells;
+  struct CornerCells {
+    const TimingView::Corner* corner = nullptr;
+    double wire = 0;                  // pF
+    std::vector<const LibCell*> lib;  // per delay cell
+    std::vector<double> input;        // input pin capacitance per delay cell, pF
+  };
+  CornerCells sides[2];
   std::map<std::string, NewCell> cell_pins;
-  for (const auto& name : masters) {
-    DelayCell cell;
-    cell.master = name;
+  for (int side = 0; side < 2; ++side) {
+    CornerCells& here = sides[side];
+    here.corner = &timing.corners[side == 0 ? timing.fast : timing.slow];
+    if (!here.corner->has_wire) fail_at(timing.path, here.corner->line, "corner '" + here.corner->name + "' has no wire record");
+    here.wire = here.corner->cap_per_um * row_um * 1e-3;
+    for (const auto& name : masters) {
+      NewCell pins = buffer_cell(*here.corner->liberty, name, design);
+      const LibCell* lib = here.corner->liberty->cell(name);
+      const LibPin* input = lib->pin(pins.input);
+      here.lib.push_back(lib);
+      here.input.push_back(input ? input->capacitance : 0.0);
+      if (side == 0) cell_pins[name] = pins;
+    }
+  }
+
+  // Capacitance of a receiving pin at one corner; a port adds none
+  auto pin_load = [&](int side, const std::string& inst, const std::string& pin) {
+    if (inst == "PIN") return 0.0;
+    const Master& master = design.master_of(design.find_instance(inst));
+    const LibCell* cell = sides[side].corner->liberty->cell(master.name);
+    const LibPin* lib_pin = cell ? cell->pin(pin) : nullptr;
+    if (!lib_pin)
+      fail_at(timing.path, sides[side].corner->line, "corner '" + sides[side].corner->name + "' has no Liberty pin " + master.name + "/" + pin);
+    return lib_pin->capacitance;
+  };
+  std::map<std::pair<int, double>, Delay> delay_cache[2];
+  auto delay_at = [&](int side, int cell, double load) {
+    auto key = std::make_pair(cell, load);
+    auto found = delay_cache[side].find(key);
+    if (found != delay_cache[side].end()) return found->second;
+    Delay delay = buffer_delay(*sides[side].lib[cell], cell_pins[masters[cell]], load, timing.path);
+    delay_cache[side][key] = delay;
+    return delay;
+  };
+  auto stage = [&](int cell, int next, int link) {
+    StageDelay result;
     for (int side = 0; side < 2; ++side) {
-      const TimingView::Corner& corner = timing.corners[side == 0 ? timing.fast : timing.slow];
-      if (!corner.has_wire) fail_at(timing.path, corner.line, "corner '" + corner.name + "' has no wire record");
-      NewCell pins = buffer_cell(*corner.liberty, name, design);
-      const LibCell& lib = *corner.liberty->cell(name);
-      double load = corner.cap_per_um * row_um * 1e-3;
+      double load = sides[side].wire + (next >= 0 ? sides[side].input[next] : pin_load(side, links[link].to_inst, links[link].to_pin));
+      Delay delay = delay_at(side, cell, load);
+      (side == 0 ? result.fast_min : result.slow_min) = delay.min;
+      (side == 0 ? result.fast_max : result.slow_max) = delay.max;
+    }
+    return result;
+  };
+
+  // List each cell as the last of a string into the common scan pin
+  std::vector<DelayCell> cells;
+  for (size_t c = 0; c < masters.size(); ++c) {
+    DelayCell cell;
+    cell.master = masters[c];
+    cell.area = sides[0].lib[c]->area;
+    for (int side = 0; side < 2; ++side) {
+      double load = sides[side].wire;
       if (scan_master >= 0) {
         const Master& master = design.masters[scan_master];
-        const LibCell* scan = corner.liberty->cell(master.name);
+        const LibCell* scan = sides[side].corner->liberty->cell(master.name);
         const LibPin* pin = scan ? scan->pin(master.pins[session->models[scan_master].sequential.scan_pin].name) : nullptr;
         if (pin) load += pin->capacitance;
       }
+      Delay delay = delay_at(side, static_cast<int>(c), load);
       if (side == 0) {
-        cell.delay_fast_min = buffer_delay(lib, pins, load, true, timing.path);
-        cell.area = lib.area;
-        cell_pins[name] = pins;
+        cell.delay_fast_min = delay.min;
+        cell.delay_fast_max = delay.max;
       } else {
-        cell.delay_slow_max = buffer_delay(lib, pins, load, false, timing.path);
+        cell.delay_slow_min = delay.min;
+        cell.delay_slow_max = delay.max;
       }
     }
     cells.push_back(cell);
   }
 
-  HoldPlan plan = plan_hold_cells(slacks, cells, setup.hold_margin);
+  HoldOptions hold_options;
+  hold_options.hold_margin = setup.hold_margin;
+  hold_options.setup_margin = setup.setup_margin;
+  hold_options.stage = stage;
+  HoldPlan plan = plan_hold_cells(slacks, cells, hold_options);
 
   // Check the plan
   std::set<int> seen;
@@ -248,6 +318,7 @@ int command_holdfix(const Options& options) {
   overview.add({"design", design.name});
   overview.add({"fingerprint", design.fingerprint});
   overview.add({"hold margin (ns)", format_fixed(setup.hold_margin, 3)});
+  overview.add({"setup margin (ns)", format_fixed(setup.setup_margin, 3)});
   overview.add({"chain links timed", std::to_string(links.size())});
   overview.add({"links below the margin", std::to_string(below)});
   overview.add({"links fixed", std::to_string(fixed)});
@@ -258,7 +329,8 @@ int command_holdfix(const Options& options) {
   report.table(overview);
   TextTable delay({"cell", "fast_min_ns", "slow_max_ns", "area_um2"});
   for (const auto& cell : cells)
-    delay.add({cell.master, format_fixed(cell.delay_fast_min, 4), format_fixed(cell.delay_slow_max, 4), format_fixed(cell.area, 2)});
+    delay.add({cell.master, format_fixed(cell.delay_fast_min * hold_options.early_derate, 4),
+               format_fixed(cell.delay_slow_max * hold_options.late_derate, 4), format_fixed(cell.area, 2)});
   report.section("Delay cells");
   report.table(delay);
   report.section("Hold cells inserted");
@@ -274,6 +346,7 @@ int command_holdfix(const Options& options) {
       .add("design", design.name)
       .add("fingerprint", design.fingerprint)
       .add("hold_margin", setup.hold_margin, 4)
+      .add("setup_margin", setup.setup_margin, 4)
       .add("links", links.size())
       .add("links_below_margin", below)
       .add("links_fixed", fixed)

@@ -347,7 +347,7 @@ int command_stitch(const Options& options) {
   TextTable critical_table({"launcher", "corner", "slack_ns", "worst_ns", "added_wire_um"});
   double critical_added = 0;
   for (const auto& launcher : critical) {
-    double added = static_cast<double>(added_wire(input.elements[launcher.element].output_box, receiver_of[launcher.element])) / dbu;
+    double added = static_cast<double>(added_wire(input.elements[launcher.element], receiver_of[launcher.element])) / dbu;
     critical_added += added;
     critical_table.add({input.elements[launcher.element].name, launcher.corner, format_fixed(launcher.slack, 3),
                         format_fixed(launcher.worst, 3), format_fixed(added, 1)});

@@ -81,33 +81,36 @@ std::vector<CriticalLauncher> mark_critical(PlanContext& context, const Session&
     if (nearest[e] < 0) continue;
     Element& element = input.elements[e];
 
-    // Box the element and the functional sinks of its outputs. Scan pins, cells that clutha added and scan-out ports
-    // are left out, since they belong to the chain that is being planned.
+    // Collect the functional sinks of the Q net, which the link rides. Scan pins, cells that clutha added and
+    // scan-out ports are left out, since they belong to the chain that is being planned.
     int inst = context.element_inst[e];
     const Instance& launcher = design.instances[inst];
     const SequentialModel& seq = session.models[launcher.master].sequential;
-    Rect box{element.position.x, element.position.y, element.position.x, element.position.y};
-    auto grow = [&box](Point p) {
-      box.x0 = std::min(box.x0, p.x);
-      box.y0 = std::min(box.y0, p.y);
-      box.x1 = std::max(box.x1, p.x);
-      box.y1 = std::max(box.y1, p.y);
-    };
-    for (int pin : {seq.q_pin, seq.qn_pin}) {
-      if (pin < 0 || launcher.nets[pin] < 0) continue;
-      for (const auto& ref : design.nets[launcher.nets[pin]].pins) {
+    std::vector<Point> sinks;
+    if (seq.q_pin >= 0 && launcher.nets[seq.q_pin] >= 0) {
+      for (const auto& ref : design.nets[launcher.nets[seq.q_pin]].pins) {
         if (ref.inst == inst) continue;
         if (ref.inst < 0) {
-          if (!scan_out[ref.pin]) grow(design.ports[ref.pin].position);
+          if (!scan_out[ref.pin] && design.ports[ref.pin].placed) sinks.push_back(design.ports[ref.pin].position);
           continue;
         }
         const Instance& sink = design.instances[ref.inst];
         if (sink.name.rfind("clutha_", 0) == 0) continue;
         const SequentialModel& sink_seq = session.models[sink.master].sequential;
         if (sink_seq.scan && ref.pin == sink_seq.scan_pin) continue;
-        grow(sink.centre());
+        sinks.push_back(sink.centre());
       }
     }
+
+    // Box the element and its sinks, and span them with a tree
+    Rect box{element.position.x, element.position.y, element.position.x, element.position.y};
+    for (const Point& p : sinks) {
+      box.x0 = std::min(box.x0, p.x);
+      box.y0 = std::min(box.y0, p.y);
+      box.x1 = std::max(box.x1, p.x);
+      box.y1 = std::max(box.y1, p.y);
+    }
+    element.output_tree = spanning_tree(element.position, sinks);
     element.critical = true;
     element.critical_margin = (*slacks[e])[nearest[e]] - view.corners[nearest[e]].worst;
     element.output_box = box;

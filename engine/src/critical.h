@@ -34,7 +34,7 @@ struct CriticalLauncher {
 };
 
 // Marks the scan elements of lowest output slack at each corner, per_corner of them, as critical launchers, with the
-// box of each one's functional output net
+// box and spanning tree of each one's functional Q net
 std::vector<CriticalLauncher> mark_critical(PlanContext& context, const Session& session, const SlackView& view,
                                             int per_corner);
 

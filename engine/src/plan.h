@@ -3,6 +3,7 @@
 
 #include <algorithm>
 #include <cstdint>
+#include <functional>
 #include <memory>
 #include <stdexcept>
 #include <string>
@@ -26,6 +27,12 @@ struct Rect {
   int64_t x0 = 0, y0 = 0, x1 = 0, y1 = 0;
 };
 
+// Horizontal or vertical piece of wire
+struct Wire {
+  Point a;
+  Point b;
+};
+
 // Geometry
 struct Element {
   std::string name;
@@ -36,16 +43,33 @@ struct Element {
   // Critical launcher: its functional output slack lies near the worst at some corner
   bool critical = false;
   double critical_margin = 0;  // output slack above the corner's worst, in ns
-  Rect output_box;             // the element and its functional sinks
+  Rect output_box;             // the element and the functional sinks of its Q net
+  std::vector<Wire> output_tree;  // rectilinear spanning tree of the same pins
 };
 
-// Wire that a link adds to a critical launcher's functional output net, taken as the distance from the receiver to
-// the box of the net's functional pins
-inline int64_t added_wire(const Rect& box, Point to) {
+// Rectilinear distance from a point to the nearest wire of a tree
+inline int64_t tree_distance(const std::vector<Wire>& tree, Point to) {
+  int64_t best = -1;
+  for (const Wire& wire : tree) {
+    int64_t dx = std::max<int64_t>({std::min(wire.a.x, wire.b.x) - to.x, to.x - std::max(wire.a.x, wire.b.x), 0});
+    int64_t dy = std::max<int64_t>({std::min(wire.a.y, wire.b.y) - to.y, to.y - std::max(wire.a.y, wire.b.y), 0});
+    if (best < 0 || dx + dy < best) best = dx + dy;
+  }
+  return best < 0 ? 0 : best;
+}
+
+// Wire that a link adds to a critical launcher's functional output net: the distance from the receiver to the net's
+// tree, or to the box of its pins where no tree is given
+inline int64_t added_wire(const Element& launcher, Point to) {
+  if (!launcher.output_tree.empty()) return tree_distance(launcher.output_tree, to);
+  const Rect& box = launcher.output_box;
   int64_t dx = std::max<int64_t>({box.x0 - to.x, to.x - box.x1, 0});
   int64_t dy = std::max<int64_t>({box.y0 - to.y, to.y - box.y1, 0});
   return dx + dy;
 }
+
+// Spanning tree of a driver and its sinks, each edge laid as an L that leaves its parent horizontally
+std::vector<Wire> spanning_tree(Point driver, const std::vector<Point>& sinks);
 
 struct PortPair {
   std::string scan_in;
@@ -69,7 +93,7 @@ struct PlanInput {
 // output net
 inline double critical_penalty(const PlanInput& input, int from, Point to) {
   if (from < 0 || from >= int(input.elements.size()) || !input.elements[from].critical) return 0.0;
-  return input.critical_weight * double(added_wire(input.elements[from].output_box, to));
+  return input.critical_weight * double(added_wire(input.elements[from], to));
 }
 
 // Result of a stitch or reorder, in shift order from scan-in to scan-out
@@ -118,7 +142,7 @@ struct ClockTree {
 
 struct ElementTiming {
   int clock_node = -1;  // node of the element's clock pin in the tree
-  double clk_to_q_min = 0;
+  double clk_to_q_min = 0;  // at the present load, which includes the element's link in the present plan
   double clk_to_q_max = 0;
   double setup = 0;
   double hold = 0;
@@ -158,15 +182,31 @@ struct ReorderResult {
   int hold_cells_after = 0;
 };
 
+// Fast-corner hold slack of a link from one element to another. The wire of the launcher's link in the present plan
+// is taken off its clock-to-output before the candidate link's wire is added.
 double predicted_hold_slack(const ReorderInput& input, int from, int to, const DistanceMap& distance);
 ReorderResult plan_reorder(const ReorderInput& input, const DistanceMap& distance);
 
 // Hold cells on the links that the reorder leaves
+constexpr double kDefaultSetupMargin = 0.10;  // ns
+constexpr double kEarlyDerate = 0.95;
+constexpr double kLateDerate = 1.05;
+constexpr int kMaxHoldCells = 4;
+
+// A candidate cell with its Liberty delays, not derated, into the load of a scan data pin. A figure left negative
+// is taken from the other figure of its corner.
 struct DelayCell {
   std::string master;
   double delay_fast_min = 0;  // at the fast corner
   double delay_slow_max = 0;  // at the slow corner
   double area = 0;
+  double delay_fast_max = -1;
+  double delay_slow_min = -1;
+};
+
+// Liberty delays of one cell of a string at its load, not derated
+struct StageDelay {
+  double fast_min = 0, fast_max = 0, slow_min = 0, slow_max = 0;
 };
 
 struct LinkSlack {
@@ -177,7 +217,19 @@ struct LinkSlack {
   double hold_slow = 0;
   double setup_slow = 0;
   bool receiver_dont_touch = false;
-  bool latch_link = false;  // into or out of a lockup latch
+  bool latch_link = false;  // gets no cell: out of a lockup latch, or into one from a falling to a rising flop
+};
+
+struct HoldOptions {
+  double hold_margin = 0;
+  double setup_margin = kDefaultSetupMargin;
+  double early_derate = kEarlyDerate;  // on minimum delays at both corners
+  double late_derate = kLateDerate;    // on maximum delays at both corners
+  int max_cells = kMaxHoldCells;
+
+  // Delay of cell `cell` driving the input of cell `next`, or the receiving pin of link `link` when next is -1.
+  // Without it every cell has its DelayCell figures at every load.
+  std::function<StageDelay(int cell, int next, int link)> stage;
 };
 
 struct HoldFix {
@@ -195,6 +247,12 @@ struct HoldPlan {
   std::vector<HoldLeft> left;
 };
 
+// A string closes a link when, at each corner, its derated minimum delay covers the hold margin less that corner's
+// hold slack and its derated maximum delay leaves that corner's setup slack at or above the setup margin. The
+// closing string of least area, then fewest cells, is chosen.
+HoldPlan plan_hold_cells(const std::vector<LinkSlack>& links, const std::vector<DelayCell>& cells, const HoldOptions& options);
+
+// As above, with the default setup margin, derates and string length
 HoldPlan plan_hold_cells(const std::vector<LinkSlack>& links, const std::vector<DelayCell>& cells,
                          double hold_margin);
 

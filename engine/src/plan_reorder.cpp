@@ -62,14 +62,30 @@ const ElementTiming& timing_of(const std::vector<ElementTiming>& timing, const C
   return t;
 }
 
+// Wire of each element's link in the present plan, which its exported clock-to-output already carries as load
+std::vector<int64_t> present_wires(const ReorderInput& input, const DistanceMap& map) {
+  int flops = int(input.base->elements.size());
+  std::vector<int64_t> wires(flops, 0);
+  for (const Chain& chain : input.current.chains)
+    for (const Segment& segment : chain.segments)
+      for (size_t k = 0; k + 1 < segment.elements.size(); ++k) {
+        int from = segment.elements[k], to = segment.elements[k + 1];
+        if (from < 0 || from >= flops || to < 0 || to >= flops) throw InputError("scan plan names an element outside the design");
+        wires[from] = map.distance(input.base->elements[from].position, input.base->elements[to].position);
+      }
+  return wires;
+}
+
 struct Model {
   const ReorderInput& input;
   const DistanceMap& map;
   std::vector<int> fast_depth, slow_depth;
+  std::vector<int64_t> present_wire;
 
   Model(const ReorderInput& in, const DistanceMap& m) : input(in), map(m) {
     fast_depth = depths(input.fast);
     slow_depth = depths(input.slow);
+    present_wire = present_wires(input, map);
   }
 
   static std::vector<int> depths(const ClockTree& tree) {
@@ -103,7 +119,7 @@ struct Model {
     const ElementTiming& f = input.fast_timing[from];
     const ElementTiming& t = input.fast_timing[to];
     const ClockTree& tree = input.fast;
-    double arrival = tree.early[f.clock_node] + f.clk_to_q_min + double(wire) * input.wire_delay_per_dbu_fast;
+    double arrival = tree.early[f.clock_node] + f.clk_to_q_min + double(wire - present_wire[from]) * input.wire_delay_per_dbu_fast;
     double required = tree.late[t.clock_node] + t.hold + input.hold_uncertainty;
     return arrival - required + credit(tree, fast_depth, f.clock_node, t.clock_node);
   }
@@ -112,7 +128,7 @@ struct Model {
     const ElementTiming& f = input.slow_timing[from];
     const ElementTiming& t = input.slow_timing[to];
     const ClockTree& tree = input.slow;
-    double arrival = tree.late[f.clock_node] + f.clk_to_q_max + double(wire) * input.wire_delay_per_dbu_slow;
+    double arrival = tree.late[f.clock_node] + f.clk_to_q_max + double(wire - present_wire[from]) * input.wire_delay_per_dbu_slow;
     double required = input.period + tree.early[t.clock_node] - t.setup - input.setup_uncertainty;
     return required - arrival + credit(tree, slow_depth, f.clock_node, t.clock_node);
   }
@@ -205,7 +221,8 @@ double predicted_hold_slack(const ReorderInput& input, int from, int to, const D
   const ElementTiming& t = timing_of(input.fast_timing, input.fast, to, "fast");
   const ClockTree& tree = input.fast;
   int64_t wire = distance.distance(input.base->elements[from].position, input.base->elements[to].position);
-  double arrival = tree.early[f.clock_node] + f.clk_to_q_min + double(wire) * input.wire_delay_per_dbu_fast;
+  int64_t present = present_wires(input, distance)[from];
+  double arrival = tree.early[f.clock_node] + f.clk_to_q_min + double(wire - present) * input.wire_delay_per_dbu_fast;
   double required = tree.late[t.clock_node] + t.hold + input.hold_uncertainty;
   int common = common_node(tree, f.clock_node, t.clock_node, nullptr);
   double credit = common < 0 ? 0.0 : tree.late[common] - tree.early[common];

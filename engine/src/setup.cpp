@@ -11,7 +11,7 @@ Setup read_setup(const std::string& path) {
   RecordFile file = read_record_file(path, "clutha-setup", 1);
   Setup setup;
   setup.path = path;
-  int chains_line = 0, hold_line = 0, critical_line = 0, last_line = 1;
+  int chains_line = 0, hold_line = 0, setup_line = 0, critical_line = 0, last_line = 1;
   for (const auto& [line, f] : file.records) {
     last_line = line;
     const std::string& key = f[0];
@@ -56,6 +56,12 @@ Setup read_setup(const std::string& path) {
       once(hold_line);
       if (!parse_double(f[1], setup.hold_margin)) fail_at(path, line, "bad hold margin '" + f[1] + "'");
       hold_line = line;
+    } else if (key == "setup_margin") {
+      count(2);
+      once(setup_line);
+      if (!parse_double(f[1], setup.setup_margin) || setup.setup_margin < 0)
+        fail_at(path, line, "bad setup margin '" + f[1] + "'");
+      setup_line = line;
     } else if (key == "critical_launchers") {
       count(2);
       once(critical_line);

@@ -6,6 +6,7 @@
 
 #include "design.h"
 #include "expr.h"
+#include "plan.h"
 
 namespace clutha {
 
@@ -28,6 +29,7 @@ struct Setup {
   std::vector<Line> registers;
   std::vector<ShiftValue> shift_values;
   double hold_margin = 0;
+  double setup_margin = kDefaultSetupMargin;  // shift setup slack that hold cells must leave, in ns
   int critical_launchers = 32;  // per corner
 
   // Resolved against a design

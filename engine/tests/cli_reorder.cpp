@@ -117,17 +117,20 @@ int main() {
       return names;
     }(), {});
 
-    // Links view for holdfix: one flop link short of hold, one with no setup room, one into a latch
+    // Links view for holdfix: one flop link short of hold, one with no setup room, one into a latch at a crossing
+    // between flops of one edge (sg13g2_dllrq_1), one into a latch from a falling to a rising flop
+    // (sg13g2_dlhq_1) and one out of a latch
     check::section("holdfix");
     std::vector<cli::DefChain> final_segments = parsed ? after : before;
     std::vector<std::vector<std::string>> links = timing::chain_links(final_segments);
-    std::string short_link, tight_link, latch_link;
+    std::string short_link, tight_link, same_edge_link, latch_link, latch_out_link;
     std::string links_text = timing_view(reordered, final_segments, skew, home);
     for (const auto& link : links) {
       std::string key = link[2] + "/" + link[3];
       double hold = 0.3, setup_slack = 15.0;
       bool flop_link = link[0] != "PIN" && link[2] != "PIN" && link[3] == "SCD" && reordered.master_of(link[0]).find("sdf") != std::string::npos;
-      bool latch = cli::kit_cells().count(reordered.master_of(link[2])) && link[3] == "D";
+      std::string into = link[2] == "PIN" ? "" : reordered.master_of(link[2]);
+      std::string from = link[0] == "PIN" ? "" : reordered.master_of(link[0]);
       if (flop_link && short_link.empty()) {
         short_link = key;
         hold = -0.12;
@@ -135,15 +138,25 @@ int main() {
         tight_link = key;
         hold = -0.3;
         setup_slack = 0.05;
-      } else if (latch && latch_link.empty()) {
+      } else if (into == "sg13g2_dllrq_1" && link[3] == "D" && same_edge_link.empty()) {
+        same_edge_link = key;
+        hold = -0.064;
+      } else if (into == "sg13g2_dlhq_1" && link[3] == "D" && latch_link.empty()) {
         latch_link = key;
+        hold = -0.1;
+      } else if ((from == "sg13g2_dllrq_1" || from == "sg13g2_dlhq_1") && latch_out_link.empty()) {
+        latch_out_link = key;
         hold = -0.1;
       }
       for (const char* corner : {"fast", "slow"})
         links_text += std::string("link ") + corner + " " + cli::join(link) + " " + number(hold) + " " + number(setup_slack) + "\n";
     }
-    CHECK_MSG(!short_link.empty() && !tight_link.empty() && !latch_link.empty(), "no links to plant");
-    std::cout << "   short of hold " << short_link << ", no setup room " << tight_link << ", latch " << latch_link << std::endl;
+    CHECK_MSG(!short_link.empty() && !tight_link.empty() && !same_edge_link.empty() && !latch_link.empty() &&
+                  !latch_out_link.empty(),
+              "no links to plant");
+    std::cout << "   short of hold " << short_link << ", no setup room " << tight_link << ", same-edge latch "
+              << same_edge_link << ", falling-to-rising latch " << latch_link << ", out of a latch " << latch_out_link
+              << std::endl;
     std::string links_path = work + "/reordered.links";
     cli::write_text(links_path, links_text);
     std::string hold_out = work + "/holdfix";
@@ -176,13 +189,17 @@ int main() {
     if (applied) {
       CHECK_MSG(cells_before(short_link) > 0, "no delay cell before " << short_link);
       CHECK_MSG(cells_before(tight_link) == 0, "delay cell before " << tight_link);
+      CHECK_MSG(cells_before(same_edge_link) > 0, "no delay cell before " << same_edge_link);
       CHECK_MSG(cells_before(latch_link) == 0, "delay cell before " << latch_link);
+      CHECK_MSG(cells_before(latch_out_link) == 0, "delay cell before " << latch_out_link);
     }
     std::string report = cli::read_text(hold_out + "/holdfix.rpt");
     CHECK_MSG(cli::report_names(report, tight_link.substr(0, tight_link.rfind('/')), {"setup"}),
               "holdfix.rpt does not leave " << tight_link << " for want of setup room");
     CHECK_MSG(cli::report_names(report, latch_link.substr(0, latch_link.rfind('/')), {"latch"}),
               "holdfix.rpt does not leave " << latch_link << " as a latch link");
+    CHECK_MSG(cli::report_names(report, latch_out_link.substr(0, latch_out_link.rfind('/')), {"latch_timing"}),
+              "holdfix.rpt does not leave " << latch_out_link << " as a latch link");
 
     check::section("trace after holdfix");
     std::string fixed_path = work + "/holdfixed.view";

@@ -196,6 +196,60 @@ static void check_hand_tree() {
   CHECK_NEAR(clutha::predicted_hold_slack(input, 2, 1, distance), 0.02, 1e-9);
 }
 
+// The view's clock-to-output carries the load of each flop's present link, so an unchanged link adds no wire and a
+// shorter one takes the difference off
+static void check_present_load() {
+  check::section("clock-to-output at the present link's load");
+  clutha::PlanInput base;
+  base.domains = {"clk"};
+  base.chains = 1;
+  base.core = {0, 0, 400000, 100000};
+  base.grid_pitch = 1000;
+  base.ports = support::edge_ports(1, base.core);
+  const clutha::Point positions[] = {{10000, 50000}, {160000, 50000}, {60000, 50000}};
+  clutha::ReorderInput input;
+  input.base = &base;
+  add_node(input.fast, -1, 0.10, 0.11);
+  add_node(input.slow, -1, 0.15, 0.17);
+  for (const clutha::Point& at : positions) {
+    clutha::Element element;
+    element.name = "f" + std::to_string(base.elements.size()) + "_reg";
+    element.position = at;
+    base.elements.push_back(element);
+    input.fast_timing.push_back(timing(0, 0.20, 0.24, 0.05, 0.02));
+    input.slow_timing.push_back(timing(0, 0.35, 0.45, 0.09, 0.04));
+  }
+  clutha::Segment segment;
+  segment.elements = {0, 1, 2};
+  clutha::Chain chain;
+  chain.segments.push_back(segment);
+  input.current.chains.push_back(chain);
+  input.partition_locked = {false, false};
+  input.wire_delay_per_dbu_fast = 0.35e-6;  // 0.35 ps/um
+  input.wire_delay_per_dbu_slow = 0.93e-6;
+  input.period = 20;
+  input.hold_margin = 0.05;
+  input.hold_cell_cost = 1000;
+  clutha::DistanceMap distance(base.core, {}, base.grid_pitch);
+
+  // f0 -> f1 is the present 150 um link: 0.10 + 0.20 - (0.11 + 0.02) + 0.01 = 0.18, not 52.5 ps more
+  double unchanged = clutha::predicted_hold_slack(input, 0, 1, distance);
+  std::cout << "   unchanged 150 um link predicted at " << unchanged << " ns" << std::endl;
+  CHECK_NEAR(unchanged, 0.18, 1e-9);
+  // f0 -> f2 is 50 um, 100 um shorter than f0's present link: 0.18 - 0.035 = 0.145
+  CHECK_NEAR(clutha::predicted_hold_slack(input, 0, 2, distance), 0.145, 1e-9);
+  // f2 ends the segment and has no present link in the plan, so its candidate wire counts in full
+  CHECK_NEAR(clutha::predicted_hold_slack(input, 2, 0, distance), 0.18 + 50 * 0.35e-3, 1e-9);
+
+  clutha::ReorderResult result = clutha::plan_reorder(input, distance);
+  CHECK_EQ(result.links.size(), 2u);
+  if (!result.links.empty()) {
+    CHECK_NEAR(result.links[0].hold_slack, 0.18, 1e-9);
+    // 20 + 0.15 - (0.17 + 0.45) - 0.09 + 0.02 = 19.46
+    CHECK_NEAR(result.links[0].setup_slack, 19.46, 1e-9);
+  }
+}
+
 // Eight flops on one spot, each on its own leaf; a link holds only when the receiver's leaf is
 // no later than the launcher's. The given order has five hold cells, the reverse order none.
 static void check_hold_order() {
@@ -306,15 +360,25 @@ static void build_scrambled(Scrambled& setup, bool skewed, unsigned seed) {
       add_node(input.fast, 1 + domain, early, early + 0.03);
       add_node(input.slow, 1 + domain, 1.5 * early, 1.5 * early + 0.05);
     }
-  for (const clutha::Element& element : base.elements) {
-    int leaf = static_cast<int>(std::min<int64_t>(7, element.position.x * 8 / core.x1));
-    int node = 3 + element.domain * 8 + leaf;
-    input.fast_timing.push_back(timing(node, 0.10, 0.13, 0.06, 0.03));
-    input.slow_timing.push_back(timing(node, 0.17, 0.22, 0.11, 0.05));
-  }
-  input.partition_locked = {false, false, false, false};
+  // clock-to-output as the timing view gives it, at the load of the element's link in the hand-made plan
   input.wire_delay_per_dbu_fast = 1e-7;
   input.wire_delay_per_dbu_slow = 2e-7;
+  clutha::DistanceMap distance(base.core, base.obstacles, base.grid_pitch);
+  std::vector<int64_t> present(base.elements.size(), 0);
+  for (const clutha::Chain& chain : input.current.chains)
+    for (const clutha::Segment& segment : chain.segments)
+      for (size_t k = 0; k + 1 < segment.elements.size(); ++k)
+        present[segment.elements[k]] = distance.distance(base.elements[segment.elements[k]].position,
+                                                         base.elements[segment.elements[k + 1]].position);
+  for (size_t e = 0; e < base.elements.size(); ++e) {
+    const clutha::Element& element = base.elements[e];
+    int leaf = static_cast<int>(std::min<int64_t>(7, element.position.x * 8 / core.x1));
+    int node = 3 + element.domain * 8 + leaf;
+    double fast_wire = present[e] * input.wire_delay_per_dbu_fast, slow_wire = present[e] * input.wire_delay_per_dbu_slow;
+    input.fast_timing.push_back(timing(node, 0.10 + fast_wire, 0.13 + fast_wire, 0.06, 0.03));
+    input.slow_timing.push_back(timing(node, 0.17 + slow_wire, 0.22 + slow_wire, 0.11, 0.05));
+  }
+  input.partition_locked = {false, false, false, false};
   input.period = 20;
   input.hold_margin = 0.05;
   input.hold_cell_cost = 50000;
@@ -370,6 +434,7 @@ static void check_scrambled() {
 int main() {
   return check::run("unit_reorder", [] {
     check_hand_tree();
+    check_present_load();
     check_hold_order();
     check_scrambled();
   });

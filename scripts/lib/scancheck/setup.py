@@ -26,6 +26,8 @@ class Setup:
         self.shift_values = []
         self.scan_enable = None
         self.hold_margin = None
+        self.setup_margin = None
+        self.critical_launchers = None
 
     def scan_ports(self, ports):
         """Scan-in and scan-out port lists in natural order, checked against the chain count."""
@@ -57,14 +59,16 @@ def read(path):
     if not records or records[0][1] != ['clutha-setup', '1']:
         raise CheckError(f'{path}:1: expected "clutha-setup 1"')
     sizes = {'chains': 2, 'scan_in': 2, 'scan_out': 2, 'test_clock': 2, 'register': 2,
-             'shift_value': 3, 'scan_enable': 3, 'hold_margin': 2}
+             'shift_value': 3, 'scan_enable': 3, 'hold_margin': 2, 'setup_margin': 2,
+             'critical_launchers': 2}
     for number, fields in records[1:]:
         key = fields[0]
         if key not in sizes:
             raise CheckError(f'{path}:{number}: unknown record "{key}"')
         if len(fields) != sizes[key]:
             raise CheckError(f'{path}:{number}: "{key}" needs {sizes[key] - 1} fields')
-        once = key in ('chains', 'scan_in', 'scan_out', 'test_clock', 'scan_enable', 'hold_margin')
+        once = key in ('chains', 'scan_in', 'scan_out', 'test_clock', 'scan_enable', 'hold_margin',
+                       'setup_margin', 'critical_launchers')
         if once and getattr(setup, key) is not None:
             raise CheckError(f'{path}:{number}: second "{key}" record')
         if key == 'chains':
@@ -86,6 +90,8 @@ def read(path):
                 setup.hold_margin = float(fields[1])
             except ValueError:
                 raise CheckError(f'{path}:{number}: bad hold margin') from None
+        elif key in ('setup_margin', 'critical_launchers'):
+            setattr(setup, key, fields[1])
     for key in ('chains', 'scan_in', 'scan_out', 'test_clock', 'scan_enable'):
         if getattr(setup, key) is None:
             raise CheckError(f'{path}: missing "{key}" record')
