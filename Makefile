@@ -6,7 +6,7 @@ BLOCK   ?= packet_buffer
 NOISE   ?= 0
 export CLUTHA_BIN := $(abspath $(BUILD))/engine/clutha
 
-.PHONY: engine test test-engine test-tcl test-checks ci-block ci baseline full clean-engine
+.PHONY: engine test test-engine test-tcl test-checks ci-block ci baseline full period-search clean-engine
 
 # engine
 engine:
@@ -33,7 +33,7 @@ ci-block: engine
 	bash flow/shift_timing.sh packet_buffer_reduced clutha
 
 ci:
-	bash tests/run_suites.sh engine tcl checks smoke parser block shift faults
+	bash tests/run_suites.sh engine tcl checks smoke smoke2 parser block shift faults
 
 # full-size runs, outside CI
 # full builds the shared placement, then the baseline, the clutha variant and the clutha stitch without the reorder, judges and signs them off
@@ -43,6 +43,18 @@ baseline: engine
 
 full: engine
 	NOISE=$(NOISE) bash flow/full_block.sh $(BLOCK)
+
+# one target for each full-size block
+FULL_BLOCKS := packet_buffer packet_buffer_r2 header_parser
+.PHONY: $(addprefix full-,$(FULL_BLOCKS))
+$(addprefix full-,$(FULL_BLOCKS)): full-%: engine
+	NOISE=$(NOISE) bash flow/full_block.sh $*
+
+# period search of a block's clock, outside CI
+SEARCH_VARIABLE ?= PARSE_PERIOD
+SEARCH_STAGE ?= cts
+period-search: engine
+	bash flow/period_search.sh $(BLOCK) $(SEARCH_VARIABLE) $(SEARCH_STAGE) $(PERIODS)
 
 clean-engine:
 	rm -rf $(BUILD)/engine

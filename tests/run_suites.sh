@@ -35,6 +35,7 @@ for suite in "$@"; do
     tcl)    run_suite tcl bash tests/tcl/run_all.sh ;;
     checks) run_suite checks bash tests/checks/run_all.sh ;;
     smoke)  run_suite smoke bash tests/cases/packet_buffer/tb/run_smoke.sh ;;
+    smoke2) run_suite smoke2 bash tests/cases/packet_buffer_r2/tb/run_smoke.sh ;;
     parser) run_suite parser bash tests/cases/header_parser/tb/run_smoke.sh ;;
     block)  run_suite block make --no-print-directory ci-block ;;
     shift)  run_suite shift bash tests/shift/run.sh ;;

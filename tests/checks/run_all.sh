@@ -69,6 +69,14 @@ same_total() {
 
 rm -rf "$work"
 mkdir -p "$work"
+
+echo "=== later block revisions keep the first setup"
+first_setup=tests/cases/packet_buffer/flow/clutha.setup
+sed 's/^hold_margin .*/hold_margin 0.07/' "$first_setup" > "$work/changed.setup"
+check setup_same pass 'SETUP SAME' bash tests/checks/same_setup.sh
+check setup_changed fail 'changed.setup differs from' bash tests/checks/same_setup.sh "$first_setup" "$work/changed.setup"
+check setup_missing error 'missing .*no_such.setup' bash tests/checks/same_setup.sh "$first_setup" "$work/no_such.setup"
+
 echo "=== preparing the tiny block in $work"
 if ! [ -f "$stdcells" ]; then
   echo "FAIL prepare: no Liberty at $stdcells (is PDK_ROOT set?)"

@@ -1,0 +1,36 @@
+# Packet buffer limits, second revision
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.15]
+
+[[timing.clock]]
+name = "clk_ing"
+period_ns = 28.0
+
+[[timing.clock]]
+name = "clk_core"
+period_ns = 23.0
+
+[[timing.clock]]
+name = "clk_tx"
+period_ns = 15.0
+
+[[timing.clock]]
+name = "test_clk"
+period_ns = 20.0
+
+[[timing.clock]]
+name = "tcr_clk"
+period_ns = 20.0
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "sg13g2_buf_4"
+load_ff = 10

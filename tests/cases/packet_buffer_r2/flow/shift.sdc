@@ -1,0 +1,67 @@
+# Packet buffer shift-mode constraints, second revision
+
+source /opt/signoff/sdc.tcl
+
+# Periods (ns)
+set test_period 20.0
+set tcr_period 20.0
+
+# Test clock, which reaches every domain through its clock mux
+create_clock -name test_clk -period $test_period [get_ports test_clk]
+
+# Test-control clock, which may still load the register's shift stage
+create_clock -name tcr_clk -period $tcr_period [get_ports tcr_clk]
+
+# Hold the test-control register in shift mode: scan enable 1, the clock muxes on the test clock with every functional reset held inactive, and the port holds on
+foreach register {scan_en test_mode in_hold out_hold} {
+  set_case_analysis 1 [get_pins -of_objects [get_cells *u_tcr.$register*] -filter "direction == output"]
+}
+
+# Margins
+set_clock_uncertainty -setup 0.15 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Port electrical environment
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Scan ports
+set test_outside [at_mean_arrival test_clk]
+set_input_delay {*}$test_outside -max [expr {0.3 * $test_period}] [get_ports scan_in*]
+set_input_delay {*}$test_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$test_outside -max [expr {0.3 * $test_period}] [get_ports scan_out*]
+set_output_delay {*}$test_outside -min 0.0 [get_ports scan_out*]
+
+# Test-control port
+set tcr_outside [at_mean_arrival tcr_clk]
+set_input_delay {*}$tcr_outside -max [expr {0.3 * $tcr_period}] [get_ports {tcr_di tcr_update}]
+set_input_delay {*}$tcr_outside -min 0.0 [get_ports {tcr_di tcr_update}]
+set_output_delay {*}$tcr_outside -max [expr {0.3 * $tcr_period}] [get_ports tcr_do]
+set_output_delay {*}$tcr_outside -min 0.0 [get_ports tcr_do]
+
+# Functional outputs, which the output hold keeps still while the chains shift
+set functional_outputs [get_ports {ing_ready tx_valid tx_data* tx_sop tx_eop tx_bytes* tx_abort tx_frame tx_frame_queue*
+  mgmt_ready mgmt_rvalid mgmt_rdata*}]
+set_output_delay {*}$test_outside -max [expr {0.3 * $test_period}] $functional_outputs
+set_output_delay {*}$test_outside -min 0.0 $functional_outputs
+
+# Resets are asynchronous and reach the logic only through synchronisers or the test-control register, so bound them instead of timing them against a clock
+set_max_delay $test_period -from [get_ports {rst_ing_n rst_core_n rst_tx_n tcr_rst_n}]
+set_false_path -hold -from [get_ports {rst_ing_n rst_core_n rst_tx_n tcr_rst_n}]
+
+# With scan enable 1 at every stitched flop, the test clock never captures at a functional data input, but the scan flops' D checks have no Liberty condition. Drop the D checks of scan flops, of the non-scan flops that the test clock reaches, and of the SRAM inputs, selected by cell type, pin and clock. The exception names no start, because a path tag that carries an exception of some thousand pins slows every later timing query by hours
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"]
+set plain_flops [get_cells -quiet -filter "ref_name =~ sg13g2_df*"]
+set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"]
+set functional_inputs [concat \
+  [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == D"] \
+  [get_pins -quiet -of_objects $srams -filter "direction == input && lib_pin_name != A_CLK"]]
+foreach flop $plain_flops {
+  set clock_pin [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
+  if {"test_clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+    lappend functional_inputs [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+  }
+}
+set_false_path -to $functional_inputs

@@ -21,6 +21,7 @@ and applies the change list that the engine returns.
 | [Bringing up a block](doc/bringup.rst) | what a block must provide, where each step goes, what to do about each error and report item |
 | [Packet buffer](doc/packet_buffer.rst) | the first test block |
 | [Header parser](doc/header_parser.rst) | the second test block |
+| [Packet buffer, second revision](doc/packet_buffer_r2.rst) | the packet buffer's netlist drop, with a ninth queue and a renamed domain |
 
 ## Building and testing
 
@@ -30,9 +31,9 @@ the project uses and runs the test command:
 
     make ci
 
-It builds the engine and runs eight suites: the engine's unit and command
-tests, the Tcl-layer tests, the tests of the independent checks, the packet
-buffer's and the header parser's smoke tests, the reduced packet buffer (two
+It builds the engine and runs nine suites: the engine's unit and command
+tests, the Tcl-layer tests, the tests of the independent checks, the smoke
+tests of both packet buffer revisions and of the header parser, the reduced packet buffer (two
 SRAMs, four chains) through stitch, clock tree, reorder and hold cells,
 routing, the judge and shift-mode timing, the tests of the shift-mode timing
 step, and the planted faults. The judge traces every chain with the engine in a
@@ -121,8 +122,10 @@ packet buffer: shift-mode timing in CI" gives the reduced block's shift
 figures (worst shift hold 0.053 ns, at the fast corner).
 
 The header parser's RTL, specification, testbench and smoke test are in; its
-flow, clock search, baseline and the packet buffer's netlist drop, which the
-second release needs, are not started.
+flow, clock search and baseline are not started. The packet buffer's netlist
+drop, which the second release needs, has its RTL, specification, smoke test
+and flow configuration, and has been taken through placement only (run record
+"Packet buffer second revision: placement trial").
 
 ## Known issues
 
@@ -179,13 +182,16 @@ gives its reason.
    not eased.
 9. **The second release has not gone beyond the header parser's RTL,
    specification, smoke test and a first flow trial of its reduced
-   configuration** (run record "Header parser flow trial"). The trial stitched
+   configuration, and the packet buffer's netlist drop beyond placement**
+   (run records "Header parser flow trial" and "Packet buffer second revision:
+   placement trial"). The parser's trial stitched
    the parser (four chains of 535 or 536 flops, no flop left out, the divided
    clock and its 21 clock gates accepted) and stopped at the clock tree: on the
    hook below, then, with a scratch copy of it, on hold repair between the
    parse clock and the divided clock, whose tree starts 2.4 ns late below the
-   divider. Its clock search, baseline and freeze, and the packet buffer's
-   netlist drop with a new queue and a renamed domain, are not started.
+   divider. Its clock search, baseline and freeze are not started. The packet
+   buffer's netlist drop (a ninth queue, the egress domain renamed transmit)
+   has been placed at full size and goes no further yet.
 10. **The flow hooks name the packet buffer's clocks** (`flow/post_cts.tcl`
     drops exceptions from `test_clk` and from `clk_ing`, `clk_core` and
     `clk_eg`), the flow stops on any flop that the classifier leaves out
