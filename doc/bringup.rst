@@ -66,9 +66,14 @@ reports). Before the first run, check these points in the RTL:
 
 * Put a test-clock mux after each functional clock source, with the functional
   clock on one input, the test clock on the other and test mode on the select.
+  The engine finds the mux as the cell that passes the test clock in shift mode
+  and another input once the test-control register is reset, so the register
+  must reset into functional mode. Each mux is the root of a domain of its own.
   The engine names the domain after the functional clock port that it reaches
-  through the mux, so a renamed clock needs no change to the setup. Flops with
-  no mux on their clock path form one domain, named after the test clock's net.
+  through the mux, so a renamed clock needs no change to the setup. Where two
+  muxes reach one name, each domain takes its mux's instance name as a suffix
+  (see Domains and edges in the user guide). Flops with no mux on their clock
+  path form one domain, named after the test clock's net.
 * Gate clocks with ``sg13g2_slgcp_1`` and drive its test enable ``SCE`` with a
   signal that is 1 in shift mode (test mode or scan enable). ``sg13g2_lgcp_1``
   has no test enable, so the flops behind it shift only where its enable is

@@ -111,17 +111,34 @@ flops. Lockup latches and hold cells are not counted.
 Domains and edges
 ~~~~~~~~~~~~~~~~~
 
-The domain of an element is the clock-tree root that drives its clock pin in
-functional mode. The engine traces the clock pin back through buffers,
-inverters, clock gates and the test-clock mux, and stops at the mux output or,
-where there is no mux, at the clock source. Gated clocks belong to their
-master's domain. A domain is named after the functional clock port that the
-trace reaches through the other input of the test-clock mux, passing buffers,
-inverters and clock gates on the way. Where that trace ends at a cell of
-another kind, the domain takes the name of the net there. Elements with no
-test-clock mux on their clock path form one domain, named after the test
-clock's net. Names come from the netlist on each run, so a renamed clock needs
-no change to the setup.
+The domain of an element is the root of the shift-mode clock tree that drives
+its clock pin. The engine traces the clock pin back to the test clock port
+through buffers, inverters, clock gates and muxes under the shift-mode
+constants. The root is the test-clock mux nearest the flop, which is the first
+cell on that trace that passes another input in functional mode, or the test
+clock itself where the trace meets no such cell. Muxes further up the trace
+play no part in the domain, and gated clocks belong to their master's domain.
+The mux can be a kit cell or be built from gates, for example an
+``sg13g2_a22oi_1`` followed by an inverter.
+
+Functional mode is the test-control register at its reset values. Each register
+flop takes the value that its Liberty ``clear`` or ``preset`` gives, and a flop
+with both takes the one that tie cells do not hold inactive. Where that still
+leaves a cell's inputs unknown in functional mode, the cell counts as the mux
+when inverting one of its pins that the shift-mode constants hold makes it pass
+another input.
+
+A domain is named after the functional clock port that the trace reaches
+through the functional input of its mux, passing buffers, inverters and clock
+gates on the way. Where that trace ends at a cell of another kind, the domain
+takes the name of the net there. Elements with no test-clock mux on their clock
+path form one domain, named after the test clock's net. Two roots may yield one
+name. The test clock's domain then keeps it, or else the one mux whose trace
+reaches the name without passing a clock gate. Every other mux's domain takes
+the name followed by an underscore and the mux's instance name (for example
+``clk_u_clock_mux_class.u_mux``). If two names are still equal after that, the
+command stops with exit status 2 and names both roots. Names come from the
+netlist on each run, so a renamed clock needs no change to the setup.
 
 The edge of an element is the parity of inversions between the test clock port
 and its clock pin under the shift-mode constants. An even count is ``rise`` and
@@ -132,6 +149,59 @@ is the clock that the chain shifts on.
 
 A partition is one domain and edge, named ``<domain>_<edge>`` (for example
 ``clk_core_fall``). Each partition becomes one SCANDEF ``PARTITION``.
+
+Divided clocks, gated branches and renamed domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock divided inside the block is a domain of its own only when it has its
+own test-clock mux. Its functional trace starts at that mux's functional input
+and ends where the trace cannot pass: at the register that divides the clock,
+or, for a divider made from a clock gate that passes every second pulse, at the
+master's own test-clock mux. Either way the domain is named after the net where
+the trace ends (for example ``u_header_parser.parse_clk``), which usually
+differs from the master's name, its port. The rule for equal names applies
+where it does not. A divider gate clocked from port ``clk`` ahead of the
+master's mux gives the partitions ``clk_rise`` for the master and
+``clk_u_clock_mux_class.u_mux_rise`` for the divided clock behind
+``u_clock_mux_class.u_mux``. Two dividers of ``clk_core`` behind the muxes
+``u_clock_mux_half.u_mux`` and ``u_clock_mux_quarter.u_mux`` give
+``clk_core_u_clock_mux_half.u_mux_rise`` and
+``clk_core_u_clock_mux_quarter.u_mux_rise``. A divided clock's mux may also
+take its test input from the master's mux output rather than from the test
+clock port. Its flops still form a domain of their own, because the nearest mux
+is the root. A divided clock without a test-clock mux of its own is no domain.
+Made by a clock gate, its flops belong to the master's domain like any gated
+branch, and made by a register, its flops cannot shift and are left out with
+the register's output as the blocking pin.
+
+The stitch looks only at the shift-mode edge. In shift mode the divided
+clock's mux selects the test clock, so the divided clock's functional phase and
+duty cycle play no part in the order or the latches. They do matter to the
+functional timing that the stitch reads for its critical launchers, which comes
+from your functional SDC. That SDC must therefore define the divided clock as a
+generated clock with its real edges, for example ``-edges {1 2 5}`` for a clock
+gate that passes every second pulse.
+
+A clock gate on a branch of the tree is treated like a buffer. The timing
+view carries its clock pin as a tree pin with early and late arrivals, the
+sinks behind it hang below that pin, and the reorder's common-path credit runs
+through it. A gate is open in shift
+mode when its enable or its test enable is 1 under the constants, and the
+classifier leaves out every flop behind a gate that is not open.
+
+A netlist drop that renames a clock, its reset or its hierarchy renames the
+domain and its partitions (``clk_eg_rise`` becomes ``clk_tx_rise``). The stitch
+takes partitions in name order, which breaks ties between partitions of equal
+size and sets the order in which remainders are laid along the chains. A rename
+can therefore move a crossing to another chain and change which flops each
+chain holds, although the chain sizes and the latch rules stay the same. To
+compare two drops, map the partition names and compare the partition sizes
+rather than the chains. The setup names no domain, no clock and no instance
+outside the test-control register, so the drop runs with the same setup file.
+Dont-touch comes from the database's flags, which your flow sets from the RTL,
+so the flow's dont-touch patterns are the place to update when a drop renames a
+synchroniser. A drop that renames the test-control register's instance needs a
+new ``register`` record, and the stitch stops with an error until it has one.
 
 Segments and lockup latches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,9 +216,15 @@ flops thus sit at the scan-in end of their chain.
 A crossing is any change of domain or edge between two neighbours on a chain.
 Each crossing gets one lockup latch, placed next to the launching flop, with
 its D pin on the launcher's output and its gate on the launcher's clock-pin
-net. The latch must be transparent in the test-clock phase that ends with the
-receiver's active edge. Since a falling-edge flop's clock-pin net is the
-inverted test clock, the cell follows from that phase and that inversion.
+net. Where that net is dont-touch or driven by a dont-touch instance, such as a
+hand-instantiated clock gate, the gate goes on the first net above it on the
+clock path that may be changed and has the same parity, up to the output of the
+domain's root. Behind a clock gate that is the gate's ``CLK`` net. The gate is
+open in shift mode, so the latch then closes one gate delay before the launcher
+launches, which only adds hold margin into the latch. The latch must be
+transparent in the test-clock phase that ends with the receiver's active edge.
+Since a falling-edge flop's clock-pin net is the inverted test clock, the cell
+follows from that phase and that inversion.
 
 .. list-table::
    :header-rows: 1
@@ -288,9 +364,9 @@ every such flop and pin.
 No command ever plans an edit on a pin of a dont-touch instance, or on a net
 that is dont-touch or driven by a dont-touch instance. Where a step would need
 one, for example a scan-enable net driven by a dont-touch register flop or a
-lockup latch whose gate would join a dont-touch clock net, the command stops
-with exit status 2 and names the net, rather than leave
-``clutha::apply_changes`` to refuse the list.
+lockup latch whose launcher's clock path holds no free net of the right parity
+up to its root's output, the command stops with exit status 2 and names the
+net, rather than leave ``clutha::apply_changes`` to refuse the list.
 
 Test-control register
 ~~~~~~~~~~~~~~~~~~~~~
@@ -534,7 +610,9 @@ The engine forces the ``Q`` of each register flop named by ``shift_value`` to
 its value and ``Q_N`` to the complement, then propagates 0, 1 and unknown
 through the Liberty functions of the combinational cells until nothing changes.
 Tie cells give their constants, and input ports are unknown. The test clock
-is followed as a clock, not as a constant.
+is followed as a clock, not as a constant. A second set of constants, for
+functional mode, holds every register flop at its reset value instead (see
+Domains and edges).
 
 For each scan element the classifier then walks from the clock pin towards the
 test clock port. It passes a buffer or inverter, a mux whose select is constant
@@ -544,9 +622,10 @@ open. A ``latch_posedge`` gate is open when its enable pin is 1, and a
 ``latch_posedge_precontrol`` gate when its enable or its test-enable pin is 1.
 The walk succeeds at the test clock port and fails anywhere else, and the pin
 where it fails is the blocking pin. The ``clear`` and ``preset`` functions of
-the element must evaluate to 0. The same walk, with the test-clock mux followed
-through its functional input, gives the domain, and the inversions on the
-shift-mode walk give the edge.
+the element must evaluate to 0. The first cell on the walk whose output follows
+another input under the functional constants is the test-clock mux and the root
+of the domain, and a walk from its functional input gives the domain's name. The
+inversions on the shift-mode walk give the edge.
 
 Distance
 ~~~~~~~~
@@ -904,14 +983,16 @@ edges that does without one.
 A lockup latch between two flops must take its gate from the clock of the flop
 before it, and must be transparent in the test-clock phase that ends with the
 active edge of the flop after it: low for a rising-edge receiver, high for a
-falling-edge one. The stitch joins the gate to the launcher's clock-pin net,
-but the tree builder may split that net later (it clones the inverter in front
-of each group of falling-edge flops), so the tracer asks only that the gate and
-the launcher's clock pin reach the test clock from the same domain with the
-same parity of inversions. It takes the phase from the latch's enable polarity
-in Liberty and those inversions, so it judges the cell and its clock together
-rather than the cell name. A latch that adds a shift cycle or reopens at the
-receiver's edge is therefore a break.
+falling-edge one. The stitch joins the gate to the launcher's clock-pin net or
+to a free net above it, and the tree builder may split that net later (it
+clones the inverter in front of each group of falling-edge flops), so the
+tracer asks only that the gate and the launcher's clock pin reach the test
+clock through the same root with the same parity of inversions. It compares the
+test-clock mux itself, not the domain's name, and it also compares the roots of
+two neighbouring flops when it looks for a missing latch. It takes the phase
+from the latch's enable polarity in Liberty and those inversions, so it judges
+the cell and its clock together rather than the cell name. A latch that adds a
+shift cycle or reopens at the receiver's edge is therefore a break.
 
 Commands
 --------
@@ -1252,6 +1333,10 @@ untouched.
    * - a step that would need an edit on a dont-touch instance or on a net
        that is dont-touch or driven by a dont-touch instance
      - a scan-enable net driven by a register flop with the dont-touch flag
+   * - two domain roots whose names stay equal after the rule for equal names
+       (see Domains and edges)
+     - a divider register whose output net is named like another domain with
+       its mux's instance name appended
    * - an output folder that holds files clutha did not write
      - ``--out`` pointed at a folder of notes
    * - a SCANDEF not written by clutha-scan, one that names an instance or pin
@@ -1376,6 +1461,17 @@ processes run the ``openroad`` named by ``OPENROAD_EXE``, or the one on
 ``PATH``. The timing view also carries the test clock's setup and hold
 uncertainty from the shift SDC, which the reorder takes off its predicted
 slacks.
+
+The export walks the test clock's tree from its port. At each cell it follows
+only the outputs that a timing arc from the pin where it arrived still reaches
+under the SDC's case analysis. A mux input that the constants disable can
+still carry the test clock through another branch, and it never becomes the
+parent of the mux's subtree. A clock that the SDC defines at a pin of the test
+clock's tree, such as a generated clock of the test clock at a mux output,
+stops the test clock there in OpenSTA and would leave the flops below it off
+the tree. The export therefore fails and names that clock and its pin. Define
+such clocks in the flow SDC only, never in the shift-mode SDC that you give
+the export.
 
 ``clutha::apply_changes`` exports the database into a temporary folder next to
 the change list to compare fingerprints, then checks every record as below. It

@@ -220,8 +220,10 @@ The critical launchers, the segment ends of critical launchers, the test
 clock's uncertainty in the reorder's prediction and the derivation of the hold
 margin were given, as the user guide and the exchange formats describe them,
 to a reviewer who had no part in them, with the requirements. The delays in
-the cases are read from the kit's fast and slow Liberty at about 3.7 fF. None of
-these fixes is built yet, so each row stands open in the known issues.
+the cases are read from the kit's fast and slow Liberty at about 3.7 fF. Rows 1,
+3, 4, 6 and 7 are fixed in the engine, and each has a test that was written from
+the review's statement apart from the fix and failed on the engine before it.
+Rows 2 and 5 stand open in the known issues.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +244,8 @@ these fixes is built yet, so each row stands open in the known issues.
      - high
      - Require at each corner that the string's minimum delay there covers the
        margin less that corner's hold slack.
-     - open; pending a holdfix unit case with these slacks that inserts three
-       cells or fewer
+     - fixed; ``cli_hold_corners`` (this case closes with three cells or
+       fewer), ``cli_hold_cells``, ``unit_hold_cells``
    * - 2
      - Links from scan-in ports, into scan-out ports and out of lockup latches
        are not covered by the margin: their errors reached 445, 255 and 197 ps
@@ -264,8 +266,8 @@ these fixes is built yet, so each row stands open in the known issues.
      - high
      - Let the planner put cells on links into a latch at a same-edge crossing,
        and keep the latch-timing reason for links out of a latch.
-     - open; pending a unit case with 0.2 ns of skew at a rising-to-rising
-       latch
+     - fixed; ``cli_hold_latch`` (both same-edge latch kinds get cells on
+       the link in, links out stay ``latch_timing``), ``cli_reorder``
    * - 4
      - The planner's cell delays carry no derate, and it uses setup room down
        to zero. A link at -0.93 ns fast and -0.60 ns slow with 2.46 ns of setup
@@ -274,7 +276,9 @@ these fixes is built yet, so each row stands open in the known issues.
      - medium
      - Derate fast minimum delays by 0.95 and slow maximum delays by 1.05, load
        each cell with its real next pin, and keep a setup margin.
-     - open; pending a unit case with these figures
+     - fixed; ``cli_hold_derate`` (this case is now left open rather than
+       given four cells), ``cli_setup_margin`` (the setup key
+       ``setup_margin``, default 0.10 ns)
    * - 5
      - The margin is the largest error of one run (58.4 ps against 60 ps), so a
        second run of the same size exceeds it with a probability of about one
@@ -292,7 +296,8 @@ these fixes is built yet, so each row stands open in the known issues.
      - medium
      - Take the sinks of the link's own net, and charge the distance to the
        net's Steiner tree.
-     - open; the kit's scan cells in the packet buffer have no ``Q_N``
+     - fixed; ``cli_critical_steiner`` (50 um charged in this case, and the
+       ``Q_N`` sinks ignored), ``cli_critical_tree``
    * - 7
      - The exported clock-to-output carries the present link's load, and the
        prediction adds the candidate link's wire again, so an unchanged
@@ -300,4 +305,105 @@ these fixes is built yet, so each row stands open in the known issues.
      - medium
      - Take the present link's wire off the clock-to-output, or export it at
        the functional load alone.
-     - open; pending a reorder case that keeps a 150 um link
+     - fixed; ``cli_reorder_link_load`` (the unchanged 150 um link is
+       predicted at the exported clock-to-output), ``unit_reorder``
+
+Review of divided clocks, gated branches and renamed domains
+------------------------------------------------------------
+
+The second release adds a block with a clock divided inside it and registers
+behind kit clock gates, and a netlist drop that adds a queue and renames a
+clock domain. The user guide's description of how these are classified, named
+and stitched was given, with the requirements, to a reviewer who had no part
+in it. The reviewer built small design views for the cases and ran the stitch
+and the trace on them where the case allowed, and worked the timing cases from
+the kit's fast Liberty. Rows 3 and 6 repeat rows 3 and 7 of the review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 40 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - status
+   * - 1
+     - Domains were named after the net where the functional trace ends and
+       compared by name. A divider gate clocked from port ``clk`` ahead of the
+       master's mux, two dividers of one clock, or a divided clock's mux fed
+       from the master's mux output gave one name to two tree roots. The
+       flops merged into one partition, a crossing got no lockup latch, and
+       the trace passed because its latch checks compared the same names.
+     - high
+     - Key a domain on the test-clock mux nearest the flop, make names unique
+       by appending the mux instance where two roots share one, stop with
+       status 2 if they still clash, and compare roots in the trace.
+     - fixed; ``cli_domain_roots`` (the three wirings give separate partitions
+       with a latch at each crossing, and a deleted latch fails the trace)
+   * - 2
+     - A test-clock mux built from ``sg13g2_a22oi_1`` and an inverter was not
+       recognised, because no single held pin flips it. Two such domains
+       merged into the test clock's domain with no latch between them.
+     - medium
+     - Propagate a second set of constants with the test-control register at
+       its reset values, and take the first cell where the functional walk
+       leaves the shift-mode walk as the mux.
+     - fixed; ``cli_gate_mux``
+   * - 3
+     - Links into an ``sg13g2_dllrq_1`` lockup latch were never given hold
+       cells, although their hold check is an ordinary same-edge check. At
+       50 ps of skew between launcher and latch the link sits below the
+       margin with no cell.
+     - medium
+     - Treat a link into a latch at a same-edge crossing like a flop-to-flop
+       link.
+     - fixed; ``cli_hold_latch``, ``cli_reorder``
+   * - 4
+     - A launcher behind a dont-touch clock gate cannot drive a lockup
+       latch's gate, because the latch would join the gate's protected output
+       net, so the stitch stopped with status 2. A drop can move a segment end
+       onto such a flop.
+     - medium
+     - Gate the latch from the first unprotected net above the launcher's
+       clock pin with the same parity.
+     - fixed; ``cli_latch_gate``
+   * - 5
+     - The guide said that a rename changes the partition names and nothing
+       else, but partitions are taken in name order, which sets ties and the
+       order of remainders, so a rename can move a crossing to another chain.
+     - low
+     - State this in the guide, and compare two drops by partition sizes
+       rather than by chains.
+     - fixed in the user guide; the netlist drop's full-size run
+   * - 6
+     - The reorder's hold prediction counted the present link's load twice,
+       about 28 ps optimistic on an 80 um link.
+     - low
+     - Take the present link's wire off the exported clock-to-output.
+     - fixed; ``cli_reorder_link_load``
+   * - 7
+     - The timing export's tree walk followed a cell's output from whichever
+       input it reached first. With repeaters on the test clock's wire to a
+       divided clock's mux, the divided tree hung below the divider gate and
+       its links got a false common-path credit.
+     - low
+     - Follow an output only through an arc that the shift-mode case analysis
+       leaves enabled.
+     - fixed; ``tests/tcl/test_tree.tcl``
+   * - 8
+     - A clock defined on the test clock's tree (for example a generated
+       clock on a mux output in the shift SDC) stopped the reorder with a
+       message about a clock pin that is not a timing node.
+     - low
+     - Fail the export and name the clock, its pin and the rule.
+     - fixed; ``tests/tcl/test_tree.tcl``
+   * - 9
+     - A drop that renames a synchroniser's hierarchy while the flow's
+       dont-touch pattern names the old one gets the synchroniser stitched,
+       and the kept check, which reads the same flags, does not notice.
+     - low
+     - None in the tool. Dont-touch patterns must not name hierarchy that a
+       drop can rename, as in both packet buffer revisions
+       (``*sync_stage* *u_sync_*.q* *u_tcr.*``).
+     - open; known issue

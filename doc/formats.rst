@@ -178,7 +178,8 @@ common-path pessimism removal. The file holds both corners.
      - pin parent
      - one pin of the test clock's tree, as ``inst/pin`` or a port name, and the
        tree pin that feeds it: the input pin of the cell whose output drives this
-       pin's net, or the port; ``-`` for the root port. Every buffer, inverter,
+       pin's net, through an arc that the case analysis leaves enabled, or the
+       port; ``-`` for the root port. Every buffer, inverter,
        gate and mux input and every sequential clock pin on the tree appears
    * - ``arrival``
      - corner pin early_rise late_rise early_fall late_fall

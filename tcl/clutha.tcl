@@ -1636,18 +1636,49 @@ proc clutha::clock_tree {clock port} {
         continue
       }
 
-      # Follow every output of the cell that carries the clock on
+      # Follow each output that an arc from this pin still reaches under the case analysis. A mux input that the
+      # constants disable can carry the test clock too, through another branch of the tree, and must not become the
+      # parent of the mux's subtree.
       set pins [[$pin instance] pin_iterator]
       while {[$pins has_next]} {
         set output [$pins next]
-        if {[$output is_driver] && [has_clock $output $clock]} {
+        if {![$output is_driver] || ![arc_enabled $pin $output]} {
+          continue
+        }
+        if {[has_clock $output $clock]} {
           lappend queue [list $output $label]
+        } else {
+          check_clock_source $output $clock
         }
       }
       $pins finish
     }
   }
   return $nodes
+}
+
+proc clutha::arc_enabled {from to} {
+  foreach edge [get_timing_edges -from $from -to $to] {
+    if {![$edge is_disabled_constraint] && [$edge sim_timing_sense] ne "none"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A clock defined at a pin of the test clock's tree stops the test clock there, so the flops below would have no
+# tree pins
+proc clutha::check_clock_source {pin clock} {
+  set label [pin_label $pin]
+  foreach other [get_property $pin clocks] {
+    foreach source [get_property $other sources] {
+      if {[pin_label $source] eq $label} {
+        fail "the SDC defines clock [get_name $other] at $label on the tree of the test clock [get_name $clock],\
+          which stops the test clock there; define no clock on the test clock's tree in the SDC that the timing\
+          export reads"
+      }
+    }
+  }
 }
 
 proc clutha::pin_arrivals {pin label} {

@@ -2,7 +2,10 @@
 #include "classify.h"
 
 #include <algorithm>
+#include <map>
 #include <set>
+
+#include "util.h"
 
 namespace clutha {
 
@@ -40,7 +43,8 @@ int passing_input(const Design& design, const Constants& constants, int inst, co
 }
 
 // Name of the functional clock behind a mux input: a port, or the net where single-input cells end
-std::string functional_root(const Design& design, const std::vector<CellModel>& models, int net) {
+std::string functional_root(const Design& design, const std::vector<CellModel>& models, int net, bool& gated) {
+  gated = false;
   std::set<int> seen;
   while (net >= 0 && seen.insert(net).second) {
     PinRef driver;
@@ -51,6 +55,7 @@ std::string functional_root(const Design& design, const std::vector<CellModel>& 
     int next_pin = -1;
     if (model.gate.present && driver.pin == model.gate.out_pin) {
       next_pin = model.gate.clock_pin;
+      gated = true;
     } else if (const OutputModel* out = model.output(driver.pin)) {
       if (!out->sequential && out->function.pins.size() == 1 && out->function.pins[0] >= 0) next_pin = out->function.pins[0];
     }
@@ -63,11 +68,10 @@ std::string functional_root(const Design& design, const std::vector<CellModel>& 
 }  // namespace
 
 ClockTrace trace_clock(const Design& design, const std::vector<CellModel>& models, const Constants& constants,
-                       int test_clock_port, int inst, int clock_pin) {
+                       const Constants& functional, int test_clock_port, int inst, int clock_pin) {
   ClockTrace trace;
   std::string pin_name = design.instances[inst].name + "/" + design.master_of(inst).pins[clock_pin].name;
   int net = design.instances[inst].nets[clock_pin];
-  std::string mux_other;
   int mux_other_net = -1;
   std::set<int> seen;
   for (;;) {
@@ -87,6 +91,10 @@ ClockTrace trace_clock(const Design& design, const std::vector<CellModel>& model
       trace.reason = "clock net '" + design.nets[net].name + "' is held at " + logic_name(value) + " in shift mode";
       return trace;
     }
+    if (trace.mux_inst < 0) {
+      trace.nets.push_back(net);
+      trace.net_inversions.push_back(trace.inversions);
+    }
     PinRef driver;
     std::string problem;
     if (!net_driver(design, net, driver, problem)) {
@@ -103,7 +111,7 @@ ClockTrace trace_clock(const Design& design, const std::vector<CellModel>& model
         return trace;
       }
       trace.ok = true;
-      if (trace.mux_inst >= 0) trace.domain = functional_root(design, models, mux_other_net);
+      if (trace.mux_inst >= 0) trace.domain = functional_root(design, models, mux_other_net, trace.gated_name);
       else trace.domain = design.nets[net].name;
       return trace;
     }
@@ -161,16 +169,25 @@ ClockTrace trace_clock(const Design& design, const std::vector<CellModel>& model
       return trace;
     }
 
-    // Note a clock mux: flipping a select pin passes another input
-    for (size_t p = 0; p < master.pins.size(); ++p) {
-      int select = static_cast<int>(p);
-      if (select == input || master.pins[p].direction == Direction::Output || constants.pin(driver.inst, select) == LX) continue;
-      Sense other_sense = Sense::None;
-      int other = passing_input(design, constants, driver.inst, *out, other_sense, select);
-      if (other >= 0 && other != input) {
+    // Note the first cell where functional mode takes another input
+    if (trace.mux_inst < 0) {
+      Sense functional_sense = Sense::None;
+      int taken = passing_input(design, functional, driver.inst, *out, functional_sense);
+      int other = taken == input ? -1 : taken;
+
+      // Where the register leaves this cell's inputs unknown in functional mode, fall back on flipping a held pin
+      if (taken < 0) {
+        for (size_t p = 0; p < master.pins.size() && other < 0; ++p) {
+          int select = static_cast<int>(p);
+          if (select == input || master.pins[p].direction == Direction::Output || constants.pin(driver.inst, select) == LX) continue;
+          Sense other_sense = Sense::None;
+          int flipped = passing_input(design, constants, driver.inst, *out, other_sense, select);
+          if (flipped >= 0 && flipped != input) other = flipped;
+        }
+      }
+      if (other >= 0) {
         trace.mux_inst = driver.inst;
         mux_other_net = cell.nets[other];
-        break;
       }
     }
     if (sense == Sense::Negative) ++trace.inversions;
@@ -201,10 +218,11 @@ std::string async_problem(const Design& design, const std::vector<CellModel>& mo
   return std::string();
 }
 
-Classification classify(const Design& design, const std::vector<CellModel>& models, const Constants& constants, const Setup& setup) {
+Classification classify(const Design& design, const std::vector<CellModel>& models, const Constants& constants,
+                        const Constants& functional, const Setup& setup) {
   Classification result;
   result.flop_of.assign(design.instances.size(), -1);
-  std::set<std::string> domains;
+  std::map<int, bool> gated_name;
   for (size_t i = 0; i < design.instances.size(); ++i) {
     const Instance& inst = design.instances[i];
     const CellModel& model = models[inst.master];
@@ -239,7 +257,8 @@ Classification classify(const Design& design, const std::vector<CellModel>& mode
         info.block_pin = inst.name;
         info.reason = "no non-inverting flop output";
       } else {
-        ClockTrace trace = trace_clock(design, models, constants, setup.test_clock_port, static_cast<int>(i), seq.clock_pin);
+        ClockTrace trace =
+            trace_clock(design, models, constants, functional, setup.test_clock_port, static_cast<int>(i), seq.clock_pin);
         std::string block;
         std::string async = async_problem(design, models, constants, static_cast<int>(i), block);
         if (!trace.ok) {
@@ -255,8 +274,10 @@ Classification classify(const Design& design, const std::vector<CellModel>& mode
         } else {
           info.kind = FlopKind::ScanElement;
           info.domain = trace.domain;
+          info.root = trace.mux_inst;
           info.edge = ((trace.inversions + (seq.clock_inverted ? 1 : 0)) % 2) ? Edge::Fall : Edge::Rise;
-          domains.insert(trace.domain);
+          result.root_domains[trace.mux_inst] = trace.domain;
+          gated_name[trace.mux_inst] = trace.gated_name;
         }
       }
     }
@@ -270,8 +291,45 @@ Classification classify(const Design& design, const std::vector<CellModel>& mode
   auto by_name = [&](int a, int b) { return design.instances[result.flops[a].inst].name < design.instances[result.flops[b].inst].name; };
   std::sort(result.elements.begin(), result.elements.end(), by_name);
   std::sort(result.left_out.begin(), result.left_out.end(), by_name);
-  result.domains.assign(domains.begin(), domains.end());
+
+  // Make names unique. Of the roots that share a name, the test clock or else the one mux that reaches it without a
+  // clock gate keeps it, and every other mux appends its instance name.
+  std::map<std::string, std::vector<int>> roots_of;
+  for (const auto& [root, name] : result.root_domains) roots_of[name].push_back(root);
+  for (const auto& [name, roots] : roots_of) {
+    if (roots.size() < 2) continue;
+    int keeper = -2;
+    int ungated = 0;
+    for (int root : roots) {
+      if (root < 0) keeper = root;
+      else if (!gated_name[root] && ++ungated == 1 && keeper != -1) keeper = root;
+    }
+    if (keeper >= 0 && ungated > 1) keeper = -2;
+    for (int root : roots)
+      if (root >= 0 && root != keeper) result.root_domains[root] = name + "_" + design.instances[root].name;
+  }
+  std::map<std::string, int> owner;
+  for (const auto& [root, name] : result.root_domains) {
+    auto [found, fresh] = owner.emplace(name, root);
+    if (fresh) continue;
+    auto describe = [&](int mux) {
+      return mux < 0 ? std::string("the test clock") : "test-clock mux '" + design.instances[mux].name + "'";
+    };
+    fail_at(design.path, root >= 0 ? design.instances[root].line : 0,
+            "the domains of " + describe(found->second) + " and " + describe(root) + " both take the name '" + name +
+                "', so their partitions cannot be told apart");
+  }
+  for (auto& info : result.flops)
+    if (info.kind == FlopKind::ScanElement) info.domain = result.root_domains.at(info.root);
+  for (const auto& [name, root] : owner) result.domains.push_back(name);
   return result;
+}
+
+std::string root_domain(const Design& design, const Classification& classes, const ClockTrace& trace) {
+  auto found = classes.root_domains.find(trace.mux_inst);
+  if (found != classes.root_domains.end()) return found->second;
+  if (trace.mux_inst < 0) return trace.domain;
+  return trace.domain + " (test-clock mux " + design.instances[trace.mux_inst].name + ")";
 }
 
 }  // namespace clutha

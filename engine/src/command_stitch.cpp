@@ -188,7 +188,7 @@ int command_stitch(const Options& options) {
           changes.add_inst(latch, cell.master, pins, at.x, at.y, launch.orient);
           receiver_of[before.elements.back()] = {at.x + cell.width / 2, at.y + launch.box.y1 / 2 - launch.box.y0 / 2};
           last_element = -1;
-          std::string clock_net = changes.net_of(launch.name, design.master_of(launcher).pins[launch_seq.clock_pin].name);
+          std::string clock_net = latch_gate_net(*session, changes, launcher);
           changes.connect(latch, cell.enable, clock_net);
           changes.connect(latch, cell.data, previous);
           if (!cell.reset.empty()) {

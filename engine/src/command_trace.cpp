@@ -14,7 +14,7 @@ int command_trace(const Options& options) {
   const Design& design = session->design;
   const Setup& setup = session->setup;
   const Classification& classes = session->classes;
-  TraceResult result = trace_design(design, session->models, *session->constants, setup, classes, scandef);
+  TraceResult result = trace_design(design, session->models, *session->constants, *session->functional, setup, classes, scandef);
 
   Report report;
   report.title("clutha trace report");

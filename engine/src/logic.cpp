@@ -2,6 +2,7 @@
 #include "logic.h"
 
 #include <deque>
+#include <utility>
 
 #include "util.h"
 
@@ -225,7 +226,40 @@ void Constants::propagate(const Setup& setup) {
       force(seq.qn_pin, logic_not(shift.value));
     }
   }
+  spread();
+}
 
+void Constants::propagate_reset(const Setup& setup) {
+  // Spread the ties alone, which show a set or reset pin that is never asserted
+  values_.assign(design_.nets.size(), LX);
+  forced_.assign(design_.nets.size(), false);
+  spread();
+
+  // Take each register flop's reset value where only one of clear and preset can act
+  std::vector<std::pair<int, Logic>> forces;
+  for (size_t i = 0; i < design_.instances.size(); ++i) {
+    if (!setup.register_member[i]) continue;
+    const SequentialModel& seq = models_[design_.instances[i].master].sequential;
+    if (!seq.present) continue;
+    bool clears = !seq.clear.empty() && evaluate(static_cast<int>(i), seq.clear) != L0;
+    bool presets = !seq.preset.empty() && evaluate(static_cast<int>(i), seq.preset) != L0;
+    if (clears == presets) continue;
+    Logic value = clears ? L0 : L1;
+    for (auto [pin, level] : {std::pair<int, Logic>{seq.q_pin, value}, {seq.qn_pin, logic_not(value)}}) {
+      int net = pin < 0 ? -1 : design_.instances[i].nets[pin];
+      if (net >= 0) forces.push_back({net, level});
+    }
+  }
+
+  values_.assign(design_.nets.size(), LX);
+  for (auto [net, level] : forces) {
+    values_[net] = level;
+    forced_[net] = true;
+  }
+  spread();
+}
+
+void Constants::spread() {
   // Propagate through combinational cells until nothing changes
   std::vector<char> queued(design_.instances.size(), 1);
   std::deque<int> work;

@@ -63,13 +63,16 @@ struct CellModel {
 
 std::vector<CellModel> build_cell_models(const Design& design);
 
-// Net values under the shift-mode setting
+// Net values under the shift-mode setting, or in functional mode
 class Constants {
  public:
   Constants(const Design& design, const std::vector<CellModel>& models) : design_(design), models_(models) {}
 
   // Forces the register outputs, then propagates through every combinational cell
   void propagate(const Setup& setup);
+
+  // Holds every register flop at its reset value instead, which is functional mode
+  void propagate_reset(const Setup& setup);
 
   Logic net(int net) const { return net < 0 ? LX : values_[net]; }
   Logic pin(int inst, int pin) const { return net(design_.instances[inst].nets[pin]); }
@@ -82,6 +85,7 @@ class Constants {
   std::vector<bool> forced_;
 
   Logic driven_value(int net) const;
+  void spread();
 };
 
 enum class Sense { None, Positive, Negative };

@@ -53,7 +53,9 @@ std::unique_ptr<Session> load_session(const std::string& design_path, const std:
   session->models = build_cell_models(session->design);
   session->constants = std::make_unique<Constants>(session->design, session->models);
   session->constants->propagate(session->setup);
-  session->classes = classify(session->design, session->models, *session->constants, session->setup);
+  session->functional = std::make_unique<Constants>(session->design, session->models);
+  session->functional->propagate_reset(session->setup);
+  session->classes = classify(session->design, session->models, *session->constants, *session->functional, session->setup);
   check_protected_scan_pins(*session);
   session->tie_master.assign(session->design.masters.size(), 0);
   for (size_t m = 0; m < session->design.masters.size(); ++m) session->tie_master[m] = session->models[m].tie ? 1 : 0;
@@ -97,7 +99,8 @@ ScanDef load_scandef(const std::string& path, const Design& design, bool loose_e
 }
 
 TraceResult require_trace(const Session& session, const ScanDef& scandef) {
-  TraceResult result = trace_design(session.design, session.models, *session.constants, session.setup, session.classes, scandef);
+  TraceResult result =
+      trace_design(session.design, session.models, *session.constants, *session.functional, session.setup, session.classes, scandef);
   bool broken = !result.unchained.empty() || !result.problems.empty();
   for (const auto& chain : result.chains)
     if (!chain.matches) broken = true;
@@ -105,6 +108,21 @@ TraceResult require_trace(const Session& session, const ScanDef& scandef) {
     throw InputError(scandef.path + ":0: the design does not match this SCANDEF: " +
                      first_failure(session.design, session.setup, result));
   return result;
+}
+
+std::string latch_gate_net(const Session& session, const ChangeList& changes, int launcher) {
+  const Design& design = session.design;
+  const SequentialModel& seq = session.models[design.instances[launcher].master].sequential;
+  ClockTrace clock = trace_clock(design, session.models, *session.constants, *session.functional, session.setup.test_clock_port,
+                                 launcher, seq.clock_pin);
+  for (size_t k = 0; k < clock.nets.size(); ++k) {
+    if (clock.net_inversions[k] % 2) continue;
+    const std::string& name = design.nets[clock.nets[k]].name;
+    if (changes.protection(name).empty()) return name;
+  }
+
+  // Return the clock-pin net, so that the connection names the refusal
+  return changes.net_of(design.instances[launcher].name, design.master_of(launcher).pins[seq.clock_pin].name);
 }
 
 namespace {

@@ -23,6 +23,7 @@ struct Session {
   Setup setup;
   std::vector<CellModel> models;
   std::unique_ptr<Constants> constants;
+  std::unique_ptr<Constants> functional;  // register at its reset values
   Classification classes;
   std::vector<char> tie_master;  // per master
 };
@@ -39,6 +40,10 @@ ScanDef load_scandef(const std::string& path, const Design& design, bool loose_e
 
 // Runs the tracer and fails when the design does not match the SCANDEF
 TraceResult require_trace(const Session& session, const ScanDef& scandef);
+
+// Net for a lockup latch's gate: the launcher's clock-pin net or, where an edit there is refused, the first net above it
+// on the clock path, up to the root's output, that has the same parity and may be changed
+std::string latch_gate_net(const Session& session, const ChangeList& changes, int launcher);
 
 // Pins of a cell that the engine adds, taken from Liberty
 struct NewCell {

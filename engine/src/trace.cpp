@@ -89,8 +89,8 @@ std::string hit_name(const Design& design, const Hit& hit) {
 
 }  // namespace
 
-TraceResult trace_design(const Design& design, const std::vector<CellModel>& models, const Constants& constants, const Setup& setup,
-                         const Classification& classes, const ScanDef& scandef) {
+TraceResult trace_design(const Design& design, const std::vector<CellModel>& models, const Constants& constants,
+                         const Constants& functional, const Setup& setup, const Classification& classes, const ScanDef& scandef) {
   TraceResult result;
   Walker walker(design, models, constants, setup);
   std::vector<bool> chained(design.instances.size(), false);
@@ -181,7 +181,7 @@ TraceResult trace_design(const Design& design, const std::vector<CellModel>& mod
                                                     : cell.name + " is not a scan element";
         break;
       }
-      ClockTrace clock = trace_clock(design, models, constants, setup.test_clock_port, inst, seq.clock_pin);
+      ClockTrace clock = trace_clock(design, models, constants, functional, setup.test_clock_port, inst, seq.clock_pin);
       if (seq.clock_pin < 0 || !clock.ok) {
         chain.pin = seq.clock_pin < 0 ? cell.name : clock.block_pin;
         chain.reason = "clock of " + cell.name + ": " + (seq.clock_pin < 0 ? seq.clock_problem : clock.reason);
@@ -208,7 +208,7 @@ TraceResult trace_design(const Design& design, const std::vector<CellModel>& mod
         if (!chain.items.empty() && !chain.items.back().latch) {
           const FlopInfo& before = classes.flops[classes.flop_of[chain.items.back().inst]];
           std::string launch = partition_name(before.domain, before.edge);
-          if (launch != partition) {
+          if (launch != partition || before.root != info.root) {
             chain.pin = hit_name(design, hit);
             chain.reason = "missing lockup latch between " + design.instances[chain.items.back().inst].name + " (" + launch + ") and " +
                            cell.name + " (" + partition + ")";
@@ -223,10 +223,10 @@ TraceResult trace_design(const Design& design, const std::vector<CellModel>& mod
           const Instance& latch_cell = design.instances[chain.items[count - 1].inst];
           const Instance& launch_cell = design.instances[chain.items[count - 2].inst];
 
-          // The stitch joins the gate to the launcher's clock-pin net, but the tree builder may split that net later (it clones the inverters of falling-edge flops), so compare the clock's root and phase instead
-          if (latch_clock.domain != launch_clock.domain || latch_clock.inversions % 2 != launch_clock.inversions % 2) {
-            auto phase = [](const ClockTrace& trace) {
-              return trace.domain + (trace.inversions % 2 ? ", inverted" : "");
+          // The stitch joins the gate to the launcher's clock path, but the tree builder may split that net later (it clones the inverters of falling-edge flops), so compare the clock's root and phase instead
+          if (latch_clock.mux_inst != launch_clock.mux_inst || latch_clock.inversions % 2 != launch_clock.inversions % 2) {
+            auto phase = [&](const ClockTrace& trace) {
+              return root_domain(design, classes, trace) + (trace.inversions % 2 ? ", inverted" : "");
             };
             chain.pin = latch_cell.name;
             chain.reason = "lockup latch " + latch_cell.name + " is gated from " + phase(latch_clock) + ", not from the clock of " +

@@ -38,8 +38,8 @@ struct TraceResult {
 };
 
 // Follows each chain through the netlist under the shift-mode constants, then compares it with the SCANDEF
-TraceResult trace_design(const Design& design, const std::vector<CellModel>& models, const Constants& constants, const Setup& setup,
-                         const Classification& classes, const ScanDef& scandef);
+TraceResult trace_design(const Design& design, const std::vector<CellModel>& models, const Constants& constants,
+                         const Constants& functional, const Setup& setup, const Classification& classes, const ScanDef& scandef);
 
 // First failure of a trace, for messages
 std::string first_failure(const Design& design, const Setup& setup, const TraceResult& result);
