@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Full-size block runs
 #
-# Usage: [NOISE=1] flow/full_block.sh BLOCK
+# Usage: [NOISE=1] [VARIANTS="..."] [FULL_CORES=N] flow/full_block.sh BLOCK
 #
 # Builds the shared placement, then the stock baseline, the clutha variant and
 # the clutha stitch without the reorder (clutha_noreorder) side by side, with
 # the two rerun-noise variants as well when NOISE=1. Judges the three, counts
 # their hold cells on chain links and signs off every variant built. Logs go to
-# build/BLOCK/full/.
+# build/BLOCK/full/. VARIANTS runs only the variants named, for example the
+# baseline and its reruns when a block is frozen, and FULL_CORES shares the
+# machine with another run.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -19,7 +21,7 @@ for tool in signoff nproc; do
   command -v $tool >/dev/null || { echo "full_block: missing tool $tool" >&2; exit 2; }
 done
 [ -f "signoff/$block.toml" ] || { echo "full_block: no signoff/$block.toml" >&2; exit 2; }
-cores=$(nproc)
+cores=${FULL_CORES:-$(nproc)}
 status=0
 
 # Build the shared placement
@@ -30,6 +32,7 @@ bash flow/run_block.sh "$block" stock place || { echo "full_block: shared stages
 compared="stock clutha clutha_noreorder"
 variants=$compared
 [ "${NOISE:-0}" = 1 ] && variants="$variants stock_r1 stock_r2"
+variants=${VARIANTS:-$variants}
 count=$(wc -w <<<"$variants")
 declare -A jobs
 for variant in $variants; do

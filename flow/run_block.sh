@@ -28,8 +28,9 @@ block=${1:?usage: run_block.sh BLOCK VARIANT [LAST_STAGE]}
 variant=${2:?usage: run_block.sh BLOCK VARIANT [LAST_STAGE]}
 last_stage=${3:-final}
 
-config=$(ls "$root"/tests/cases/*/flow/"$block".mk 2>/dev/null | head -1)
-[ -n "$config" ] || { echo "run_block: no flow configuration for $block" >&2; exit 2; }
+# A period search runs the block from a wrapper configuration in a work folder of its own
+config=${RUN_BLOCK_CONFIG:-$(ls "$root"/tests/cases/*/flow/"$block".mk 2>/dev/null | head -1)}
+[ -n "$config" ] && [ -f "$config" ] || { echo "run_block: no flow configuration for $block" >&2; exit 2; }
 case $variant in
   stock|clutha|clutha_noreorder) ;;
   stock_r[0-9]*) export SCAN_PORT_ROTATION=${variant#stock_r} ;;
@@ -43,7 +44,7 @@ done
 export NUM_CORES=${NUM_CORES:-8}
 export CLUTHA_BIN=${CLUTHA_BIN:-$root/build/engine/clutha}
 export FLOW_ROOT=$root
-work=$root/build/$block
+work=${RUN_BLOCK_WORK:-$root/build/$block}
 mkdir -p "$work"
 work=$(cd "$work" && pwd -P)
 

@@ -55,6 +55,9 @@ foreach {name own} {
   STOCK_MAX_LENGTH stitch
   STOCK_MAX_CHAINS stitch
   SCAN_PORT_ROTATION stitch
+  FUNCTIONAL_CLOCKS cts
+  TEST_CLOCKS cts
+  CLOCKS_AFTER_TREE cts
   SLEW_MARGIN {floorplan place cts grt}
   CAP_MARGIN {floorplan place cts grt}
 } {

@@ -53,6 +53,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SHARED_FLOW_DIR)/post_cts.tcl
+export FUNCTIONAL_CLOCKS = clk_ing clk_core clk_eg
+export TEST_CLOCKS = test_clk
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
