@@ -19,8 +19,8 @@ If you are bringing up a new block, the `Block bring-up guide <bringup.rst>`_
 lists what the block must provide, where each step goes in
 OpenROAD-flow-scripts and what to do about each message and report item.
 
-This guide describes version 1.0. ``clutha --version`` prints ``clutha 1.0``,
-and ``clutha::version`` in the Tcl layer returns ``1.0``. Before it runs the
+This guide describes version 2.0. ``clutha --version`` prints ``clutha 2.0``,
+and ``clutha::version`` in the Tcl layer returns ``2.0``. Before it runs the
 engine, the Tcl layer asks it for its version and stops with an error when the
 major version differs from its own, because the exchange formats can change
 between major versions.
@@ -1031,7 +1031,7 @@ other content is bad input.
      - nothing (prints the fingerprint on standard output)
    * - ``clutha --version``
      - none
-     - nothing (prints ``clutha 1.0`` on standard output)
+     - nothing (prints ``clutha 2.0`` on standard output)
 
 .. list-table::
    :header-rows: 1
@@ -1377,7 +1377,7 @@ the database, so your session keeps its constraints. Progress lines start with
      - what it does
    * - ``clutha::version``
      - none
-     - returns the Tcl layer's version, ``1.0``
+     - returns the Tcl layer's version, ``2.0``
    * - ``clutha::export_design``
      - ``FILE``
      - writes the design view of the loaded database and returns the file name

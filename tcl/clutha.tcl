@@ -1,7 +1,7 @@
 # clutha-scan Tcl layer
 
 namespace eval clutha {
-  variable version 1.0
+  variable version 2.0
   variable script_file [file normalize [info script]]
   variable early_derate 0.95
   variable late_derate 1.05

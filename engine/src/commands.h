@@ -6,7 +6,7 @@
 namespace clutha {
 
 // Major.minor; the Tcl layer refuses an engine of another major version
-inline constexpr const char* version = "1.0";
+inline constexpr const char* version = "2.0";
 
 struct Options {
   std::string design, setup, scandef, timing, slack, out;

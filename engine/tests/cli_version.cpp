@@ -19,7 +19,7 @@ int main() {
     check::section("--version prints the name and version");
     cli::Result result = cli::run({"--version"}, work, "version");
     CHECK_EQ(result.status, 0);
-    CHECK_EQ(result.out, std::string("clutha 1.0\n"));
+    CHECK_EQ(result.out, std::string("clutha 2.0\n"));
     CHECK_MSG(result.err.empty(), "standard error: " << result.err);
 
     check::section("the Tcl layer declares the same version");

@@ -27,19 +27,19 @@ run_test version {
   }
 
   step "reading both versions"
-  check "clutha::version is 1.0 ([clutha::version])" {[clutha::version] eq "1.0"}
+  check "clutha::version is 2.0 ([clutha::version])" {[clutha::version] eq "2.0"}
   set reported [string trim [exec -ignorestderr -- $program --version]]
   check "the engine reports 'clutha [clutha::version]' ($reported)" {$reported eq "clutha [clutha::version]"}
 
   step "accepting an engine of the same major version"
-  set minor [fake_engine $work minor "clutha 1.7" 0]
+  set minor [fake_engine $work minor "clutha 2.7" 0]
   lassign [with_engine $minor {clutha::engine_program}] outcome message
-  check "engine 1.7 accepted ($outcome: $message)" {$outcome eq "ok" && $message eq $minor}
+  check "engine 2.7 accepted ($outcome: $message)" {$outcome eq "ok" && $message eq $minor}
 
   step "refusing engines of another major version or without a version"
   foreach {name text status expected} {
-    major "clutha 2.0" 0 {is clutha 2.0, but this Tcl layer is 1.0}
-    older "clutha 0.9" 0 {is clutha 0.9, but this Tcl layer is 1.0}
+    major "clutha 3.0" 0 {is clutha 3.0, but this Tcl layer is 2.0}
+    older "clutha 1.0" 0 {is clutha 1.0, but this Tcl layer is 2.0}
     garbled "scan tool 1.0" 0 {reports 'scan tool 1.0', not 'clutha MAJOR.MINOR'}
     silent "usage: clutha stitch" 2 {does not report its version ('usage: clutha stitch')}
   } {
@@ -49,9 +49,9 @@ run_test version {
   }
 
   step "a step stops before it exports anything"
-  set fake [fake_engine $work step_major "clutha 2.0" 0]
+  set fake [fake_engine $work step_major "clutha 3.0" 0]
   set out $work/stitch
   lassign [with_engine $fake {clutha::stitch -setup $case_dir/clutha.setup -out $out}] outcome message
-  check "stitch refused ($message)" {$outcome eq "error" && [string first "clutha 2.0" $message] >= 0}
+  check "stitch refused ($message)" {$outcome eq "error" && [string first "clutha 3.0" $message] >= 0}
   check "no views folder written" {![file exists $out.views] && ![file exists $out]}
 }
