@@ -79,7 +79,14 @@ reports). Before the first run, check these points in the RTL:
   has no test enable, so the flops behind it shift only where its enable is
   itself 1 under the shift values.
 * Put a divided clock through a test-clock mux after the divider. A flop
-  clocked by another flop's output is left out.
+  clocked by another flop's output is left out. To have the tree builder
+  balance a divided clock with its master, make it a gated branch of the
+  master's tree: let the divider drive the enable of an ``sg13g2_slgcp_1``
+  on the master's clock and feed the gate's output to the divided clock's
+  mux, as the header parser does, and generate the clock in the SDCs on the
+  gate's output (see Flow SDC). The engine names that domain after the net
+  where its trace through the gate stops, which is the output of the master's
+  mux.
 * Gate every functional asynchronous reset with test mode, so that it is
   inactive in shift mode.
 * Falling-edge flops need nothing special. The kit has no falling-edge flop,
@@ -268,8 +275,8 @@ both selected by cell type and pin:
      - reason
    * - ``set_false_path -from`` the test clock ``-to`` the functional data
        inputs
-     - ``D`` of the scan flops and of the plain flops, and the SRAM inputs
-       other than the clock
+     - ``D`` of the scan flops and of the plain flops, ``GATE`` of the clock
+       gates, and the SRAM inputs other than the clock
      - in shift mode scan enable is 1 at every stitched flop, so the test
        clock captures at no functional input. The scan flops' ``D`` checks
        carry no Liberty condition, so case analysis cannot remove them, and
@@ -292,9 +299,26 @@ After the clock tree, the ``POST_CTS_TCL`` hook removes both exceptions with
 ``unset_path_exceptions`` before it reads the flow SDC again, because a path
 tag that carries an exception of some thousand pins makes the port budgets take
 hours. Reading the SDC adds them back after the port budgets are taken, so keep
-them at the end of the file. The hook names the packet buffer's clocks
-(``test_clk``, ``clk_ing``, ``clk_core`` and ``clk_eg``), so a block with other
-clock names cannot use it unchanged.
+them at the end of the file. The hook takes the clocks from two variables of
+the block's flow configuration, ``FUNCTIONAL_CLOCKS`` and ``TEST_CLOCKS``, and
+builds the pin list as the table above gives it, so your flow SDC must use
+exactly that pin list. The flow stops with ``FLW 961`` when a variable is unset,
+and with ``FLW 962`` or ``FLW 963`` when it names a clock that the SDC does not
+define before or after the tree.
+
+A generated clock that the flow SDC defines on a branch of its master's tree,
+such as a divided clock on a clock gate's output, must be out of the way while
+the tree is built. The tree builder's latency balancer takes a sink's arrival
+only from a path that starts at the root's own net, so it finds none at the
+sinks of such a clock (``CTS-0179``) and balances that branch against nothing.
+Name those clocks in ``CLOCKS_AFTER_TREE`` and set ``PRE_CTS_TCL`` to
+``flow/pre_cts.tcl``, which deletes them before the tree and stops with
+``FLW 964`` or ``FLW 965`` when the variable is unset or names no generated
+clock. The master then reaches those sinks through the gate during the tree,
+and the flow SDC, read again after it, defines the clocks anew. The hook also
+drops every clock group, because OpenSTA fails to keep apart a clock that was
+made after an earlier group of the same session, and the flow SDC makes the
+groups again after the tree.
 
 Shift SDC
 ~~~~~~~~~
@@ -428,7 +452,9 @@ one before it wrote, in ``results/ihp-sg13g2/BLOCK/clutha``.
        the driver copies over ``3_place.odb`` for the clock-tree stage
    * - clock tree
      - ``POST_CTS_TCL = flow/post_cts.tcl``, with
-       ``SKIP_CTS_REPAIR_TIMING = 1``
+       ``SKIP_CTS_REPAIR_TIMING = 1``, ``FUNCTIONAL_CLOCKS`` and
+       ``TEST_CLOCKS``, and ``PRE_CTS_TCL = flow/pre_cts.tcl`` with
+       ``CLOCKS_AFTER_TREE`` for a block with a gated divided clock
      - ``3_place.odb``, ``3_8_stitch.scandef``, ``SHIFT_SDC``,
        ``FAST_LIB_FILES``, ``SLOW_LIB_FILES``
      - ``clutha_reorder/`` and ``clutha_holdfix/`` with their reports,
@@ -452,7 +478,8 @@ through those buffers.
 
 The clock-tree stage skips ORFS's timing repair so that the reorder and the
 hold cells come first. The ``POST_CTS_TCL`` hook drops the flow SDC's two
-exceptions, sets ``::clock_tree_built``, reads the flow SDC again and, for the
+exceptions and every clock group, sets ``::clock_tree_built``, reads the flow
+SDC again and, for the
 clutha variant, sources ``flow/clutha_after_tree.tcl``, which runs:
 
 .. code-block:: tcl

@@ -210,10 +210,17 @@ the classifier 8 divided-clock cycles, and the hash takes exactly 8. A statistic
 pass at the full word rate while ``res_ready`` stays high. Shorter frames, and a result port that stalls,
 back-pressure the input once the two-entry record FIFO and the parser's own record are full.
 
-The divided clock is made by a register on the parse clock. Its rising edges fall on every second rising
-edge of ``clk``, and ``class_phase`` is high at exactly those edges of ``clk``. A neighbour that has only
-``clk`` samples and drives the result and management ports at those edges. ``class_phase`` is launched on
-the falling edge of ``clk``, so that it is stable around the edge that it marks.
+The divided clock is a gated branch of the parse clock. A toggle register ``divider_q`` on the parse clock
+enables a kit clock gate (``u_gate_divider``, an ``sg13g2_slgcp_1`` in ``hp_clock_gate``), which passes
+the pulse of ``clk`` that follows each cycle in which the divider is low. Its test enable is test mode.
+The gate's output feeds the class clock mux, so the class tree hangs below the parse tree, and the tree
+builder balances the two clocks as one tree. The divided clock therefore rises with every second rising
+edge of ``clk`` and falls half a parse period later, at a duty cycle of 25%. Its period is two parse
+periods, and a class register that captures on the falling edge does so half a parse period after the
+rising edge. ``class_phase`` is high at exactly the rising edges of ``clk`` that are divided-clock edges.
+A neighbour that has only ``clk`` samples and drives the result and management ports at those edges.
+``class_phase`` is launched on the falling edge of ``clk``, so that it is stable around the edge that it
+marks.
 
 Both domains come from one clock source, so the paths between them are timed as synchronous paths. The
 record FIFO compares the two sides' binary pointers directly, and each side may see the other's move one
@@ -462,8 +469,8 @@ The kit has no falling-edge flop, so each of these is a rising-edge cell behind 
        and hold either side.
    * - class
      - ``u_classifier.result_*`` (every result port and ``res_valid``, 161 in all)
-     - The divided clock reaches its registers through the divider, its mux and its own tree, whose delay
-       a neighbour cannot match. Launching on the falling edge gives the receiver half a divided-clock
+     - The divided clock reaches its registers through the gate, its mux and its own tree, whose delay
+       a neighbour cannot match. Launching on the falling edge gives the receiver half a parse-clock
        period of hold margin whatever that delay is. The port registers copy the rising-edge result
        register, so the two agree at every rising edge and the handshake uses the latter.
 
@@ -475,7 +482,8 @@ words in all) loads on its own gated clock, made by an instantiated ``sg13g2_slg
 ``hp_clock_gate``. Its ``GATE`` is the write strobe of that word, and its ``SCE`` is scan enable, so the
 gate is open in every shift cycle. Test mode alone leaves the gates to their write strobes, so the
 registers keep their function when the block runs on ``test_clk``. The flops behind each gate load
-``mgmt_wdata`` directly, without a hold mux.
+``mgmt_wdata`` directly, without a hold mux. One more gate makes the divided clock (see `Clock domains and
+rates`_).
 
 Test-control register
 ---------------------
@@ -497,13 +505,14 @@ The register is never part of a scan chain.
      - ``scan_en``
      - 0
      - 1
-     - scan enable, kept as net ``scan_enable`` for the scan flops, and the test enable of every clock gate
+     - scan enable, kept as net ``scan_enable`` for the scan flops, and the test enable of every
+       management register's clock gate
    * - 1
      - ``test_mode``
      - 0
      - 1
-     - selects ``test_clk`` in both clock muxes and holds every functional reset released, the divider's
-       included
+     - selects ``test_clk`` in both clock muxes, opens the divider's clock gate and holds every
+       functional reset released, the divider's included
    * - 2
      - ``in_hold``
      - 0
@@ -517,7 +526,7 @@ The register is never part of a scan chain.
        blocks the inputs as ``in_hold`` does, so that no transfer happens that a neighbour cannot see
 
 The clock muxes are ``pb_clock_mux`` instances ``u_clock_mux_parse`` (``A0`` is ``clk``) and
-``u_clock_mux_class`` (``A0`` is the divider ``divider_q``), each around the kit cell ``sg13g2_mux2_2``
+``u_clock_mux_class`` (``A0`` is the divider's gate ``u_gate_divider``), each around the kit cell ``sg13g2_mux2_2``
 with ``A1`` ``test_clk`` and ``S`` ``test_mode``. Every synchroniser flop is a register ``sync_stage``
 inside a ``pb_sync`` instance named ``u_sync_*``, and the flow keeps these as dont-touch. The divider and
 ``phase_q`` are ordinary flops of the parse domain and are stitched.
@@ -527,16 +536,23 @@ Constraints
 
 The constraints are in ``tests/cases/header_parser/flow``, arranged by clock and interface as the packet
 buffer's are. ``flow.sdc`` is for the implementation flow, ``func.sdc`` and ``shift.sdc`` for sign-off's
-two modes, and ``clutha.setup`` asks for 12 chains. The period of ``clk`` is 15 ns in all three files, a
-placeholder until the period search at full size sets it, which it does through the Tcl variable
-``parse_period`` or the environment variable ``PARSE_PERIOD``. The divided clock ``clk_class`` follows at
-twice that period, and the ports on it are constrained against it. The test and register clocks stay at
-20 ns.
+two modes, and ``clutha.setup`` asks for 12 chains. Every SDC that times ``clk`` reads its period from the
+environment variable ``PARSE_PERIOD`` and stops if it is unset. The block's flow configuration sets it, 35 ns
+for the reduced block and 40 ns at full size, and the sign-off configuration passes the same value to its
+functional mode. Both are placeholders until the period search at full size sets them. They were picked
+from the longest functional path, from ``in_sop`` to the record FIFO, which takes about 25 ns of logic in
+the placed reduced block and 30 ns at full size behind an input budget of 0.3 of the period, so that the
+flow's repair has only a few nanoseconds to recover. The divided clock ``clk_class`` follows at twice that period, and the
+ports on it are constrained against it. The test and register clocks stay at 20 ns.
 
-``clk_class`` is a generated clock on the output of ``u_clock_mux_class``, because a generated clock on
-the divider's own output stops the tree builder. A clock defined on that pin also stops ``test_clk``
-there, so ``flow.sdc`` generates ``test_clk_class`` on the same pin once ``::clock_tree_built`` is set.
-Before the tree the flow therefore times shift paths in the parse domain only.
+``clk_class`` is a generated clock on the gate's output ``u_gate_divider.u_icg/GCLK``, made with
+``-edges {1 2 5}`` of ``clk``. It rises with the first edge of ``clk``, falls with the second, half a parse
+period later, and rises again with the fifth, two parse periods on. Because it is defined on the gate and
+not on the class mux, ``test_clk`` reaches the class registers through the mux and needs no clock of its
+own there. The flow takes ``clk_class`` out while the clock tree is built (``CLOCKS_AFTER_TREE``), because
+the tree builder's latency balancer finds no arrival at the sinks of a generated clock and would leave the
+class branch unbalanced. During the tree ``clk`` reaches the class registers through the gate, and the
+flow SDC, which is read again once the tree is built, defines ``clk_class`` anew.
 
 ``shift.sdc`` sets case analysis on scan enable and test mode but leaves both port holds free. The holds
 make every clock gate's enable constant 0, and OpenSTA then passes no clock through a gate even with its
@@ -601,14 +617,14 @@ buffers. The SRAMs are counted apart.
      - Clock gates
      - SRAMs
    * - ``header_parser``
-     - 21,342
+     - 21,286
      - 3,795
-     - 51
+     - 52
      - 4
    * - ``header_parser_reduced``
-     - 11,956
+     - 12,066
      - 2,158
-     - 21
+     - 22
      - 2
 
 You get them with ``tests/cases/header_parser/tb/count_cells.sh header_parser`` (or

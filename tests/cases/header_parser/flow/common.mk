@@ -52,7 +52,13 @@ export GPL_TIMING_DRIVEN = 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# The divided clock is generated on a gate below the parse clock's tree, and the tree builder balances that branch
+# with its master only while the generated clock is out of the way
+export PRE_CTS_TCL = $(SHARED_FLOW_DIR)/pre_cts.tcl
+export CLOCKS_AFTER_TREE = clk_class
 export POST_CTS_TCL = $(SHARED_FLOW_DIR)/post_cts.tcl
+export FUNCTIONAL_CLOCKS = clk clk_class
+export TEST_CLOCKS = test_clk
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -2,11 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
-# Periods (ns). The parse clock's period is a placeholder until the period search at full size sets it, through
-# the Tcl variable parse_period or the environment variable PARSE_PERIOD. The divided clock runs at twice it.
-if {![info exists parse_period]} {
-  set parse_period [expr {[info exists ::env(PARSE_PERIOD)] ? $::env(PARSE_PERIOD) : 15.0}]
+# Periods (ns). The parse clock's period is set in the block's flow configuration, a placeholder until the period search at
+# full size sets it, and the divided clock runs at twice it
+if {![info exists ::env(PARSE_PERIOD)]} {
+  error "flow.sdc: PARSE_PERIOD is not set"
 }
+set parse_period $::env(PARSE_PERIOD)
 set class_period [expr {2 * $parse_period}]
 set test_period 20.0
 set tcr_period 20.0
@@ -14,27 +15,20 @@ set tcr_period 20.0
 # Parse clock
 create_clock -name clk -period $parse_period [get_ports clk]
 
-# Divided clock, defined at its clock mux rather than at the divider register, because a generated clock on a
-# register's own output stops the tree builder
-create_generated_clock -name clk_class -source [get_ports clk] -master_clock clk -divide_by 2 \
-  [get_pins *u_clock_mux_class.u_mux/X]
+# Divided clock, at the output of its gate on the parse clock's tree. It rises with every second rising edge of clk and
+# falls half a parse period later. The flow takes it out while the tree is built (CLOCKS_AFTER_TREE), because the tree
+# builder's latency balancer loses the sinks of a generated clock and would leave the divided branch unbalanced.
+create_generated_clock -name clk_class -source [get_ports clk] -master_clock clk -edges {1 2 5} \
+  [get_pins *u_gate_divider.u_icg/GCLK]
 
 # Test clocks
 create_clock -name test_clk -period $test_period [get_ports test_clk]
 create_clock -name tcr_clk -period $tcr_period [get_ports tcr_clk]
 
-# The divided clock's definition at its mux stops the test clock there, so the test clock is generated on the same
-# pin too. That waits for the built tree, because two generated clocks on one pin stop the tree builder, and until
-# then the test clock reaches only the parse domain.
-set test_clocks [get_clocks test_clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  create_generated_clock -name test_clk_class -source [get_ports test_clk] -master_clock test_clk -divide_by 1 -add \
-    [get_pins *u_clock_mux_class.u_mux/X]
-  set test_clocks [get_clocks {test_clk test_clk_class}]
-}
-
 # The clock muxes pass either the test clock or the functional clocks, never both, so the two never meet on one path
-set_clock_groups -physically_exclusive -group [get_clocks {clk clk_class}] -group $test_clocks
+set functional_clocks [get_clocks {clk clk_class}]
+set test_clocks [get_clocks test_clk]
+set_clock_groups -physically_exclusive -group $functional_clocks -group $test_clocks
 
 # Margins
 set_clock_uncertainty -setup 0.15 [all_clocks]
@@ -83,8 +77,11 @@ set_max_delay $parse_period -from [get_ports {rst_parse_n rst_class_n tcr_rst_n}
 set_false_path -hold -from [get_ports {rst_parse_n rst_class_n tcr_rst_n}]
 
 # The test-control register changes only while the logic it controls is stopped, so bound its outputs to one register period instead of timing them
-set_max_delay $tcr_period -ignore_clock_latency -from [get_clocks tcr_clk] -to [concat [get_clocks {clk clk_class}] $test_clocks]
-set_false_path -hold -from [get_clocks tcr_clk] -to [concat [get_clocks {clk clk_class}] $test_clocks]
+set_max_delay $tcr_period -ignore_clock_latency -from [get_clocks tcr_clk] -to [concat $functional_clocks $test_clocks]
+set_false_path -hold -from [get_clocks tcr_clk] -to [concat $functional_clocks $test_clocks]
+
+# The port holds also reach the functional outputs, whose output delay alone can exceed that bound at a long divided period, so give those paths one register period on top of the larger output budget
+set_max_delay [expr {$tcr_period + 0.3 * $class_period}] -ignore_clock_latency -from [get_clocks tcr_clk] -to [concat $parse_outputs $class_outputs]
 
 # In shift mode scan enable is 1 at every stitched flop and clock gate, so the test clock never captures at a functional data input. Drop those checks (D of scan and non-scan flops, clock gate enables, SRAM inputs) so that the flow repairs only shift paths
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"]
@@ -99,7 +96,6 @@ set functional_inputs [concat \
 set_false_path -from $test_clocks -to $functional_inputs
 
 # Scan data pins capture only in shift mode, where test_clk drives every flop and times the chain links. Under the functional clocks a link between the two domains would be timed as a functional path, so bound those paths by the test clock's period and drop their hold checks; the equivalence check of the final netlist with scan enable at 0 shows that these pins reach no functional state
-set functional_clocks [get_clocks {clk clk_class}]
 set scan_data_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SCD"]
 set_max_delay $test_period -ignore_clock_latency -from $functional_clocks -to $scan_data_pins
 set_false_path -hold -from $functional_clocks -to $scan_data_pins

@@ -2,21 +2,22 @@
 
 source /opt/signoff/sdc.tcl
 
-# Periods (ns). The parse clock's period is a placeholder until the period search at full size sets it, through
-# the Tcl variable parse_period or the environment variable PARSE_PERIOD. The divided clock runs at twice it.
-if {![info exists parse_period]} {
-  set parse_period [expr {[info exists ::env(PARSE_PERIOD)] ? $::env(PARSE_PERIOD) : 15.0}]
+# Periods (ns). The parse clock's period is a placeholder until the period search at full size sets it, and the
+# divided clock runs at twice it
+if {![info exists ::env(PARSE_PERIOD)]} {
+  error "func.sdc: PARSE_PERIOD is not set"
 }
+set parse_period $::env(PARSE_PERIOD)
 set class_period [expr {2 * $parse_period}]
 set tcr_period 20.0
 
 # Parse clock
 create_clock -name clk -period $parse_period [get_ports clk]
 
-# Divided clock, defined at its clock mux rather than at the divider register, because a generated clock on a
-# register's own output stops the tree builder
-create_generated_clock -name clk_class -source [get_ports clk] -master_clock clk -divide_by 2 \
-  [get_pins *u_clock_mux_class.u_mux/X]
+# Divided clock, at the output of its gate on the parse clock's tree. It rises with every second rising edge of clk and
+# falls half a parse period later.
+create_generated_clock -name clk_class -source [get_ports clk] -master_clock clk -edges {1 2 5} \
+  [get_pins *u_gate_divider.u_icg/GCLK]
 
 # Test-control clock
 create_clock -name tcr_clk -period $tcr_period [get_ports tcr_clk]

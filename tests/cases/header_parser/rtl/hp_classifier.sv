@@ -223,9 +223,10 @@ module hp_classifier
     end
   end
 
-  // Launch the result port on the falling edge, so that a neighbour on this clock has half a period of hold
-  // margin whatever the divider and tree add to the clock's insertion delay. The port copies the result
-  // register, so at every rising edge the two agree and the handshake can use the register.
+  // Launch the result port on the falling edge, half a parse-clock period after the rising edge, so that a
+  // neighbour on this clock has that much hold margin whatever the gate and tree add to the clock's insertion
+  // delay. The port copies the result register, so at every rising edge the two agree and the handshake can
+  // use the register.
   always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid            <= 1'b0;

@@ -1,0 +1,14 @@
+# Header parser, full size
+
+export DESIGN_NAME = header_parser
+export DESIGN_NICKNAME = header_parser
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+# Constraints
+# Parse clock period (ns) that every SDC reads, a placeholder until the period search sets it
+export PARSE_PERIOD = 40
+
+# Floorplan
+export DIE_AREA = 0 0 1100 850
+export CORE_AREA = 20 20 1080 830
+export CLUTHA_SETUP = $(FLOW_DIR)/clutha.setup
