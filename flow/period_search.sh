@@ -55,8 +55,7 @@ for period in "$@"; do
     status=1
     continue
   fi
-  results=$work/results/$platform/$block/stock
-  (cd "$work" && REPORT_STAGE="$results/$report_stage" make --no-print-directory -f "$FLOW_HOME/Makefile" \
+  (cd "$work" && REPORT_STAGE=$report_stage make --no-print-directory -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$work/$block.mk" WORK_HOME="$work" FLOW_VARIANT=stock \
     RUN_SCRIPT="$root/flow/report_slack.tcl" RUN_LOG_NAME_STEM=period_slack run) >"$work/slack.log" 2>&1 \
     || { echo "period_search: slack report of $variable=$period FAILED, see $work/slack.log" >&2; status=1; continue; }
