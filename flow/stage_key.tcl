@@ -74,8 +74,9 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Keep the settings that the stage reads
-set skipped {BLOCK RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V OPENROAD_ARGS DESIGN_CONFIG DESIGN_DIR WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VARIANT NUM_CORES
+# Keep the settings that the stage reads. The folders are given as inputs, and NUM_CORES and JOBS, which make passes
+# down from its command line, set only parallelism, so they stay out of the key
+set skipped {BLOCK RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V OPENROAD_ARGS DESIGN_CONFIG DESIGN_DIR WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VARIANT NUM_CORES JOBS
   SDC_FILE_CLOCK_PERIOD ISSUE_VARIABLES ISSUE_VARIABLES_NAMES COMMAND_LINE_ARGS}
 set material {}
 set handle [open $vars_file]
