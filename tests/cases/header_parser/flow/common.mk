@@ -60,7 +60,9 @@ export POST_CTS_TCL = $(SHARED_FLOW_DIR)/post_cts.tcl
 export FUNCTIONAL_CLOCKS = clk clk_class
 export TEST_CLOCKS = test_clk
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Repair setup to 0.5 ns at the placement's estimated parasitics, which the routed and extracted block gives back in part,
+# so that the baseline closes at the slow corner after extraction
+export SETUP_SLACK_MARGIN = 0.5
 
 # Repair
 # Leave room below the SRAM inputs' 0.6 ns slew limit, which extracted wires otherwise break by a few percent
