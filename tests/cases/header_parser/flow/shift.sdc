@@ -49,6 +49,11 @@ set functional_outputs [concat [get_ports {in_ready class_phase mgmt_ready mgmt_
 set_output_delay {*}$test_outside -max [expr {0.3 * $test_period}] $functional_outputs
 set_output_delay {*}$test_outside -min 0.0 $functional_outputs
 
+# Functional inputs, which the input hold keeps from the logic while the chains shift
+set functional_input_ports [get_ports {in_valid in_data* in_sop in_eop in_bytes* in_error res_ready mgmt_valid mgmt_write mgmt_addr* mgmt_wdata*}]
+set_input_delay {*}$test_outside -max [expr {0.3 * $test_period}] $functional_input_ports
+set_input_delay {*}$test_outside -min 0.0 $functional_input_ports
+
 # Resets are asynchronous and reach the logic only through synchronisers or the test-control register, so bound them instead of timing them against a clock
 set_max_delay $test_period -from [get_ports {rst_parse_n rst_class_n tcr_rst_n}]
 set_false_path -hold -from [get_ports {rst_parse_n rst_class_n tcr_rst_n}]
@@ -57,7 +62,7 @@ set_false_path -hold -from [get_ports {rst_parse_n rst_class_n tcr_rst_n}]
 set_max_delay $tcr_period -ignore_clock_latency -from [get_clocks tcr_clk] -to [get_clocks test_clk]
 set_false_path -hold -from [get_clocks tcr_clk] -to [get_clocks test_clk]
 
-# With scan enable 1 at every stitched flop and clock gate, the test clock never captures at a functional data input, but the scan flops' D checks have no Liberty condition. Drop the D checks of scan flops, of the non-scan flops that the test clock reaches, the clock gates' enable checks and the SRAM inputs, selected by cell type, pin and clock. The exception names no start, because a path tag that carries an exception of some thousand pins slows every later timing query by hours
+# With scan enable 1 at every stitched flop and clock gate, the test clock never captures at a functional data input, but the scan flops' D checks have no Liberty condition. Drop the D checks of scan flops, of the non-scan flops that the test clock reaches, the clock gates' enable checks and the SRAM inputs, selected by cell type, pin and clock. The exception names no start, because a path tag that carries an exception of some thousand pins slows every later timing query by hours. It also drops the paths from the free port holds of the test-control register to those inputs, which capture nothing while scan enable is 1
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"]
 set plain_flops [get_cells -quiet -filter "ref_name =~ sg13g2_df*"]
 set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"]
