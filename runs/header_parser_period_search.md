@@ -45,22 +45,30 @@ from its placement, in case 30 ns proved the limit.
 
     bash flow/period_search.sh header_parser PARSE_PERIOD final 28 30 32
 
+A fourth point, 36 ns, was run afterwards in the same way with 4 cores, and
+signed off with the same timing checks.
+
 The reruns at 30 ns were stopped after global routing once the two signed-off
 points showed that 30 ns does not close.
 
 | period (ns) | repair's last setup figure (ns) | slow-corner setup after extraction (ns) | worst path | typical, fast setup (ns) | fast hold (ns) | electrical, slow corner |
 |---|---|---|---|---|---|---|
+| 28 | 0.338 | -2.103 (21 endpoints) | `u_record_fifo.slots[1][47]` to `u_classifier.counters[28]` | 4.657, 4.970 | 0.043 | 59 slews over, 10 loads over (worst 419 fF) |
 | 30 | 0.496 | -1.224 (7 endpoints) | `u_record_fifo.slots[1][47]` to `u_classifier.counters[28]` | 5.073, 5.380 | 0.051 | 108 slews over 2.507 ns, 8 loads over 300 fF (worst 434 fF) |
 | 32 | 0.496 | -1.156 (2 endpoints) | `in_eop` to `u_record_fifo.slots[1][374]` | 5.453, 5.769 | 0.014 | 83 slews over, 11 loads over (worst 407 fF) |
+| 36 | 0.508 | -0.871 (2 endpoints) | `in_eop` to `u_record_fifo.slots[1][374]` | 6.252, 6.567 | 0.009 | 83 slews over (worst 3.75 ns), 8 loads over (worst 384 fF) |
 
-Neither point closes at the slow corner after extraction. The step from the
-repair's estimate to sign-off is about 1.7 ns at both, well over the 0.5 ns
+No point closes at the slow corner after extraction. The step from the
+repair's estimate to sign-off is about 1.7 ns at 30 and 32 ns, 2.4 ns at 28 ns
+and 1.4 ns at 36 ns, well over the 0.5 ns
 margin, and it falls on two different paths, a statistics counter on the
-divided clock at 30 ns and an input-port path into the record FIFO at 32 ns.
-The electrical check fails at both points by far more than the 20% slew and
+divided clock at 28 and 30 ns and an input-port path into the record FIFO at
+32 and 36 ns. The slews of up to 3.75 ns on the unrepaired long wires are the
+likely cause of the step, which was not shown.
+The electrical check fails at every point by far more than the 20% slew and
 load margins cover. The worst load is a single `sg13g2_inv_1` (`_35233_`)
 driving four pins over 434 fF of wire, which the flow's repair left alone; why
-it did was not looked into. Both points also fail two clock checks that do not
+it did was not looked into. Every point also fails two clock checks that do not
 depend on the period: the clock slew at four to six falling-edge result
 registers at the typical corner (up to 284 ps against 150 ps), and the
 shift-mode port skew of `test_clk` (1.24 ns against 0.6 ns), because the test
@@ -71,6 +79,6 @@ and the delay buffers that balance them in functional mode.
 
 No period has yet been shown to close, so the block has no frozen baseline and
 clutha has not run on it at full size. The next round needs the electrical
-failures understood first (the unrepaired long wires), then points above 32 ns
+failures understood first (the unrepaired long wires), then points above 36 ns
 or a larger margin, and the shift-mode skew removed by giving the test clock
 the same path through the divider gate's branch.
