@@ -240,8 +240,8 @@ edge late but never early. Every signal that crosses a domain boundary is listed
    * - test-control register outputs
      - static, changed only with the functional traffic stopped
 
-The period of ``clk`` is not yet set. The constraints use 15 ns as a placeholder until the period search
-at full size sets it (see `Constraints`_).
+The period of ``clk`` is not yet set. The constraints use a placeholder until the period search at full
+size sets it (see `Constraints`_).
 
 Ports
 -----
@@ -539,7 +539,9 @@ buffer's are. ``flow.sdc`` is for the implementation flow, ``func.sdc`` and ``sh
 two modes, and ``clutha.setup`` asks for 12 chains. Every SDC that times ``clk`` reads its period from the
 environment variable ``PARSE_PERIOD`` and stops if it is unset. The block's flow configuration sets it, 35 ns
 for the reduced block and 40 ns at full size, and the sign-off configuration passes the same value to its
-functional mode. Both are placeholders until the period search at full size sets them. They were picked
+functional mode. Both are placeholders until the period search at full size sets them, and the search
+so far has found no period up to 36 ns that the stock flow closes at the slow corner after extraction
+(run record "Header parser period search"). The placeholders were picked
 from the longest functional path, from ``in_sop`` to the record FIFO, which takes about 25 ns of logic in
 the placed reduced block and 30 ns at full size behind an input budget of 0.3 of the period, so that the
 flow's repair has only a few nanoseconds to recover. The divided clock ``clk_class`` follows at twice that period, and the

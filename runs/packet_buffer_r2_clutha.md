@@ -1,0 +1,77 @@
+# Packet buffer second revision: clutha at version 2.0
+
+The clutha variant and the clutha stitch without the reorder were built on
+the second revision's frozen placement, from a clean checkout of 312563f
+(engine and Tcl layer 2.0), with the first revision's setup file byte for
+byte:
+
+    VARIANTS="clutha clutha_noreorder" FULL_CORES=6 make full-packet_buffer_r2 JOBS=6
+
+The run began by rebuilding the shared placement, because the baseline run had
+been given another `JOBS` and that setting was still part of every stage key
+(fixed in 364a7d4). The rebuilt `3_place.odb` has the same SHA-256 as the
+database that the baseline branched from (`4e37d88d…`), so the variants sit on
+the baseline's placement. The two variants ran from 06:59 to 08:18 on 3 cores
+each, while the header parser's period search shared the machine.
+
+## Stitch, reorder and hold cells
+
+The stitch found the renamed domain with no change to the setup:
+
+| partition | flops |
+|---|---|
+| `clk_core_rise` | 2,543 |
+| `clk_ing_fall` | 1 |
+| `clk_ing_rise` | 2,407 |
+| `clk_tx_fall` | 5 |
+| `clk_tx_rise` | 1,126 |
+
+F = 6,082 and N = 16 give 14 chains of 380 flops and 2 of 381, against the
+bar of 382. Four lockup latches sit at the four crossings of chains 2 and 10.
+The reorder changed 337 links, moved 2 flops between chains and cut the
+estimated scan wire from 118,000 to 117,700 um, with 44 critical launchers.
+The hold-cell step timed 6,102 links, found 2 below the 0.06 ns margin and
+closed both (an `sg13g2_dlygate4sd1_1` before `scan_out[3]` and an
+`sg13g2_buf_1` after `scan_in[14]`, 21.8 um2).
+
+## Figures
+
+| figure | stock (baseline) | clutha | clutha_noreorder |
+|---|---|---|---|
+| longest chain (bar 382) | 402 | 381 | 381 |
+| trace and SCANDEF | no SCANDEF of the engine's | pass | pass |
+| flush (16 chains) | 3 chains lose a bit | pass | pass |
+| functional setup, slow corner (ns; bar -0.905) | -0.716 | -0.676 | -1.099 |
+| functional setup, typical corner (ns; bar 2.3569) | 2.3614 | 2.3539 | 2.3569 |
+| functional setup, fast corner (ns; bar 2.5264) | 2.5316 | 2.5269 | 2.5280 |
+| functional hold, fast corner (ns) | 0.049 | 0.048 | 0.048 |
+| shift setup, all corners (ns) | 3.290 | 0.000 | 0.000 |
+| shift hold, fast corner (ns) | 0.049 | 0.046 | 0.048 |
+| hold cells on chain links | 7, 114.3 um2 (repair) | 9, 136.1 um2 (7 repair, 2 engine) | 7, 114.3 um2 (repair) |
+| scan wirelength, routed (um) | 211,838 | 111,705 | 111,922 |
+| equivalence, undriven inputs, kept flops | pass | pass | pass |
+
+The bars are the baseline's figures less the rerun noise of the run record
+"Packet buffer second revision: baseline and rerun noise". Shift setup is
+0.000 ns at the lockup latches, which borrow time, as on the first revision.
+
+The clutha variant meets the slow and fast corners and misses the typical
+corner by 3 ps: 2.3539 ns against a bar of 2.3569 ns. Its worst typical path is
+the baseline's own, from the falling-edge `u_transmit.frame_q` to the output
+port `tx_frame`, 7.6 ps slower than in the baseline. This is the path that the
+first revision's first attempt at functional timing lost 21 ps on, and the
+critical launchers, which the engine takes from the slow and fast corners
+alone, did not remove the loss at the typical corner. The variant without the
+reorder meets the typical corner at the bar itself and misses the slow corner
+by 0.194 ns, on a path from
+`u_request_fifo.storage[0][0]` into `u_core.write_pointer[42]`, the register
+that limits the baseline too.
+
+The clutha variant has two more hold cells on chain links than the baseline.
+The seven cells that the flow's repair puts on links are the same count and
+area in all three variants.
+
+## Not run
+
+The bench groups of sign-off were not run on these databases. No second or
+third attempt at the typical corner's loss was made.

@@ -1,0 +1,35 @@
+# Packet buffer at version 2.0
+
+The first revision's clutha variant and the clutha stitch without the reorder
+were built again with engine and Tcl layer 2.0, from a clean checkout of
+2fa68cf:
+
+    VARIANTS="clutha clutha_noreorder" FULL_CORES=10 make full-packet_buffer
+
+The stock baseline was not built again. Its frozen figures (run record
+"Packet buffer release 1.0") stand, because the baseline reproduced them to
+the picosecond twice, and nothing that the stock variant reads has changed
+since but the post-tree hook, which now takes the same clocks from
+`FUNCTIONAL_CLOCKS` and `TEST_CLOCKS` and adds clock-gate enables, of which
+the packet buffer has none, to its pin list. The shared placement was built
+again at this commit. The two variants ran from 08:18 to 09:00 on 5 cores each,
+with the header parser's 36 ns point sharing the machine.
+
+## Figures
+
+| figure | stock (frozen baseline) | clutha 2.0 | clutha_noreorder 2.0 | clutha 1.0 (release) |
+|---|---|---|---|---|
+| longest chain (bar 372) | 399 | 371 | 371 | 371 |
+| judge (trace, chain judge, flush, equivalence, undriven, scan wirelength, kept) | balance and flush fail | 7 of 7 | 7 of 7 | 7 of 7 |
+| functional setup, slow corner (ns; bar -0.387) | -0.283 | -0.154 | -0.192 | -0.383 |
+| functional setup, typical corner (ns; bar 2.338) | 2.346 | 2.349 | 2.352 | 2.348 |
+| functional setup, fast corner (ns; bar 2.514) | 2.519 | 2.522 | 2.522 | 2.521 |
+| functional hold, fast corner (ns) | 0.046 | 0.050 | 0.047 | 0.050 |
+| shift setup (ns) | 3.393 | 0.000 | 0.000 | 0.000 |
+| shift hold, fast corner (ns) | 0.056 | 0.054 | 0.055 | 0.049 |
+| hold cells on chain links | 6, 98.0 um2 | 3, 40.0 um2 (1 engine, 2 repair) | 2, 32.7 um2 (repair) | 3, 40.0 um2 |
+| scan wirelength, routed (um) | 205,490 | 109,162 | 109,323 | 108,860 |
+
+The reorder changed 394 links with 53 critical launchers, and the hold-cell
+step timed 5,955 links and closed the one below the margin with one cell
+(7.3 um2).
