@@ -32,9 +32,10 @@ the project uses and runs the test command:
     make ci
 
 It builds the engine and runs nine suites: the engine's unit and command
-tests, the Tcl-layer tests, the tests of the independent checks, the smoke
-tests of both packet buffer revisions and of the header parser, the reduced packet buffer (two
-SRAMs, four chains) through stitch, clock tree, reorder and hold cells,
+tests, the Tcl-layer tests, the tests of the independent checks with the
+check that the packet buffer's second revision uses the first revision's setup
+file byte for byte, the smoke tests of both packet buffer revisions and of the
+header parser, the reduced packet buffer (two SRAMs, four chains) through stitch, clock tree, reorder and hold cells,
 routing, the judge and shift-mode timing, the tests of the shift-mode timing
 step, and the planted faults. The judge traces every chain with the engine in a
 fresh process, and runs the independent chain judge, the flush with its
@@ -48,20 +49,23 @@ functional bar compares full-size runs with the baseline. Its tests take a hold
 cell off a chain link in a copy of the routed database, which must then fail
 shift-mode hold.
 `make test` runs the first three suites alone. `clutha --version` and
-`clutha::version` give the release, 1.0.
+`clutha::version` give the release, 2.0.
 
-Full-size runs are outside CI. `make full BLOCK=packet_buffer` builds the
+Full-size runs are outside CI, one make target for each block:
+`make full-packet_buffer`, `make full-packet_buffer_r2` (the packet buffer's
+second revision, a netlist drop) and `make full-header_parser`. Each builds the
 shared placement, then the stock baseline, the clutha variant and the clutha
 stitch without the reorder (`clutha_noreorder`, whose shift hold is left to the
 flow's own repair) side by side from that one placed database. It judges all
 three and counts their hold cells on chain links, signs off the baseline and
 the clutha variant in full and `clutha_noreorder` for timing and cell area, and
-writes a summary to `build/packet_buffer/full/summary.md`. `make full NOISE=1`
-adds the two rerun-noise variants, signed off for timing. They are needed only
-when a block is frozen, and otherwise the rerun noise comes from the run record
-"Packet buffer rerun noise". The release run, without the noise variants,
-took 1 h 32 min on 15 cores.
-One variant is signed off by hand with
+writes a summary to `build/BLOCK/full/summary.md`. `NOISE=1` adds the two
+rerun-noise variants, signed off for timing, which are needed only when a block
+is frozen. `VARIANTS="..."` builds only the variants named, and `FULL_CORES=N`
+leaves the rest of the machine to another run. `make full BLOCK=...` does the
+same for any block. `make period-search BLOCK=header_parser PERIODS="28 30 32"
+SEARCH_STAGE=final` runs the stock flow at several clock periods side by side
+(`flow/period_search.sh`). One variant is signed off by hand with
 `signoff run signoff/packet_buffer.toml -D variant=clutha -D stitcher=clutha`.
 Every stage's database stays under `build/`, and a stage is redone only when
 the content of its inputs changes.
@@ -80,13 +84,12 @@ the content of its inputs changes.
 
 ## Release 1.0
 
-Release 1.0 meets every first-release bar on the full-size packet buffer. Its
+Release 1.0 met every first-release bar on the full-size packet buffer. Its
 figures come from `make full BLOCK=packet_buffer` on a clean checkout of
-f63f6a8 (run record "Packet buffer release 1.0"). Later commits change the
-judge's scan wirelength and setup lookup, the testbench, the documents, the
-planted faults, the tests and the header parser, and no source of the engine,
-the Tcl layer or a flow stage; the judges and sign-off's function group were rerun on the release's
-databases with them. F = 5,935 scan elements, N = 16 chains.
+f63f6a8 (run record "Packet buffer release 1.0"), with engine 1.0. The engine,
+the Tcl layer and the clock-tree hooks have changed since (version 2.0, below),
+so these figures describe release 1.0 and not the present commit.
+F = 5,935 scan elements, N = 16 chains.
 
 | bar | clutha | stock stitcher (baseline) | met |
 |---|---|---|---|
@@ -113,19 +116,62 @@ parasitics, clocks, SDC, constrained and exceptions checks, and the function
 group (bench, coverage, gate simulation, mutants). Slack and electrical stay
 open (known issues 1 and 2). The engine stitches the block in under a second.
 
-On the reduced block, `make ci` passed all eight suites from a fresh clone of
-0ec2011 with an empty home folder in 13.5 minutes, the block suite (flow,
-judge and shift-mode timing) taking under 6 of them, and again at f2d6478 in
-14.3 minutes. A run at db032df took 18
-minutes while the release run shared the machine. The run record "Reduced
-packet buffer: shift-mode timing in CI" gives the reduced block's shift
-figures (worst shift hold 0.053 ns, at the fast corner).
+## Second release (2.0), in progress
 
-The header parser's RTL, specification, testbench and smoke test are in; its
-flow, clock search and baseline are not started. The packet buffer's netlist
-drop, which the second release needs, has its RTL, specification, smoke test
-and flow configuration, and has been taken through placement only (run record
-"Packet buffer second revision: placement trial").
+Version 2.0 of the engine and the Tcl layer fixes thirteen of the sixteen
+cases that two design reviews found (design review, "Review of functional criticality and the
+hold margin" and "Review of divided clocks, gated branches and renamed
+domains"). Each domain is now keyed on the test-clock mux nearest its flops,
+gate-built muxes are found from functional-mode constants, the hold-cell
+planner sizes its strings at each corner with derated delays and keeps a setup
+margin (the setup key `setup_margin`, 0.10 ns by default), and links into
+same-edge lockup latches get cells. The clock-tree hooks take the block's
+clocks from its flow configuration, and a pre-tree hook holds a divided
+clock's generated clock back from the tree builder.
+
+The second release names three full-size blocks. What stands at the end of
+this round:
+
+| block | baseline and freeze | clutha at 2.0 | bars |
+|---|---|---|---|
+| packet buffer, second revision (a ninth queue, the egress domain renamed transmit) | frozen at 246b975 with two reruns (run record "Packet buffer second revision: baseline and rerun noise") | built, judged and signed off from a clean checkout of 312563f with the first revision's setup file | all met but functional setup at the typical corner, missed by 3 ps (below) |
+| header parser | not frozen: no period up to 36 ns closes the slow corner after extraction (run record "Header parser period search") | not run at full size | not judged |
+| packet buffer, first revision | frozen figures of release 1.0, not rebuilt | clutha and `clutha_noreorder` built, judged and signed off from a clean checkout of 2fa68cf (run record "Packet buffer at version 2.0") | functional setup met at every corner (-0.154, 2.349 and 2.522 ns); longest chain 371; judge 7 of 7; 3 link hold cells (40.0 um2); scan wirelength 109,162 um; cell area and DRC in the run record |
+
+Packet buffer, second revision, F = 6,082, N = 16 (run record "Packet buffer
+second revision: clutha at version 2.0"):
+
+| bar | clutha | stock stitcher (baseline) | met |
+|---|---|---|---|
+| every chain traces and matches the SCANDEF | `clutha trace` passes; the independent judge follows all 16 chains | no SCANDEF of the engine's | yes |
+| flush through all chains with no mismatch (Verilator, routed netlist) | 0 mismatches | 3 of 16 chains lose a bit | yes |
+| shift mode: no setup or hold violation, slow, typical and fast corners | setup 0.000 ns at the lockup latches, which borrow time; hold 0.046 ns | setup 3.290 ns, hold 0.049 ns | yes |
+| longest chain at most ceil(F/N) + 1 = 382 | 381 | 402 | yes |
+| functional setup no worse than the baseline beyond rerun noise (0.189, 0.0045 and 0.0052 ns) | -0.676, 2.3539 and 2.5269 ns at the slow, typical and fast corners | -0.716, 2.3614 and 2.5316 ns | slow and fast yes; typical no, 3 ps below the bar of 2.3569 ns |
+| functional hold | 0.048 ns | 0.049 ns | yes |
+| no new DRC violation | 0, router and KLayout deck | 0, router and KLayout deck | yes |
+| cell area at most 3% above the baseline | 798,683 um2 (+0.034%) | 798,412 um2 | yes |
+| scan wirelength at most the stock stitcher's (routed, per link) | 111,705 um | 211,838 um | yes, 47% below |
+| equivalence with the pre-stitch netlist, scan enable 0 | pass | pass | yes |
+
+The setup file is the first revision's, byte for byte, and CI's checks suite
+fails if the two differ. The stitch named the renamed domain's partitions
+`clk_tx_rise` and `clk_tx_fall` from the netlist. Hold cells on chain links:
+9 (2 from the engine, 7 from the flow's repair, 136.1 um2) against the
+baseline's 7 (114.3 um2); the repair's seven are the same in every variant.
+Without the reorder (`clutha_noreorder`) the slow corner ends at -1.099 ns,
+0.194 ns beyond the band. The clutha variant passes sign-off's placement,
+macros, grid, routing, antenna, power (28.39 mW), IR (0.068%), DRC, LVS, size,
+equivalence with the synthesised netlist and with the RTL, structure,
+crossings, corners, parasitics, clocks, electrical, SDC, constrained and
+exceptions checks, and fails slack at the slow corner as the baseline does.
+Sign-off's bench groups were not run on this revision.
+
+On the reduced block, `make ci` passed all nine suites from a fresh clone of
+2fa68cf with an empty home folder in 24 minutes while three full-size runs
+shared the machine (load average 27 on 15 cores); alone, the eight suites of
+release 1.0 took 13.5 to 14.3 minutes. The run record "Reduced packet buffer:
+shift-mode timing in CI" gives the reduced block's shift figures.
 
 ## Known issues
 
@@ -137,16 +183,23 @@ gives its reason.
    -0.365 ns), on the egress path from `u_egress_fifo.read_bin[*]` through the
    repair's `sg13g2_buf_1` fanout trees to `u_egress.deficit[*]`. The periods
    sit at the stock flow's limit and are not eased. Listed in
-   `signoff/pending` for every variant.
+   `signoff/pending` for every variant. The second revision keeps those
+   periods, and its baseline ends at -0.716 ns on a path from
+   `u_ingress_fifo.read_bin[0]` to `u_core.write_pointer[42]`.
 2. **SRAM pin slew and load at the slow corner fail sign-off's electrical check
    in every run, baseline included** (SRAM inputs over the 0.595 ns slew limit,
    outputs over 64 fF). The flow's 20% slew and capacitance margins do not
-   cover the step to extracted wires. Listed in `signoff/pending`.
+   cover the step to extracted wires. Listed in `signoff/pending`. On the
+   second revision the baseline passes the check and one of its reruns has one
+   SRAM output at 64.01 fF against 64 fF.
 3. **The slow corner's functional slack moves by up to 0.25 ns between netlists
    that differ only in their scan links** (-0.347, -0.530 and -0.383 ns over
    the three attempts), through the repair's choices on the egress path, while
    the frozen band (0.104 ns) comes from three runs of the baseline. The
-   release meets the bar there by 4 ps.
+   release meets the bar there by 4 ps. On the second revision the clutha
+   variant and the same stitch without the reorder end 0.42 ns apart (-0.676
+   and -1.099 ns) on the core's write-pointer path, against a band of
+   0.189 ns.
 4. **The hold margin does not cover every link.** It is the largest error of
    the flop and latch links of the run at 22f8daa (58.4 ps, so 0.06 ns). The
    release run, which did not set it, had one flop link 73.3 ps optimistic, and
@@ -155,14 +208,14 @@ gives its reason.
    434, 254 and 230 ps with the cause not shown; sign-off's shift timing covers
    them. The margin was left at 0.06 ns, because the setup is an input of the
    flow's stages.
-5. **Seven failing cases from the review of functional criticality and the hold
-   margin are open** (design review, "Review of functional criticality and the
-   hold margin"): the hold-cell planner sizes a string with fast delays for the
-   worse corner's deficit, gives no cell to a link into a latch at a same-edge
-   crossing, takes cell delays without the derates and uses setup room down to zero; the
-   critical launcher's box takes `Q_N` sinks and charges nothing inside the
-   box; and the reorder's prediction counts the present link's wire twice.
-   None of them showed in the release run.
+5. **Two cases of the review of functional criticality and the hold margin
+   and one of the review of divided clocks stay open** (design review): links
+   from scan-in ports, into scan-out ports and out of lockup latches are not
+   covered by the margin, the margin is calibrated on one run at one corner,
+   and a drop that renames a synchroniser while the flow's dont-touch pattern
+   names the old hierarchy gets it stitched. The other thirteen cases of the two
+   reviews are fixed in version 2.0, each with a test or, for one, in the user
+   guide's text.
 6. **The test-control register and the synchronisers are not dont-touch
    through the whole flow.** The installed OpenROAD refuses any pin edit on a
    dont-touch cell (ODB-0369, ODB-0370, RSZ-3006), so keeping the flags on
@@ -180,23 +233,18 @@ gives its reason.
    computes a 128-bit frame check in one cycle and has long core and egress
    update paths; the periods are the stock flow's limit for that RTL and are
    not eased.
-9. **The second release has not gone beyond the header parser's RTL,
-   specification, smoke test and a first flow trial of its reduced
-   configuration, and the packet buffer's netlist drop beyond placement**
-   (run records "Header parser flow trial" and "Packet buffer second revision:
-   placement trial"). The parser's trial stitched
-   the parser (four chains of 535 or 536 flops, no flop left out, the divided
-   clock and its 21 clock gates accepted) and stopped at the clock tree: on the
-   hook below, then, with a scratch copy of it, on hold repair between the
-   parse clock and the divided clock, whose tree starts 2.4 ns late below the
-   divider. Its clock search, baseline and freeze are not started. The packet
-   buffer's netlist drop (a ninth queue, the egress domain renamed transmit)
-   has been placed at full size and goes no further yet.
-10. **The flow hooks name the packet buffer's clocks** (`flow/post_cts.tcl`
-    drops exceptions from `test_clk` and from `clk_ing`, `clk_core` and
-    `clk_eg`), the flow stops on any flop that the classifier leaves out
-    (FLW 955) and takes one `register` record only (FLW 941), so a new block
-    needs those hooks changed.
+9. **The second release is not complete.** The packet buffer's second
+   revision is frozen and its clutha variants are built and judged (Second
+   release, above). The header parser has no frozen baseline: its period
+   search (run record "Header parser period search") found no period up to
+   36 ns at which the stock flow closes the slow corner after extraction, and
+   its baseline fails the electrical check (known issue 21). Clutha has not run
+   on the full-size header parser, and the first revision's figures at version
+   2.0 are as given under Second release.
+10. **The flow stops on any flop that the classifier leaves out** (FLW 955)
+    and takes one `register` record only (FLW 941). The clock-tree hooks take
+    the block's clocks from `FUNCTIONAL_CLOCKS`, `TEST_CLOCKS` and
+    `CLOCKS_AFTER_TREE` in its flow configuration.
 11. **The stock stitch's stage key covers the whole setup file**, so a change to
     a setting that only the clutha steps read (the hold margin, say) makes
     `make baseline` stitch and build the stock variant again.
@@ -205,12 +253,12 @@ gives its reason.
 13. **The equivalence check runs every register on one implicit clock**, checks
     clock wiring only by tracing each clock pin to its source and edge, models
     clock gates as AND gates and cuts latches and SRAMs.
-14. **The tracer checks a lockup latch's clock by domain and phase, not by
-    net.** The clock-tree builder clones the inverters in front of falling-edge
-    flops, so after the tree a latch's gate and its launcher's clock pin can sit
-    on two clones of one inverter. The tracer therefore accepts a gate from the
-    launcher's domain with the launcher's parity, which a gate on another
-    branch of the same tree would also pass.
+14. **The tracer checks a lockup latch's clock by its tree root and parity,
+    not by net.** The clock-tree builder clones the inverters in front of
+    falling-edge flops, so after the tree a latch's gate and its launcher's
+    clock pin can sit on two clones of one inverter. The tracer therefore
+    accepts a gate below the launcher's test-clock mux with the launcher's
+    parity, which a gate on another branch of the same tree would also pass.
 15. **A scan cell without Liberty `test_cell` markings is taken to have an
     active-high scan enable.** Every kit scan cell has them.
 16. **The distance grid closes channels narrower than one grid pitch** (about
@@ -230,3 +278,34 @@ gives its reason.
     control logic, but 23 and 15 with `--seed 2`** (run record "Packet buffer:
     function checks at full size"), so its new checks are partly fitted to
     the default draw.
+21. **The header parser does not close at full size.** At 28, 30, 32 and
+    36 ns the stock flow with a 0.5 ns setup margin leaves -2.103, -1.224,
+    -1.156 and -0.871 ns at the slow corner after extraction, and the electrical check fails by far more
+    than the flow's 20% margins (up to 434 fF on a 300 fF limit, on a long wire
+    that the repair left alone; the cause is not shown). Two clock checks fail
+    at every period: the shift-mode port skew of `test_clk` (1.24 ns against
+    0.6 ns), because the test clock reaches the divided clock's registers
+    without the divider gate and the delay buffers that balance them in
+    functional mode, and the clock slew at a few falling-edge result
+    registers at the typical corner.
+22. **The flow's repair adds about 217 hold buffers (+1.4% area) to the full
+    header parser and 475 to the reduced one**, mostly on paths into the
+    divided clock's registers that the flow's two-corner session sees and a
+    one-corner session does not, because OpenSTA mixes the corners in the
+    generated clock's latency. Baseline and clutha variants share it.
+23. **Shift-mode sign-off of the header parser misses one constraint item.**
+    Sign-off asks for a bound on the paths from the test-control register's
+    port holds to functional data inputs. The shift SDC leaves the port holds
+    free, because holding them makes every clock gate's enable constant and
+    OpenSTA then stops the clock at the gate, and drops those paths, because
+    the inputs capture nothing while scan enable is 1.
+24. **Domain names made unique by a suffix carry the mux instance name**
+    (for example `clk_u_clock_mux_class.u_mux_rise`), so a drop that renames
+    that instance renames the partition too.
+25. **The packet buffer's second revision misses functional setup at the
+    typical corner by 3 ps** (2.3539 ns against a bar of 2.3569 ns), on the
+    path from the falling-edge `u_transmit.frame_q` to the port `tx_frame`,
+    whose Q net carries a scan link. The engine takes its critical launchers
+    from the flow's slow and fast corners alone. This is the first attempt on
+    this revision; the first revision's three attempts are in the run record
+    "Packet buffer: functional timing at every corner".

@@ -49,6 +49,8 @@ closed both (an `sg13g2_dlygate4sd1_1` before `scan_out[3]` and an
 | shift hold, fast corner (ns) | 0.049 | 0.046 | 0.048 |
 | hold cells on chain links | 7, 114.3 um2 (repair) | 9, 136.1 um2 (7 repair, 2 engine) | 7, 114.3 um2 (repair) |
 | scan wirelength, routed (um) | 211,838 | 111,705 | 111,922 |
+| standard-cell area (um2) | 798,412 | 798,683 (+0.034%) | 798,563 (+0.019%) |
+| router and KLayout DRC violations | 0 and 0 | 0 and 0 | not signed off |
 | equivalence, undriven inputs, kept flops | pass | pass | pass |
 
 The bars are the baseline's figures less the rerun noise of the run record
@@ -70,6 +72,10 @@ that limits the baseline too.
 The clutha variant has two more hold cells on chain links than the baseline.
 The seven cells that the flow's repair puts on links are the same count and
 area in all three variants.
+
+The clutha variant passed every other check of sign-off's timing, layout,
+decks and logic groups, power 28.39 mW and IR drop 0.068% among them. Its
+KLayout DRC took 74 minutes on the shared machine.
 
 ## Not run
 
