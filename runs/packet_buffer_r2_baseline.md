@@ -48,7 +48,7 @@ chains put falling-edge flops after rising ones and lose a bit in the flush
 The rerun noise is the spread of each corner's functional setup over the three
 runs: 0.189 ns at the slow corner, 0.005 ns at the typical corner and 0.006 ns
 at the fast corner. A variant of this revision meets the functional bar when
-its setup slack is at least -0.905 ns at the slow corner, 2.356 ns at the
+its setup slack is at least -0.905 ns at the slow corner, 2.357 ns at the
 typical corner and 2.526 ns at the fast corner.
 
 The worst slow-corner path in all three runs is the one that limits the first
