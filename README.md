@@ -136,7 +136,7 @@ this round:
 |---|---|---|---|
 | packet buffer, second revision (a ninth queue, the egress domain renamed transmit) | frozen at 246b975 with two reruns (run record "Packet buffer second revision: baseline and rerun noise") | built, judged and signed off from a clean checkout of 312563f with the first revision's setup file | all met but functional setup at the typical corner, missed by 3 ps (below) |
 | header parser | not frozen: no period up to 36 ns closes the slow corner after extraction (run record "Header parser period search") | not run at full size | not judged |
-| packet buffer, first revision | frozen figures of release 1.0, not rebuilt | clutha and `clutha_noreorder` built, judged and signed off from a clean checkout of 2fa68cf (run record "Packet buffer at version 2.0") | functional setup met at every corner (-0.154, 2.349 and 2.522 ns); longest chain 371; judge 7 of 7; 3 link hold cells (40.0 um2); scan wirelength 109,162 um; cell area and DRC in the run record |
+| packet buffer, first revision | frozen figures of release 1.0, not rebuilt | clutha and `clutha_noreorder` built, judged and signed off from a clean checkout of 2fa68cf (run record "Packet buffer at version 2.0") | functional setup met at every corner (-0.154, 2.349 and 2.522 ns); longest chain 371; judge 7 of 7; 3 link hold cells (40.0 um2); scan wirelength 109,162 um; cell area +0.007%; DRC 0 |
 
 Packet buffer, second revision, F = 6,082, N = 16 (run record "Packet buffer
 second revision: clutha at version 2.0"):

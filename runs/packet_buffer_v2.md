@@ -29,7 +29,15 @@ with the header parser's 36 ns point sharing the machine.
 | shift hold, fast corner (ns) | 0.056 | 0.054 | 0.055 | 0.049 |
 | hold cells on chain links | 6, 98.0 um2 | 3, 40.0 um2 (1 engine, 2 repair) | 2, 32.7 um2 (repair) | 3, 40.0 um2 |
 | scan wirelength, routed (um) | 205,490 | 109,162 | 109,323 | 108,860 |
+| standard-cell area (um2) | 778,960 | 779,013 (+0.007%) | 779,083 (+0.016%) | 779,087 (+0.016%) |
+| router and KLayout DRC violations | 0 and 0 | 0 and 0 | not signed off | 0 and 0 |
 
 The reorder changed 394 links with 53 critical launchers, and the hold-cell
 step timed 5,955 links and closed the one below the margin with one cell
 (7.3 um2).
+
+Sign-off of the clutha variant passed its timing, layout, decks and logic
+groups (power 28.33 mW, IR drop 0.073%, DRC, LVS and equivalence among them)
+but for the slow corner's slack and the SRAM pins' electrical check, which
+stay open as for every run of this block. Its bench groups were not run.
+
