@@ -4,7 +4,9 @@ The header parser's parse clock was searched at full size with the stock
 flow, the divided clock following at twice the period. The search ran in two
 rounds from clean checkouts, with `flow/period_search.sh`, each point in its own
 folder and with its own synthesis, floorplan and placement (65% utilisation,
-`Design area 557739 um^2 65% utilization`).
+`Design area 557739 um^2 65% utilization`). The picture
+`header_parser_placement.png` shows the placement of the 30 ns point, with the
+four SRAMs along the top edge.
 
 ## Round one: to the clock tree, no setup margin
 
