@@ -168,9 +168,10 @@ exceptions checks, and fails slack at the slow corner as the baseline does.
 Sign-off's bench groups were not run on this revision.
 
 On the reduced block, `make ci` passed all nine suites from a fresh clone of
-2fa68cf with an empty home folder in 24 minutes while three full-size runs
-shared the machine (load average 27 on 15 cores); alone, the eight suites of
-release 1.0 took 13.5 to 14.3 minutes. The run record "Reduced packet buffer:
+444e8c3 with an empty home folder in 13 minutes, with one full-size sign-off
+sharing the machine, and from a fresh clone of 2fa68cf in 24 minutes while
+three full-size runs shared it (load average 27 on 15 cores). Later commits
+change only documents and run records. The run record "Reduced packet buffer:
 shift-mode timing in CI" gives the reduced block's shift figures.
 
 ## Known issues
