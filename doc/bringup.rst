@@ -520,9 +520,10 @@ final database yourself, load the Liberty files and the database in a fresh
        the SRAMs' corner files with ``ADDITIONAL_FAST_LIBS`` and
        ``ADDITIONAL_SLOW_LIBS``, or the corner processes load no Liberty for
        the SRAMs
-   * - ``OPENROAD_EXE``, ``SET_RC_TCL``
+   * - ``OPENROAD_EXE``, ``LAYER_PARASITICS_FILE``, ``SET_RC_TCL``
      - the ``openroad`` of the corner processes and the wire RC script, when
-       the defaults do not suit
+       the defaults do not suit (the flow's ``LAYER_PARASITICS_FILE`` comes
+       first, so that the corner processes estimate wires as the flow does)
 
 Functional criticality
 ----------------------
@@ -612,7 +613,8 @@ Tcl layer and flow
    * - ``timing export: cannot read wire RC script ...``, ``no wire RC
        script``, ``openroad not found on PATH``
      - the corner processes cannot find their tools
-     - set ``SET_RC_TCL`` or ``-rc_script``, and ``OPENROAD_EXE``
+     - set ``LAYER_PARASITICS_FILE``, ``SET_RC_TCL`` or ``-rc_script``, and
+       ``OPENROAD_EXE``
    * - ``timing export failed at corner ...; see DIR``
      - the corner process stopped, usually on the shift SDC
      - read ``DIR/CORNER.log`` (its last lines are printed). Make the SDC work

@@ -1445,9 +1445,10 @@ any status but 0, and says whether the input was rejected (status 2).
        that ``-test_clock`` names. With neither, the SDC must define exactly
        one clock. The step procedures pass their ``-setup``
    * - ``-rc_script``
-     - the wire RC script (default: ``SET_RC_TCL`` from the environment, or
-       ``setRC.tcl`` in ``PLATFORM_DIR``, or the ihp-sg13g2 platform's
-       ``setRC.tcl`` under ``FLOW_HOME``)
+     - the wire RC script (default: the flow's ``LAYER_PARASITICS_FILE`` or
+       ``SET_RC_TCL`` from the environment, or ``setRC.tcl`` in
+       ``PLATFORM_DIR``, or the ihp-sg13g2 platform's ``setRC.tcl`` under
+       ``FLOW_HOME``)
 
 The Tcl layer saves the database into ``FILE.work`` and runs one ``openroad``
 process per corner, in parallel and with one thread each. Each process reads

@@ -1074,9 +1074,13 @@ proc clutha::openroad_program {} {
   return [lindex $program 0]
 }
 
+# The flow's own wire RC script comes first: ORFS estimates with LAYER_PARASITICS_FILE when a block sets it, and the
+# corner processes must see the same wires as the flow's repair
 proc clutha::default_rc_script {} {
-  if {[info exists ::env(SET_RC_TCL)] && $::env(SET_RC_TCL) ne ""} {
-    return $::env(SET_RC_TCL)
+  foreach name {LAYER_PARASITICS_FILE SET_RC_TCL} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      return $::env($name)
+    }
   }
   if {[info exists ::env(PLATFORM_DIR)]} {
     return $::env(PLATFORM_DIR)/setRC.tcl
@@ -1084,7 +1088,7 @@ proc clutha::default_rc_script {} {
   if {[info exists ::env(FLOW_HOME)]} {
     return $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   }
-  fail "no wire RC script: give -rc_script or set SET_RC_TCL"
+  fail "no wire RC script: give -rc_script or set LAYER_PARASITICS_FILE or SET_RC_TCL"
 }
 
 proc clutha::export_timing {file args} {

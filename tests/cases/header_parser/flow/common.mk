@@ -64,6 +64,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # so that the baseline closes at the slow corner after extraction
 export SETUP_SLACK_MARGIN = 0.5
 
+# Wire RC of the flow's estimates and of clutha's corner processes, fitted to sign-off's extraction (run record
+# "Wire RC correlation"). The kit's values give Metal5 0.086 fF/um against the extracted 0.223 fF/um, so the repair
+# left long nets on weak drivers that sign-off then found 1.4 to 2.4 ns slower and far over the slew limit
+export LAYER_PARASITICS_FILE = $(SHARED_FLOW_DIR)/rc_correlated.tcl
+
 # Repair
 # Leave room below the SRAM inputs' 0.6 ns slew limit, which extracted wires otherwise break by a few percent
 export SLEW_MARGIN = 20
