@@ -37,3 +37,27 @@ foreach name $::env(CLOCKS_AFTER_TREE) {
   lappend ::clocks_after_tree $name
 }
 puts "pre_cts: held back from the tree builder: $::clocks_after_tree"
+
+# Clone the clock inverters of the falling-edge registers and put each clone at the register that it clocks. The
+# flow's own call of repair_clock_inverters leaves every clone where the shared inverter stood, up to a few hundred
+# microns from its register, and the tree builder then takes that spot as the register's sink: the single inverter
+# drives the wire that is left, and its register's clock slew missed sign-off's 150 ps at the typical corner (run record
+# "Header parser period search"). The clones overlap their registers here and the tree stage's detailed placement,
+# which follows the tree builder, legalises them. The flow's own call afterwards finds nothing left to clone.
+repair_clock_inverters
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  set register [$load getInst]
+  if {![[$register getMaster] isSequential] || [[$load getMTerm] getSigType] ne "CLOCK"} continue
+  lassign [$register getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "pre_cts: $moved clock inverters moved to the registers that they clock"

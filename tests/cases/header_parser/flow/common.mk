@@ -55,10 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The divided clock is generated on a gate below the parse clock's tree, and the tree builder balances that branch
 # with its master only while the generated clock is out of the way
 export PRE_CTS_TCL = $(SHARED_FLOW_DIR)/pre_cts.tcl
-export CLOCKS_AFTER_TREE = clk_class
+export CLOCKS_AFTER_TREE = clk_class test_clk_class
 export POST_CTS_TCL = $(SHARED_FLOW_DIR)/post_cts.tcl
 export FUNCTIONAL_CLOCKS = clk clk_class
-export TEST_CLOCKS = test_clk
+export TEST_CLOCKS = test_clk test_clk_class
 export HOLD_SLACK_MARGIN = 0.05
 # Repair setup to 0.5 ns at the placement's estimated parasitics, which the routed and extracted block gives back in part,
 # so that the baseline closes at the slow corner after extraction

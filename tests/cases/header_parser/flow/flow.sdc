@@ -15,19 +15,22 @@ set tcr_period 20.0
 # Parse clock
 create_clock -name clk -period $parse_period [get_ports clk]
 
-# Divided clock, at the output of its gate on the parse clock's tree. It rises with every second rising edge of clk and
+# Divided clock, at the output of its gate on clk's tree. It rises with every second rising edge of clk and
 # falls half a parse period later. The flow takes it out while the tree is built (CLOCKS_AFTER_TREE), because the tree
 # builder's latency balancer loses the sinks of a generated clock and would leave the divided branch unbalanced.
 create_generated_clock -name clk_class -source [get_ports clk] -master_clock clk -edges {1 2 5} \
   [get_pins *u_gate_divider.u_icg/GCLK]
 
-# Test clocks
+# Test clocks. The class registers' test-clock mux sits before the divider's gate, and a clock defined on the gate's
+# output stops every other clock there, so the test clock is defined again on that output, as itself
 create_clock -name test_clk -period $test_period [get_ports test_clk]
+create_generated_clock -name test_clk_class -source [get_ports test_clk] -master_clock test_clk -divide_by 1 -add \
+  [get_pins *u_gate_divider.u_icg/GCLK]
 create_clock -name tcr_clk -period $tcr_period [get_ports tcr_clk]
 
 # The clock muxes pass either the test clock or the functional clocks, never both, so the two never meet on one path
 set functional_clocks [get_clocks {clk clk_class}]
-set test_clocks [get_clocks test_clk]
+set test_clocks [get_clocks {test_clk test_clk_class}]
 set_clock_groups -physically_exclusive -group $functional_clocks -group $test_clocks
 
 # Margins

@@ -87,7 +87,7 @@ module header_parser
 
   // Parse clock, and the divided clock made from it. A class reset holds the divider, which stops the
   // divided clock until the reset has passed a synchroniser on the parse clock.
-  logic parse_clk, class_clk, divider_sync_n, divider_rst_n, divider_q, divider_enable, divided_clk, phase_q;
+  logic parse_clk, class_source_clk, class_clk, divider_sync_n, divider_rst_n, divider_q, divider_enable, phase_q;
 
   pb_clock_mux u_clock_mux_parse (.functional_clk(clk), .test_clk(test_clk), .test_mode(test_mode), .clk(parse_clk));
 
@@ -100,14 +100,16 @@ module header_parser
     else                divider_q <= !divider_q;
   end
 
-  // Pass every second pulse of the parse clock, so that the divided clock stays a gated branch of the parse
-  // clock's tree and the tree builder balances the two. The gate opens for the edge after each cycle in
-  // which the divider is low, and stays shut while the divider is held in reset.
+  // Pass every second pulse of clk, so that the divided clock stays a gated branch of clk's tree and the tree
+  // builder balances the two. The gate opens for the edge after each cycle in which the divider is low, and
+  // stays shut while the divider is held in reset. The class clock's own test-clock mux sits before the gate,
+  // so that in test mode the test clock reaches the class registers through the same gate and tree as clk
+  // does in functional mode, and the two domains stay balanced in shift mode too.
   assign divider_enable = divider_rst_n && !divider_q;
 
-  hp_clock_gate u_gate_divider (.clk(parse_clk), .enable(divider_enable), .test_enable(test_mode), .gated_clk(divided_clk));
+  pb_clock_mux u_clock_mux_class (.functional_clk(clk), .test_clk(test_clk), .test_mode(test_mode), .clk(class_source_clk));
 
-  pb_clock_mux u_clock_mux_class (.functional_clk(divided_clk), .test_clk(test_clk), .test_mode(test_mode), .clk(class_clk));
+  hp_clock_gate u_gate_divider (.clk(class_source_clk), .enable(divider_enable), .test_enable(test_mode), .gated_clk(class_clk));
 
   // Tell the neighbours which parse-clock edges are divided-clock edges. The phase is launched on the
   // falling edge so that it is centred on the rising edge that it marks.
