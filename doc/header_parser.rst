@@ -210,11 +210,14 @@ the classifier 8 divided-clock cycles, and the hash takes exactly 8. A statistic
 pass at the full word rate while ``res_ready`` stays high. Shorter frames, and a result port that stalls,
 back-pressure the input once the two-entry record FIFO and the parser's own record are full.
 
-The divided clock is a gated branch of the parse clock. A toggle register ``divider_q`` on the parse clock
+The divided clock is a gated branch of ``clk``. A toggle register ``divider_q`` on the parse clock
 enables a kit clock gate (``u_gate_divider``, an ``sg13g2_slgcp_1`` in ``hp_clock_gate``), which passes
 the pulse of ``clk`` that follows each cycle in which the divider is low. Its test enable is test mode.
-The gate's output feeds the class clock mux, so the class tree hangs below the parse tree, and the tree
-builder balances the two clocks as one tree. The divided clock therefore rises with every second rising
+The gate takes its clock from the class clock mux, which selects ``clk`` in functional mode and
+``test_clk`` in test mode, and the gate's output is the class clock. The class registers therefore sit
+behind the same mux, gate and tree in both modes, and the tree builder balances the two domains from
+``clk`` as one tree. With the mux after the gate, the test clock reached the class registers 1.24 ns
+before the parse registers in shift mode (run record "Header parser period search"). The divided clock therefore rises with every second rising
 edge of ``clk`` and falls half a parse period later, at a duty cycle of 25%. Its period is two parse
 periods, and a class register that captures on the falling edge does so half a parse period after the
 rising edge. ``class_phase`` is high at exactly the rising edges of ``clk`` that are divided-clock edges.
@@ -455,7 +458,9 @@ mid-traffic where losing the frames in flight at that instant is acceptable.
 Falling-edge flops
 ------------------
 
-The kit has no falling-edge flop, so each of these is a rising-edge cell behind an inverter.
+The kit has no falling-edge flop, so each of these is a rising-edge cell behind an inverter. Before the
+clock tree is built, the flow gives each register its own inverter and places it at the register, so that
+the tree reaches every inverter as a sink and the inverter drives only a short wire.
 
 .. list-table::
    :header-rows: 1
@@ -525,9 +530,9 @@ The register is never part of a scan chain.
      - forces ``in_ready``, ``res_valid``, ``mgmt_ready``, ``mgmt_rvalid`` and ``class_phase`` to 0, and
        blocks the inputs as ``in_hold`` does, so that no transfer happens that a neighbour cannot see
 
-The clock muxes are ``pb_clock_mux`` instances ``u_clock_mux_parse`` (``A0`` is ``clk``) and
-``u_clock_mux_class`` (``A0`` is the divider's gate ``u_gate_divider``), each around the kit cell ``sg13g2_mux2_2``
-with ``A1`` ``test_clk`` and ``S`` ``test_mode``. Every synchroniser flop is a register ``sync_stage``
+The clock muxes are ``pb_clock_mux`` instances ``u_clock_mux_parse`` and ``u_clock_mux_class``, each
+around the kit cell ``sg13g2_mux2_2`` with ``A0`` ``clk``, ``A1`` ``test_clk`` and ``S`` ``test_mode``.
+``u_clock_mux_class`` drives the divider's gate ``u_gate_divider``. Every synchroniser flop is a register ``sync_stage``
 inside a ``pb_sync`` instance named ``u_sync_*``, and the flow keeps these as dont-touch. The divider and
 ``phase_q`` are ordinary flops of the parse domain and are stitched.
 
@@ -549,12 +554,14 @@ ports on it are constrained against it. The test and register clocks stay at 20 
 
 ``clk_class`` is a generated clock on the gate's output ``u_gate_divider.u_icg/GCLK``, made with
 ``-edges {1 2 5}`` of ``clk``. It rises with the first edge of ``clk``, falls with the second, half a parse
-period later, and rises again with the fifth, two parse periods on. Because it is defined on the gate and
-not on the class mux, ``test_clk`` reaches the class registers through the mux and needs no clock of its
-own there. The flow takes ``clk_class`` out while the clock tree is built (``CLOCKS_AFTER_TREE``), because
-the tree builder's latency balancer finds no arrival at the sinks of a generated clock and would leave the
-class branch unbalanced. During the tree ``clk`` reaches the class registers through the gate, and the
-flow SDC, which is read again once the tree is built, defines ``clk_class`` anew.
+period later, and rises again with the fifth, two parse periods on. OpenSTA passes no other clock through a
+pin that defines a clock, so the flow SDC, which has both the functional and the test clocks, also defines
+``test_clk_class`` on the same pin as ``test_clk`` divided by one, with ``-add``. The sign-off SDCs need no
+such clock, because each has only one mode's clocks. The flow takes both generated clocks out while the
+clock tree is built (``CLOCKS_AFTER_TREE``), because the tree builder's latency balancer finds no arrival
+at the sinks of a generated clock and would leave the class branch unbalanced. During the tree ``clk``
+reaches the class registers through the gate, and the flow SDC, which is read again once the tree is
+built, defines both clocks anew.
 
 ``shift.sdc`` sets case analysis on scan enable and test mode but leaves both port holds free. The holds
 make every clock gate's enable constant 0, and OpenSTA then passes no clock through a gate even with its
