@@ -13,7 +13,7 @@ synth = "build/header_parser/results/ihp-sg13g2/header_parser/base/1_2_yosys.v"
 odb = "build/header_parser/results/ihp-sg13g2/header_parser/$variant/6_final.odb"
 gds = "build/header_parser/results/ihp-sg13g2/header_parser/$variant/6_final.gds"
 
-# The parse clock's period is the flow configuration's PARSE_PERIOD, which must be given here too
+# The parse clock's period is the flow configuration's PARSE_PERIOD, which both modes must be given here too
 [[mode]]
 name = "func"
 sdc = ["tests/cases/header_parser/flow/func.sdc"]
@@ -22,6 +22,7 @@ vars = { PARSE_PERIOD = "40" }
 [[mode]]
 name = "shift"
 sdc = ["tests/cases/header_parser/flow/shift.sdc"]
+vars = { PARSE_PERIOD = "40" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

@@ -13,7 +13,7 @@ synth = "build/header_parser_reduced/results/ihp-sg13g2/header_parser_reduced/ba
 odb = "build/header_parser_reduced/results/ihp-sg13g2/header_parser_reduced/$variant/6_final.odb"
 gds = "build/header_parser_reduced/results/ihp-sg13g2/header_parser_reduced/$variant/6_final.gds"
 
-# The parse clock's period is the flow configuration's PARSE_PERIOD, which must be given here too
+# The parse clock's period is the flow configuration's PARSE_PERIOD, which both modes must be given here too
 [[mode]]
 name = "func"
 sdc = ["tests/cases/header_parser/flow/func.sdc"]
@@ -22,6 +22,7 @@ vars = { PARSE_PERIOD = "35" }
 [[mode]]
 name = "shift"
 sdc = ["tests/cases/header_parser/flow/shift.sdc"]
+vars = { PARSE_PERIOD = "35" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

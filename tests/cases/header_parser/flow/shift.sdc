@@ -2,7 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Periods (ns)
+# Periods (ns). The parse clock's period sets the bound on the functional data inputs below
+if {![info exists ::env(PARSE_PERIOD)]} {
+  error "shift.sdc: PARSE_PERIOD is not set"
+}
+set class_period [expr {2 * $::env(PARSE_PERIOD)}]
 set test_period 20.0
 set tcr_period 20.0
 
@@ -62,7 +66,7 @@ set_false_path -hold -from [get_ports {rst_parse_n rst_class_n tcr_rst_n}]
 set_max_delay $tcr_period -ignore_clock_latency -from [get_clocks tcr_clk] -to [get_clocks test_clk]
 set_false_path -hold -from [get_clocks tcr_clk] -to [get_clocks test_clk]
 
-# With scan enable 1 at every stitched flop and clock gate, the test clock never captures at a functional data input, but the scan flops' D checks have no Liberty condition. Drop the D checks of scan flops, of the non-scan flops that the test clock reaches, the clock gates' enable checks and the SRAM inputs, selected by cell type, pin and clock. The exception names no start, because a path tag that carries an exception of some thousand pins slows every later timing query by hours. It also drops the paths from the free port holds of the test-control register to those inputs, which capture nothing while scan enable is 1
+# With scan enable 1 at every stitched flop and clock gate, the test clock never captures at a functional data input, but the scan flops' D checks have no Liberty condition. Bound the paths to the D pins of scan flops, of the non-scan flops that the test clock reaches, the clock gates' enables and the SRAM inputs by the divided clock's period, which the same logic meets in functional mode, and drop their hold checks. A bound rather than a false path keeps the paths from the free port holds of the test-control register constrained as well. The exceptions name no start, because a path tag that carries an exception of some thousand pins slows every later timing query by hours
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"]
 set plain_flops [get_cells -quiet -filter "ref_name =~ sg13g2_df*"]
 set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"]
@@ -77,4 +81,5 @@ foreach flop $plain_flops {
     lappend functional_inputs [get_pins -of_objects $flop -filter "lib_pin_name == D"]
   }
 }
-set_false_path -to $functional_inputs
+set_max_delay $class_period -ignore_clock_latency -to $functional_inputs
+set_false_path -hold -to $functional_inputs
