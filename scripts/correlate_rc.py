@@ -99,10 +99,15 @@ def main():
         unit = kit_wire_cap(args.kit_script, kind) * 1e-12  # F/um
         steiner = [num(r, "placement_cap") / unit for r in nets]
         wire_cap = sum(num(r, "rcx_cap") for r in nets) / sum(steiner)
+        # Take resistance from the two-pin nets, whose network resistance is a path resistance, unless there are
+        # too few of them; a net's whole network resistance over its Steiner length serves then
         pairs = [(num(r, "rcx_res"), s) for r, s in zip(nets, steiner) if r["pins"] == "2" and s > 0]
         if len(pairs) < 10:
-            sys.exit(f"correlate_rc: too few two-pin {kind} nets for the placement estimate's resistance")
+            pairs = [(num(r, "rcx_res"), s) for r, s in zip(nets, steiner) if s > 0]
         wire_res = sum(p[0] for p in pairs) / sum(p[1] for p in pairs)
+        if wire_res <= 0 or wire_cap <= 0:
+            sys.exit(f"correlate_rc: the placement estimate's {kind} wire value is not positive: "
+                     f"{wire_res} ohm/um, {wire_cap} F/um")
         wire[kind] = (wire_res, wire_cap)
 
     # Residuals by extracted capacitance
