@@ -74,9 +74,13 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Keep the settings that the stage reads. The folders are given as inputs, and NUM_CORES and JOBS, which make passes
-# down from its command line, set only parallelism, so they stay out of the key
+# Keep the settings that the stage reads. The folders are given as inputs. NUM_CORES and the project's own make
+# variables (JOBS, BUILD, NOISE, VARIANTS, FULL_CORES and the period search's PERIODS, SEARCH_STAGE and SEARCH_VARIABLE),
+# which make passes down from its command line, choose parallelism, variants and search points but nothing that a stage
+# reads, so they stay out of the key. A rerun started without the search's command line had rebuilt a search point's
+# placement because of them
 set skipped {BLOCK RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V OPENROAD_ARGS DESIGN_CONFIG DESIGN_DIR WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VARIANT NUM_CORES JOBS
+  BUILD NOISE VARIANTS FULL_CORES PERIODS SEARCH_STAGE SEARCH_VARIABLE
   SDC_FILE_CLOCK_PERIOD ISSUE_VARIABLES ISSUE_VARIABLES_NAMES COMMAND_LINE_ARGS}
 set material {}
 set handle [open $vars_file]
