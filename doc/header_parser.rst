@@ -542,15 +542,13 @@ Constraints
 The constraints are in ``tests/cases/header_parser/flow``, arranged by clock and interface as the packet
 buffer's are. ``flow.sdc`` is for the implementation flow, ``func.sdc`` and ``shift.sdc`` for sign-off's
 two modes, and ``clutha.setup`` asks for 12 chains. Every SDC that times ``clk`` reads its period from the
-environment variable ``PARSE_PERIOD`` and stops if it is unset. The block's flow configuration sets it, 35 ns
-for the reduced block and 40 ns at full size, and the sign-off configuration passes the same value to its
-functional mode. Both are placeholders until the period search at full size sets them, and the search
-so far has found no period up to 36 ns that the stock flow closes at the slow corner after extraction
-(run record "Header parser period search"). The placeholders were picked
-from the longest functional path, from ``in_sop`` to the record FIFO, which takes about 25 ns of logic in
-the placed reduced block and 30 ns at full size behind an input budget of 0.3 of the period, so that the
-flow's repair has only a few nanoseconds to recover. The divided clock ``clk_class`` follows at twice that period, and the
-ports on it are constrained against it. The test and register clocks stay at 20 ns.
+environment variable ``PARSE_PERIOD`` and stops if it is unset, and the shift-mode SDC takes its bound on
+the functional data inputs from it. The full-size flow configuration sets 28 ns, the shortest period that
+the stock flow closed at the slow corner after extraction in the period search (run record "Header parser
+period search"), and the sign-off configuration passes the same value to both modes. The reduced block
+keeps a placeholder of 35 ns, because it is built only to try the flow. The longest functional path runs
+from ``in_sop`` to the record FIFO behind an input budget of 0.3 of the period. The divided clock
+``clk_class`` follows at twice the period, and the ports on it are constrained against it. The test and register clocks stay at 20 ns.
 
 ``clk_class`` is a generated clock on the gate's output ``u_gate_divider.u_icg/GCLK``, made with
 ``-edges {1 2 5}`` of ``clk``. It rises with the first edge of ``clk``, falls with the second, half a parse

@@ -10,11 +10,11 @@ uncertainty_ns = [0.05, 0.15]
 
 [[timing.clock]]
 name = "clk"
-period_ns = 40.0
+period_ns = 28.0
 
 [[timing.clock]]
 name = "clk_class"
-period_ns = 80.0
+period_ns = 56.0
 
 [[timing.clock]]
 name = "test_clk"

@@ -17,12 +17,12 @@ gds = "build/header_parser/results/ihp-sg13g2/header_parser/$variant/6_final.gds
 [[mode]]
 name = "func"
 sdc = ["tests/cases/header_parser/flow/func.sdc"]
-vars = { PARSE_PERIOD = "40" }
+vars = { PARSE_PERIOD = "28" }
 
 [[mode]]
 name = "shift"
 sdc = ["tests/cases/header_parser/flow/shift.sdc"]
-vars = { PARSE_PERIOD = "40" }
+vars = { PARSE_PERIOD = "28" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

@@ -5,8 +5,9 @@ export DESIGN_NICKNAME = header_parser
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 # Constraints
-# Parse clock period (ns) that every SDC reads, a placeholder until the period search sets it
-export PARSE_PERIOD = 40
+# Parse clock period (ns) that every SDC reads, the shortest that the stock flow closed at the slow corner after extraction
+# in the period search (run record "Header parser period search")
+export PARSE_PERIOD = 28
 
 # Floorplan
 export DIE_AREA = 0 0 1100 850

@@ -306,7 +306,15 @@ gives its reason.
 25. **The packet buffer's second revision misses functional setup at the
     typical corner by 3 ps** (2.3539 ns against a bar of 2.3569 ns), on the
     path from the falling-edge `u_transmit.frame_q` to the port `tx_frame`,
-    whose Q net carries a scan link. The engine takes its critical launchers
-    from the flow's slow and fast corners alone. This is the first attempt on
-    this revision; the first revision's three attempts are in the run record
+    whose Q net carries a scan link. `frame_q` was the fast corner's most
+    critical launcher, so the stitch and the reorder did charge its link, but
+    they measure a link between cell centres: the engine took the link to
+    `port_frame_queue[2]` as 4.3 um of added wire, while the routed Q net
+    carries 3.5 fF of wire against the baseline's 1.5 fF. A scan flop is
+    16.8 um wide, with `Q` at one edge and `SCD` near the other, so a link to
+    a neighbour on the `Q` side is short and one to the other side crosses
+    both cells. A link cost between the real pin positions, orientation
+    included, is the next attempt; it was not started, because it changes the
+    engine under every block's runs. This is the first attempt on this
+    revision; the first revision's three attempts are in the run record
     "Packet buffer: functional timing at every corner".

@@ -77,10 +77,78 @@ shift-mode port skew of `test_clk` (1.24 ns against 0.6 ns), because the test
 clock reaches the divided clock's registers without passing the divider gate
 and the delay buffers that balance them in functional mode.
 
-## What follows
+## Causes found after round two
 
-No period has yet been shown to close, so the block has no frozen baseline and
-clutha has not run on it at full size. The next round needs the electrical
-failures understood first (the unrepaired long wires), then points above 36 ns
-or a larger margin, and the shift-mode skew removed by giving the test clock
-the same path through the divider gate's branch.
+The step from the repair's estimate to sign-off and the electrical failures
+had two causes, and the clock checks two more (commits 8f11778 and 14cf0fe):
+
+- The kit's wire RC gives Metal5 0.086 fF/um against the 0.223 fF/um of
+  sign-off's extraction, so the repair saw long nets at about 0.56 of their
+  capacitance and left them on weak drivers. The flow now estimates with a
+  wire RC script fitted to the extraction (run record "Wire RC correlation").
+- The class clock's test-clock mux sat after the divider's gate, so in shift
+  mode the test clock reached the class registers without the parse tree's
+  trunk and the gate, 1.24 ns early. The mux now feeds the gate.
+- The flow's own cloning of the falling-edge registers' clock inverter left
+  every clone where the shared inverter stood. The pre-tree hook now clones
+  them and places each at its register.
+- The shift SDC dropped the paths from the test-control register's free port
+  holds to the functional inputs (the shift-mode crossings item). It now
+  bounds them instead (commit 3d978c6).
+
+## Round three: to the final database, fitted wire RC
+
+Four points ran side by side on 3 cores each from a clean checkout of 14cf0fe,
+with the 0.5 ns setup margin kept:
+
+    make period-search BLOCK=header_parser SEARCH_VARIABLE=PARSE_PERIOD SEARCH_STAGE=final PERIODS="28 30 32 34"
+
+Two mistakes interrupted it. A noise rerun started on the 30 ns point
+without the search's command line found the search's make variables missing
+from its stage keys and rebuilt that point's shared stages, and killing it
+by process group stopped all four points during detailed routing. The search
+was started again with the same command: every stage up to global route was
+up to date, and the 30 ns point's placement came out byte-identical to the
+first (its branch stayed up to date). The stage keys now leave the project's
+own make variables out (commit e07207c). The 34 ns point was stopped during
+routing to free the machine, and 26 and 24 ns points were added afterwards,
+each on its own, with the same flow.
+
+Sign-off's timing group on each final database:
+
+| period (ns) | repair after the tree, setup (ns) | repair at global route, setup (ns) | slow-corner setup after extraction (ns) | typical, fast setup (ns) | electrical, slow corner |
+|---|---|---|---|---|---|
+| 26 | -1.947 | -1.485 | see below | | |
+| 28 | -1.116 | 0.373 | 1.439 (`in_sop` to `u_record_fifo.slots[1][374]`) | 4.568, 4.889 | 27 slews over (worst 5.205 ns), 8 loads over (worst 463 fF) |
+| 30 | 0.283 | 0.524 | 1.675 | 4.950, 5.276 | 11 slews over, 7 loads over (worst 378 fF) |
+| 32 | 0.497 | 0.503 | 1.319 | 5.367, 5.690 | 36 slews over, 12 loads over (worst 468 fF) |
+
+With the fitted wire RC the extracted slack now lies about 1.1 ns above the
+global-route estimate instead of 1.4 to 2.4 ns below it, because the fitted
+script is pessimistic on short nets and its placement-stage resistance on
+long ones. At typical and fast the worst functional figure is the output path
+from the last flop of a chain to its `scan_out` port, which the functional
+SDC constrains like every output.
+
+Three failures remain at every point, and the baseline carries them:
+
+- The electrical check still fails, on fewer pins than before but by as much.
+  The worst nets are ones that the detailed router detours: `net3670` at 28 ns
+  came to 117 fF under the global route after the flow's repair and to 446 fF
+  extracted, over 2,097 um of wire. The 20% slew and capacitance margins do
+  not reach such nets, because the repair never sees them over the limit.
+- The clock slew at 15 to 17 falling-edge result registers at the typical
+  corner (up to 515 ps against 150 ps) and the shift-mode port skew of
+  `test_clk` (0.94 to 1.14 ns against 0.6 ns) at the slow corner. The inverter
+  clones still end far from their registers: at 28 ns the one in front of
+  `u_classifier.result_tcp_flags[4]` was placed at the register, stood 134 um
+  away after the tree stage's legalisation and 181 um after global route's, in
+  the crowded strip of result registers at the die's right edge.
+- Shift-mode output hold at `in_ready`, from `u_record_fifo.write_open`, by
+  0.33 to 0.39 ns at the slow corner: the port is timed against the test
+  clock's mean arrival, which the late class registers pull up.
+
+At 30 and 32 ns, shift hold also fails on a stock chain link between two
+falling-edge result registers (`result_vlan[2]` to `result_vlan[11]`, -0.237 ns
+at 32 ns), whose displaced clock inverters skew them. At 28 ns no chain link
+fails.

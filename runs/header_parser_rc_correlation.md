@@ -72,6 +72,23 @@ global route. Short nets stay pessimistic at global route, as they were. The
 placement estimate still takes the largest nets low, which the repair at
 global route then sees.
 
+That check routes the final database globally again, with the detailed
+routes in place, and it overstates how well the flow's own global route
+predicts the final wire. On the 28 ns point of the next search round,
+`net3670` came to 117 fF under a fresh global route of the database after
+the flow's global-route stage, and to 446 fF extracted, because the detailed
+router took it over 2,097 um against a Steiner estimate of about 480 um. The
+per-unit values hold, since they were fitted to detailed-route lengths, but a
+net that the detailed router detours still reaches sign-off far above what the
+flow's repair saw (run record "Header parser period search").
+
+The placement estimate's resistance, 3.96 ohm/um, is the length-weighted ratio
+over the two-pin nets, whose vias dominate on short nets. A long net sees
+about 0.45 ohm/um and a via every few hundred microns, so the placement-stage
+estimate is pessimistic on long wires, and on the 28 ns point the repair after
+the clock tree worked against a slack of -1.116 ns that global route then
+showed as +0.373 ns.
+
 ## Use
 
 The header parser's flow sets `LAYER_PARASITICS_FILE` to the fitted script,
