@@ -279,27 +279,35 @@ gives its reason.
     control logic, but 23 and 15 with `--seed 2`** (run record "Packet buffer:
     function checks at full size"), so its new checks are partly fitted to
     the default draw.
-21. **The header parser does not close at full size.** At 28, 30, 32 and
-    36 ns the stock flow with a 0.5 ns setup margin leaves -2.103, -1.224,
-    -1.156 and -0.871 ns at the slow corner after extraction, and the electrical check fails by far more
-    than the flow's 20% margins (up to 434 fF on a 300 fF limit, on a long wire
-    that the repair left alone; the cause is not shown). Two clock checks fail
-    at every period: the shift-mode port skew of `test_clk` (1.24 ns against
-    0.6 ns), because the test clock reaches the divided clock's registers
-    without the divider gate and the delay buffers that balance them in
-    functional mode, and the clock slew at a few falling-edge result
-    registers at the typical corner.
-22. **The flow's repair adds about 217 hold buffers (+1.4% area) to the full
-    header parser and 475 to the reduced one**, mostly on paths into the
-    divided clock's registers that the flow's two-corner session sees and a
-    one-corner session does not, because OpenSTA mixes the corners in the
-    generated clock's latency. Baseline and clutha variants share it.
-23. **Shift-mode sign-off of the header parser misses one constraint item.**
-    Sign-off asks for a bound on the paths from the test-control register's
-    port holds to functional data inputs. The shift SDC leaves the port holds
-    free, because holding them makes every clock gate's enable constant and
-    OpenSTA then stops the clock at the gate, and drops those paths, because
-    the inputs capture nothing while scan enable is 1.
+21. **The header parser's baseline fails sign-off's electrical and clock
+    checks** (run record "Header parser period search", third round). At
+    28 ns the slow corner has 27 slews over the 2.507 ns limit (worst 5.2 ns)
+    and 8 loads over 300 fF (worst 463 fF), on nets that the detailed router
+    detours far beyond the global route that the repair saw (`net3670`: 117 fF
+    at global route, 446 fF extracted). Two attempts have missed the bar: the
+    20% margins with the kit's wire RC (83 slews over at 36 ns) and the fitted
+    wire RC (27 at 28 ns). The clock slew at 15 falling-edge result registers
+    at the typical corner (348 ps against 150 ps) and the shift-mode port skew
+    of `test_clk` (0.94 ns against 0.6 ns) come from their clock inverters,
+    which the flow places at the registers before the tree and legalisation
+    then pushes up to 181 um away in the crowded strip at the die's right
+    edge. Shift-mode output hold at `in_ready` fails by 0.331 ns, because the
+    port is timed against the test clock's mean arrival, which the late class
+    registers pull up. All are the stock flow's and listed in
+    `signoff/pending`.
+22. **The flow's repair adds about 500 hold buffers to the full header
+    parser** (508 after the tree and 19 at global route at 28 ns, 8,606 um2 in
+    all, 1.5% of the cell area), mostly on paths into the divided clock's
+    registers that the flow's two-corner session sees and a one-corner
+    session does not, because OpenSTA mixes the corners in the generated
+    clock's latency. Baseline and clutha variants share it.
+23. **The shift SDCs exempt the functional data inputs inside the test
+    clock without a proof of their own.** The packet buffer's drop those
+    paths and the header parser's bound them and drop their hold checks. The
+    reason is the scan cell's function, which selects `SCD` while scan enable
+    is 1, and the case analysis that holds scan enable there; no separate
+    proof or testbench assertion checks it, and sign-off lists both as in need
+    of one.
 24. **Domain names made unique by a suffix carry the mux instance name**
     (for example `clk_u_clock_mux_class.u_mux_rise`), so a drop that renames
     that instance renames the partition too.

@@ -118,10 +118,17 @@ Sign-off's timing group on each final database:
 
 | period (ns) | repair after the tree, setup (ns) | repair at global route, setup (ns) | slow-corner setup after extraction (ns) | typical, fast setup (ns) | electrical, slow corner |
 |---|---|---|---|---|---|
-| 26 | -1.947 | -1.485 | see below | | |
+| 26 | -1.947 | -1.485 | -0.936 (5 endpoints; `in_sop` to `u_parser.ip_sum_q[18]`) | 4.156, 4.483 | 18 slews over, 6 loads over (worst 503 fF) |
 | 28 | -1.116 | 0.373 | 1.439 (`in_sop` to `u_record_fifo.slots[1][374]`) | 4.568, 4.889 | 27 slews over (worst 5.205 ns), 8 loads over (worst 463 fF) |
 | 30 | 0.283 | 0.524 | 1.675 | 4.950, 5.276 | 11 slews over, 7 loads over (worst 378 fF) |
 | 32 | 0.497 | 0.503 | 1.319 | 5.367, 5.690 | 36 slews over, 12 loads over (worst 468 fF) |
+
+The shortest closing period is therefore 28 ns, to the search's 2 ns step:
+26 ns misses by 0.936 ns, and 28 ns closes with 1.439 ns. The 24 ns point was
+stopped in its clock-tree stage to free the machine, before 26 ns had
+finished, and 34 ns during routing. The
+block's flow configuration takes 28 ns, and its baseline is the 28 ns point
+(run record "Header parser: baseline and rerun noise").
 
 With the fitted wire RC the extracted slack now lies about 1.1 ns above the
 global-route estimate instead of 1.4 to 2.4 ns below it, because the fitted

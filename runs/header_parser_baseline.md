@@ -1,0 +1,94 @@
+# Header parser: baseline and rerun noise
+
+The header parser was frozen at a 28 ns parse clock with the stock baseline and
+two rerun-noise variants from one shared placement. The baseline is the 28 ns
+point of the period search's third round (run record "Header parser period
+search"), built from a clean checkout of 14cf0fe with
+
+    make period-search BLOCK=header_parser SEARCH_VARIABLE=PARSE_PERIOD SEARCH_STAGE=final PERIODS="28 30 32 34"
+
+The reruns were started in the same folder with the same make variables, so
+that every shared stage was up to date and each rerun branched from the
+baseline's placement (the same SHA-256 for the placed database and all three
+branches):
+
+    MAKEFLAGS=" -- BLOCK=header_parser PERIODS=28\ 30\ 32\ 34 SEARCH_STAGE=final SEARCH_VARIABLE=PARSE_PERIOD" \
+      RUN_BLOCK_WORK=build/header_parser-search/PARSE_PERIOD-28 \
+      RUN_BLOCK_CONFIG=build/header_parser-search/PARSE_PERIOD-28/header_parser.mk \
+      NUM_CORES=5 bash flow/run_block.sh header_parser stock_r1
+
+The flow files that those stages read are the same at 14cf0fe and at the freeze
+commit, and the wrapper configuration sets the period that the freeze commit
+writes into `header_parser.mk`. Sign-off ran from the freeze commit's
+configuration on those databases, in full but for the bench groups for the
+baseline and for timing alone for the reruns. The manifest of the frozen
+sources and settings is `tests/cases/header_parser/FREEZE.md`.
+
+## Stock stitcher
+
+    stitch_stock: clk has 1356 scan flops, 4 chains of at most 339
+    stitch_stock: clk_class has 2423 scan flops, 8 chains of at most 339
+    stitch_stock: 3779 scan flops, -max_length 339 gives 12 chains
+
+With F = 3,779 and N = 12 the balance bar is ceil(F/N) + 1 = 316 flops, and the
+longest stock chain has 339. The independent judge fails the stock chains on
+balance, and the flush's position check fails on chain 3 and chain 7, where
+the stock stitcher puts falling-edge flops after rising ones. The check that
+dont-touch and register flops keep their connections fails on one gate,
+`_37774_`, whose `A` and `B` inputs from `u_tcr.in_hold` and `u_tcr.out_hold`
+the flow's timing repair swapped. Trace, equivalence with the pre-stitch
+netlist, undriven inputs and scan wirelength pass.
+
+## Baseline figures
+
+| figure | baseline |
+|---|---|
+| functional setup, slow / typical / fast (ns) | 1.439 / 4.568 / 4.889 |
+| functional hold, slow / typical / fast (ns) | 0.129 / 0.054 / 0.015 |
+| shift setup, slow (ns) | 1.834 |
+| shift hold, slow / typical / fast (ns) | -0.331 / -0.215 / -0.136 (output hold at `in_ready`) |
+| standard-cell area (um2) | 558,048 |
+| placed cells | 33,516 |
+| signal wirelength (um) | 2,473,857 |
+| DRC violations (router and KLayout deck) | 0 |
+| hold cells on chain links, from the flow's repair | 48 (783.8 um2) |
+| other hold cells from the flow's repair | 479 (7,821.9 um2) |
+| power, workload (mW) | 6.95 |
+| IR drop | 0.038% |
+
+The worst slow-corner path runs from `in_sop` to
+`u_record_fifo.slots[1][374]`. At typical and fast the worst functional figure
+is the output path from `phase_q`, the last flop of stock chain 3, to
+`scan_out[3]`.
+
+Sign-off passes size, structure, placement, antenna, grid, crossings,
+equivalence with the synthesised netlist and with the RTL, routing, macros,
+parasitics, corners, LVS, DRC, power, IR, SDC, constrained and exceptions, and
+fails slack (shift-mode output hold), clocks and electrical, as every search
+point does (known issue 21).
+
+## Rerun noise
+
+The reruns differ from the baseline only in the rotation of the chains over
+the scan port pairs. Sign-off's timing group, extracted:
+
+| figure | baseline | rerun 1 | rerun 2 | spread |
+|---|---|---|---|---|
+| functional setup, slow (ns) | 1.4394 | 0.3853 | 0.9541 | 1.0541 |
+| functional setup, typical (ns) | 4.5677 | 4.5677 | 4.5121 | 0.0556 |
+| functional setup, fast (ns) | 4.8889 | 4.8916 | 4.8443 | 0.0473 |
+| functional hold, fast (ns) | 0.0154 | 0.0162 | 0.0213 | 0.0059 |
+| shift hold, slow (ns) | -0.331 | -0.406 | -0.357 | |
+| hold cells on chain links from the repair | 48 (783.8 um2) | 51 (832.8 um2) | 49 (800.2 um2) | |
+| electrical, slow corner: slews, loads over | 27, 8 | 17, 6 | 12, 2 | |
+
+The slow corner's spread is large. The baseline and the first rerun share the
+worst path (`in_sop` to `u_record_fifo.slots[1][374]`), which the first rerun
+ends 1.05 ns lower, and the second rerun ends on a path from the record FIFO
+to a statistics counter. Both paths pass the nets that the detailed router
+detours (known issue 21), so a different chain order moves them by a
+nanosecond.
+
+The bars for a variant on this placement are therefore the baseline less the
+spread: 0.3853, 4.5121 and 4.8416 ns for functional setup at the slow, typical
+and fast corners, and the longest chain at most 316 flops.
