@@ -52,6 +52,7 @@ netlist, undriven inputs and scan wirelength pass.
 | signal wirelength (um) | 2,473,857 |
 | DRC violations (router and KLayout deck) | 0 |
 | hold cells on chain links, from the flow's repair | 48 (783.8 um2) |
+| scan wirelength, routed (um) | 115,480 |
 | other hold cells from the flow's repair | 479 (7,821.9 um2) |
 | power, workload (mW) | 6.95 |
 | IR drop | 0.038% |
