@@ -129,13 +129,19 @@ same-edge lockup latches get cells. The clock-tree hooks take the block's
 clocks from its flow configuration, and a pre-tree hook holds a divided
 clock's generated clock back from the tree builder.
 
+The header parser's flow estimates wires with a wire RC script fitted to
+sign-off's extraction (run record "Wire RC correlation"), because the kit's
+values took long Metal4 and Metal5 nets at about half their capacitance. Its
+class-clock mux now sits before the divider's gate, so that the test clock
+reaches both domains through the same tree.
+
 The second release names three full-size blocks. What stands at the end of
 this round:
 
 | block | baseline and freeze | clutha at 2.0 | bars |
 |---|---|---|---|
 | packet buffer, second revision (a ninth queue, the egress domain renamed transmit) | frozen at 246b975 with two reruns (run record "Packet buffer second revision: baseline and rerun noise") | built, judged and signed off from a clean checkout of 312563f with the first revision's setup file | all met but functional setup at the typical corner, missed by 3 ps (below) |
-| header parser | not frozen: no period up to 36 ns closes the slow corner after extraction (run record "Header parser period search") | not run at full size | not judged |
+| header parser | frozen at 28 ns with two reruns (run records "Header parser period search" and "Header parser: baseline and rerun noise") | clutha and `clutha_noreorder` built from a clean checkout of aac98df after the freeze commit 58d66b7, judged and signed off on the frozen placement (run record "Header parser: clutha at version 2.0") | every functional setup bar met (1.574, 4.825 and 5.066 ns against bars of 0.385, 4.512 and 4.842 ns); longest chain 315 (bar 316); judge, trace and flush pass; cell area +0.218%; DRC 0; scan wirelength 75,118 um against 115,480; shift mode not clean (the baseline's output hold at `in_ready`); 63 link hold cells against 48 |
 | packet buffer, first revision | frozen figures of release 1.0, not rebuilt | clutha and `clutha_noreorder` built, judged and signed off from a clean checkout of 2fa68cf (run record "Packet buffer at version 2.0") | functional setup met at every corner (-0.154, 2.349 and 2.522 ns); longest chain 371; judge 7 of 7; 3 link hold cells (40.0 um2); scan wirelength 109,162 um; cell area +0.007%; DRC 0 |
 
 Packet buffer, second revision, F = 6,082, N = 16 (run record "Packet buffer
@@ -154,6 +160,29 @@ second revision: clutha at version 2.0"):
 | scan wirelength at most the stock stitcher's (routed, per link) | 111,705 um | 211,838 um | yes, 47% below |
 | equivalence with the pre-stitch netlist, scan enable 0 | pass | pass | yes |
 
+Header parser at 28 ns, F = 3,779, N = 12 (run record "Header parser: clutha
+at version 2.0"):
+
+| bar | clutha | stock stitcher (baseline) | met |
+|---|---|---|---|
+| every chain traces and matches the SCANDEF | `clutha trace` passes; the independent judge follows all 12 chains | no SCANDEF of the engine's | yes |
+| flush through all chains with no mismatch | 0 mismatches | the position check fails on chains 3 and 7 | yes |
+| shift mode: no setup or hold violation, slow, typical and fast corners | every chain link meets setup and hold; output hold at `in_ready` -0.360 ns | output hold at `in_ready` -0.331 ns | no, on the baseline's own port path (known issue 21) |
+| longest chain at most ceil(F/N) + 1 = 316 | 315 | 339 | yes |
+| functional setup no worse than the baseline beyond rerun noise (1.054, 0.056 and 0.047 ns) | 1.574, 4.825 and 5.066 ns at the slow, typical and fast corners | 1.439, 4.568 and 4.889 ns | yes |
+| functional hold | 0.003 ns at the fast corner | 0.015 ns | yes |
+| no new DRC violation | 0, router and KLayout deck | 0, router and KLayout deck | yes |
+| cell area at most 3% above the baseline | 559,263 um2 (+0.218%) | 558,048 um2 | yes |
+| scan wirelength at most the stock stitcher's (routed, per link) | 75,118 um | 115,480 um | yes, 35% below |
+| equivalence with the pre-stitch netlist, scan enable 0 | pass | pass | yes |
+
+Hold cells on chain links: 63 (26 from the engine, 37 from the flow's repair,
+843.7 um2) against the baseline's 48 (783.8 um2). Without the reorder the slow
+corner ends at -1.326 ns, 1.71 ns below its bar, and three links between
+falling-edge result registers miss shift hold by up to 0.684 ns. The baseline
+fails sign-off's electrical and clock checks (known issue 21), and the clutha
+variant leaves them open as `signoff/pending` lists them.
+
 The setup file is the first revision's, byte for byte, and CI's checks suite
 fails if the two differ. The stitch named the renamed domain's partitions
 `clk_tx_rise` and `clk_tx_fall` from the netlist. Hold cells on chain links:
@@ -168,10 +197,11 @@ exceptions checks, and fails slack at the slow corner as the baseline does.
 Sign-off's bench groups were not run on this revision.
 
 On the reduced block, `make ci` passed all nine suites from a fresh clone of
-444e8c3 with an empty home folder in 13 minutes, with one full-size sign-off
-sharing the machine, and from a fresh clone of 2fa68cf in 24 minutes while
-three full-size runs shared it (load average 27 on 15 cores). Later commits
-change only documents and run records. The run record "Reduced packet buffer:
+e07207c with an empty home folder in 35 minutes, while four full-size runs and
+a sign-off shared the machine (load average up to 31 on 15 cores); at 444e8c3,
+with one sign-off beside it, it took 13 minutes. Later commits change the
+header parser's period, its sign-off configuration, documents and run
+records; the tcl, checks and parser suites were run again on them. The run record "Reduced packet buffer:
 shift-mode timing in CI" gives the reduced block's shift figures.
 
 ## Known issues
@@ -234,14 +264,13 @@ gives its reason.
    computes a 128-bit frame check in one cycle and has long core and egress
    update paths; the periods are the stock flow's limit for that RTL and are
    not eased.
-9. **The second release is not complete.** The packet buffer's second
-   revision is frozen and its clutha variants are built and judged (Second
-   release, above). The header parser has no frozen baseline: its period
-   search (run record "Header parser period search") found no period up to
-   36 ns at which the stock flow closes the slow corner after extraction, and
-   its baseline fails the electrical check (known issue 21). Clutha has not run
-   on the full-size header parser, and the first revision's figures at version
-   2.0 are as given under Second release.
+9. **The second release is not complete.** The three full-size blocks are
+   built and judged, the header parser and the second revision from clean
+   checkouts, but the header parser's baseline fails sign-off's electrical
+   and clock checks (known issue 21), the second revision misses its typical
+   corner by 3 ps (known issue 25), and the first revision's figures at
+   version 2.0 stand on its release-1.0 baseline, which was not rebuilt. No
+   single run from one clean checkout has rebuilt all three.
 10. **The flow stops on any flop that the classifier leaves out** (FLW 955)
     and takes one `register` record only (FLW 941). The clock-tree hooks take
     the block's clocks from `FUNCTIONAL_CLOCKS`, `TEST_CLOCKS` and
@@ -326,3 +355,17 @@ gives its reason.
     engine under every block's runs. This is the first attempt on this
     revision; the first revision's three attempts are in the run record
     "Packet buffer: functional timing at every corner".
+26. **On the header parser clutha ends with more hold cells on chain links
+    than the baseline** (63 against 48, 843.7 against 783.8 um2). The engine
+    closed the 25 links that its OpenSTA view showed below the 0.10 ns margin
+    with 26 cells, and the flow's repair then added 37 more on clutha's links.
+    Why the repair found them short was not traced.
+27. **The judge's check that dont-touch and register flops keep their
+    connections fails on every header parser variant, baseline included**,
+    because the flow's timing repair swapped the `A` and `B` inputs of gate
+    `_37774_`, which `u_tcr.in_hold` and `u_tcr.out_hold` drive. The check does
+    not yet accept a swap of like pins.
+28. **The header parser's reruns spread by 1.054 ns at the slow corner**, so its
+    slow-corner bar (0.385 ns) is loose. The paths that set it pass the nets
+    that the detailed router detours.
+

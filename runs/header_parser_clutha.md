@@ -1,0 +1,84 @@
+# Header parser: clutha at version 2.0
+
+The clutha variant and the clutha stitch without the reorder were built on the
+header parser's frozen placement at 28 ns, after the freeze commit 58d66b7, in
+the baseline's folder and from the same clean checkout (aac98df, engine and
+Tcl layer 2.0, the same code as the freeze commit), with the search's make
+variables so that every shared stage was up to date:
+
+    MAKEFLAGS=" -- BLOCK=header_parser PERIODS=28\ 30\ 32\ 34 SEARCH_STAGE=final SEARCH_VARIABLE=PARSE_PERIOD" \
+      RUN_BLOCK_WORK=build/header_parser-search/PARSE_PERIOD-28 \
+      RUN_BLOCK_CONFIG=build/header_parser-search/PARSE_PERIOD-28/header_parser.mk \
+      NUM_CORES=7 bash flow/run_block.sh header_parser clutha
+
+Both branched from the baseline's placed database (SHA-256 `af1e99df…`) and
+ran side by side from 14:14 to 15:05. The judge, the hold-cell count and
+sign-off ran from the freeze commit's configuration (`flow/judge_block.sh`,
+`flow/link_hold_cells.tcl`, `signoff run signoff/header_parser.toml`, in full
+but for the bench groups for clutha, timing and placement for the stitch
+without the reorder).
+
+## Stitch, reorder and hold cells
+
+| partition | flops |
+|---|---|
+| `clk_u_clock_mux_class.u_mux_rise` | 2,262 |
+| `clk_u_clock_mux_class.u_mux_fall` | 161 |
+| `clk_u_clock_mux_parse.u_mux_rise` | 1,355 |
+| `clk_u_clock_mux_parse.u_mux_fall` | 1 |
+
+The two domains are keyed on their test-clock muxes, and the settings' clock
+gates and the divider's gate sit inside them. F = 3,779 and N = 12 give
+chains of 315 and 314 flops against the bar of 316, with three lockup latches.
+The reorder changed 2,053 links, moved 4 flops between chains, took the
+estimated scan wire from 73,317 to 73,943 um, with 66 critical launchers, and
+cut its predicted hold cells from 565 to 386. The hold-cell step then timed
+3,794 links in OpenSTA, found 25 below the 0.10 ns margin and closed them with
+26 cells (239.5 um2).
+
+## Figures
+
+| figure | stock (baseline) | clutha | clutha_noreorder |
+|---|---|---|---|
+| longest chain (bar 316) | 339 | 315 | 315 |
+| trace and SCANDEF | no SCANDEF of the engine's | pass | pass |
+| flush (12 chains) | position check fails on chains 3 and 7 | pass | pass |
+| functional setup, slow corner (ns; bar 0.3853) | 1.4394 | 1.5737 | -1.3262 |
+| functional setup, typical corner (ns; bar 4.5121) | 4.5677 | 4.8246 | 4.8246 |
+| functional setup, fast corner (ns; bar 4.8416) | 4.8889 | 5.0655 | 5.0655 |
+| functional hold, slow / typical / fast (ns) | 0.129 / 0.054 / 0.015 | 0.130 / 0.051 / 0.003 | 0.167 / 0.071 / 0.011 |
+| shift setup, all corners (ns) | 1.834 | 0.000 | 0.000 |
+| shift hold on chain links, slow corner | no violation | no violation | -0.684 ns, 3 links |
+| shift-mode output hold at `in_ready`, slow (ns) | -0.331 | -0.360 | -0.520 |
+| hold cells on chain links | 48, 783.8 um2 (repair) | 63, 843.7 um2 (26 engine, 37 repair) | 44, 718.5 um2 (repair) |
+| scan wirelength, routed (um) | 115,480 | 75,118 | 74,170 |
+| standard-cell area (um2) | 558,048 | 559,263 (+0.218%) | 560,484 (+0.437%) |
+| router and KLayout DRC violations | 0 and 0 | 0 and 0 | not signed off |
+| equivalence with the pre-stitch netlist, undriven inputs | pass | pass | pass |
+| dont-touch and register flops kept | fails: the repair swapped `A` and `B` of `_37774_` | fails, the same swap | fails, the same swap |
+
+The bars are the baseline's figures less the rerun spread of the run record
+"Header parser: baseline and rerun noise". Shift setup is 0.000 ns at the
+lockup latches, which borrow time, as on the packet buffer.
+
+The clutha variant meets every functional setup bar, 0.134, 0.257 and 0.177 ns
+above the baseline itself, the balance bar, DRC, area and scan wirelength
+(35% below the stock stitcher's). Every chain link meets shift hold at every
+corner. Shift mode is not clean, because the output hold at `in_ready` fails
+as it does on the baseline (known issue 21). It needs more hold cells on chain
+links than the baseline, 63 against 48: after the engine's 26, the flow's own
+repair added 37 on clutha's links. Why the repair still found those links
+short after the engine had closed every link that its OpenSTA view showed
+below the margin was not traced; the repair works in the flow's two-corner
+session, whose generated-clock latencies also give the extra hold buffers of
+known issue 22. The reorder matters: without it the slow corner ends 1.71 ns
+below its bar, on a path from the record FIFO to a rule-hit counter, and three links between falling-edge result
+registers miss shift hold by up to 0.684 ns.
+
+Sign-off of the clutha variant passes size, structure, placement, antenna,
+grid, crossings, equivalence with the synthesised netlist and with the RTL,
+routing, macros, parasitics, corners, LVS, DRC, power (6.93 mW), IR (0.041%),
+SDC, constrained and exceptions, and leaves slack, clocks and electrical open
+on the baseline's own failures, all in `signoff/pending` (verdict PARTIAL,
+because the bench groups were left out). The electrical check on clutha has 10
+slews and 3 loads over at the slow corner, against the baseline's 27 and 8.
