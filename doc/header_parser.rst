@@ -216,8 +216,9 @@ the pulse of ``clk`` that follows each cycle in which the divider is low. Its te
 The gate takes its clock from the class clock mux, which selects ``clk`` in functional mode and
 ``test_clk`` in test mode, and the gate's output is the class clock. The class registers therefore sit
 behind the same mux, gate and tree in both modes, and the tree builder balances the two domains from
-``clk`` as one tree. With the mux after the gate, the test clock reached the class registers 1.24 ns
-before the parse registers in shift mode (run record "Header parser period search"). The divided clock therefore rises with every second rising
+``clk`` as one tree. With the mux after the gate, the test clock had reached the class registers 1.24 ns
+early in shift mode (run record "Header parser period search"). The gate passes every second pulse, so
+the divided clock rises with every second rising
 edge of ``clk`` and falls half a parse period later, at a duty cycle of 25%. Its period is two parse
 periods, and a class register that captures on the falling edge does so half a parse period after the
 rising edge. ``class_phase`` is high at exactly the rising edges of ``clk`` that are divided-clock edges.
@@ -243,8 +244,8 @@ edge late but never early. Every signal that crosses a domain boundary is listed
    * - test-control register outputs
      - static, changed only with the functional traffic stopped
 
-The period of ``clk`` is not yet set. The constraints use a placeholder until the period search at full
-size sets it (see `Constraints`_).
+The period of ``clk`` is 28 ns at full size, the shortest that the stock flow closed in the period search
+(see `Constraints`_), and the divided clock's is 56 ns.
 
 Ports
 -----
