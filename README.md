@@ -141,7 +141,7 @@ this round:
 | block | baseline and freeze | clutha at 2.0 | bars |
 |---|---|---|---|
 | packet buffer, second revision (a ninth queue, the egress domain renamed transmit) | frozen at 246b975 with two reruns (run record "Packet buffer second revision: baseline and rerun noise") | built, judged and signed off from a clean checkout of 312563f with the first revision's setup file | all met but functional setup at the typical corner, missed by 3 ps (below) |
-| header parser | frozen at 28 ns with two reruns (run records "Header parser period search" and "Header parser: baseline and rerun noise") | clutha and `clutha_noreorder` built from a clean checkout of aac98df after the freeze commit 58d66b7, judged and signed off on the frozen placement (run record "Header parser: clutha at version 2.0") | every functional setup bar met (1.574, 4.825 and 5.066 ns against bars of 0.385, 4.512 and 4.842 ns); longest chain 315 (bar 316); judge, trace and flush pass; cell area +0.218%; DRC 0; scan wirelength 75,118 um against 115,480; shift mode not clean (the baseline's output hold at `in_ready`); 63 link hold cells against 48 |
+| header parser | frozen at 28 ns (58d66b7) with two reruns, built from a clean checkout of 14cf0fe (run records "Header parser period search" and "Header parser: baseline and rerun noise"); the baseline fails sign-off's electrical and clock checks | clutha and `clutha_noreorder` built from a clean checkout of aac98df after the freeze commit 58d66b7, judged and signed off on the frozen placement (run record "Header parser: clutha at version 2.0") | every functional setup bar met (1.574, 4.825 and 5.066 ns against bars of 0.385, 4.512 and 4.842 ns); longest chain 315 (bar 316); judge, trace and flush pass; cell area +0.218%; DRC 0; scan wirelength 75,118 um against 115,480; shift mode not clean (the baseline's output hold at `in_ready`); 63 link hold cells against 48 |
 | packet buffer, first revision | frozen figures of release 1.0, not rebuilt | clutha and `clutha_noreorder` built, judged and signed off from a clean checkout of 2fa68cf (run record "Packet buffer at version 2.0") | functional setup met at every corner (-0.154, 2.349 and 2.522 ns); longest chain 371; judge 7 of 7; 3 link hold cells (40.0 um2); scan wirelength 109,162 um; cell area +0.007%; DRC 0 |
 
 Packet buffer, second revision, F = 6,082, N = 16 (run record "Packet buffer
