@@ -197,11 +197,10 @@ exceptions checks, and fails slack at the slow corner as the baseline does.
 Sign-off's bench groups were not run on this revision.
 
 On the reduced block, `make ci` passed all nine suites from a fresh clone of
-e07207c with an empty home folder in 35 minutes, while four full-size runs and
-a sign-off shared the machine (load average up to 31 on 15 cores); at 444e8c3,
-with one sign-off beside it, it took 13 minutes. Later commits change the
-header parser's period, its sign-off configuration, documents and run
-records; the tcl, checks and parser suites were run again on them. The run record "Reduced packet buffer:
+dd55e4c with an empty home folder in 13 minutes on an idle machine, and from a
+fresh clone of e07207c in 35 minutes while four full-size runs and a sign-off
+shared the machine (load average up to 31 on 15 cores). Later commits change
+only the README. The run record "Reduced packet buffer:
 shift-mode timing in CI" gives the reduced block's shift figures.
 
 ## Known issues
