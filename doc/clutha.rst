@@ -1642,6 +1642,11 @@ a crash or a time-out) fails.
        that either database flags dont-touch and the setup's register flops
      - each keeps its cell, its flag and the far end of every pin, buffers and
        inverter pairs aside; only scan enable gains loads
+   * - shift-mode exceptions proved
+     - ``scripts/exempt`` on the final database with the shift-mode SDC, read
+       as sign-off reads it
+     - every exempted data input and reset port is proved from the netlist and
+       Liberty, and no other kind of exception is held
 
 In CI the routed reduced packet buffer is timed in shift mode by
 ``flow/shift_timing.sh``. It runs sign-off's timing checks on the final
@@ -1690,3 +1695,75 @@ a neutral input changes, measured once when the block is frozen. The placement
 that both variants branch from is the best of the placement seeds tried at that
 time, and the stitch and the stock stitcher start from the same placed database.
 Cell area is judged against the fixed 3% and DRC against no new violation.
+
+Shift-mode exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+Your shift-mode SDC drops or bounds the checks at the functional data inputs
+that the test clock reaches, because the scan flops' ``D`` checks carry no
+Liberty condition, and it drops hold from the reset ports. The judge proves
+these exceptions on the final database with ``scripts/exempt/exempt.py``. The
+check loads the database with the SDC of the sign-off configuration's
+``shift`` mode, with that mode's variables (``PARSE_PERIOD``, say), from the
+project's root and on the built clock tree, as sign-off does. It writes the
+constraints back with ``write_sdc`` and takes the exceptions from that file, so
+it judges the pins that OpenSTA holds rather than the SDC's selection rules. A
+line of the written file that it cannot read stops the check. A few commands
+take effect without being written back (``set_disable_inferred_clock_gating``,
+``set_assigned_check``, ``set_ideal_network`` and the like), so the check notes
+them while the SDC is read and fails on them.
+
+The shift-mode constants come from the setup's ``shift_value`` records, the tie
+cells and the supply nets, propagated through the Liberty functions of the
+combinational cells. No other value is taken as constant. Every
+``set_case_analysis`` that OpenSTA holds must give the same value as these
+constants. A value is live at a pin when it can change that pin under the
+constants, and its cone is every pin or port that it reaches through
+combinational cells while it stays live.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - exempted
+     - proved when
+   * - a scan flop's ``D`` (``set_false_path`` or ``set_max_delay -to``)
+     - the pin that the cell's ``test_cell`` marks as scan enable is constant
+       at its active level, and ``next_state`` with the cell's constants does
+       not depend on ``D``
+   * - a clock gate's enable
+     - the gate's ``clock_gate_test_pin`` is constant, its statetable gives the
+       same next state for both enable values, and its gated-clock function
+       does not read the enable
+   * - a non-scan flop's data input, a latch's or an SRAM input
+     - the cell's function ignores the pin under the constants (a held clock,
+       say), or the cell's state is contained: the cone of its outputs ends
+       only at exempted inputs and at pins that their cells ignore. A scan data
+       pin, a clock or asynchronous pin, any other timed input and every output
+       port break it
+   * - a reset port (``set_max_delay`` or ``set_false_path -hold -from``)
+     - the port resets a ``shift_value`` flop away from its shift value through
+       buffers and inverters alone, so it cannot be asserted in shift mode, or
+       every register whose asynchronous pin it reaches has a contained state
+       (a reset synchroniser) and it reaches no other timed input
+   * - ``-from`` one clock ``-to`` another
+     - not judged; printed as a crossing
+   * - anything else (a multicycle path, ``-through``, ``-from`` pins, an
+       output port, a false path inside one clock, clock groups, disabled arcs)
+     - never; the check fails on it
+
+A contained state may go wrong in shift mode without harm, because nothing
+that shifting depends on ever reads it. A reset port that still reaches a
+register is named in the log with the reason that it is accepted. The check
+writes each exempted input, its kind, its exceptions and its reason to
+``exempt.rpt``. It does not prove a crossing between clocks. The header parser's
+bound from ``tcr_clk`` to ``test_clk`` rests on the tester stopping the test
+clock while it loads the test-control register.
+
+The check's tests in ``tests/checks/run_all.sh`` use the tiny block's
+``tiny_shift.sdc``. They must fail on a scan flop whose scan enable is moved
+onto a functional net, on a Liberty copy whose scan mux selects ``D`` while
+scan enable is 1, on a flop reset straight from the reset port, on an exempted
+lockup latch, whose state reaches a scan data pin, and on a multicycle path and
+a disabled arc. A command that the reader does not know (``set_voltage``) must
+stop the check with status 2.

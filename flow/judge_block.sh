@@ -5,8 +5,9 @@
 #
 # Judges a variant's final database in fresh processes: clutha trace, the
 # independent chain judge, the flush, equivalence with the pre-stitch netlist,
-# undriven inputs, scan wirelength and the dont-touch and register flops kept
-# from the placed database. Results go to build/BLOCK/judge/VARIANT.
+# undriven inputs, scan wirelength, the dont-touch and register flops kept
+# from the placed database, and the shift-mode exceptions proved from the
+# netlist. Results go to build/BLOCK/judge/VARIANT.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,9 +24,10 @@ setup=$(sed -n 's/^export CLUTHA_SETUP="\(.*\)"$/\1/p' "$vars" 2>/dev/null)
 export CLUTHA_BIN=${CLUTHA_BIN:-$root/build/engine/clutha}
 
 stdcell=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+signoff_config=$root/signoff/$block.toml
 
 [ -n "$setup" ] || { echo "judge_block: no CLUTHA_SETUP in $vars"; exit 2; }
-for file in "$final" "$place" "$setup" "$stdcell"; do
+for file in "$final" "$place" "$setup" "$stdcell" "$signoff_config"; do
   [ -f "$file" ] || { echo "judge_block: missing $file"; exit 2; }
 done
 rm -rf "$out"
@@ -121,6 +123,10 @@ wirelength_args=(--odb "$final" --setup "$setup" --report "$out/scan_wirelength.
 run_check scan_wirelength bash "$root/scripts/scan_wirelength.sh" "${wirelength_args[@]}"
 run_check kept python3 "$root/scripts/kept/kept.py" --placed "$place" --final "$final" --setup "$setup" \
   "${liberty_args[@]}" --out "$out/kept"
+
+# Prove the shift-mode SDC's exceptions, read as sign-off reads them
+run_check exempt python3 "$root/scripts/exempt/exempt.py" --odb "$final" --setup "$setup" "${liberty_args[@]}" \
+  --config "$signoff_config" --mode shift --root "$root" --out "$out/exempt"
 
 [ ${#names[@]} -gt 0 ] && echo "judge_block: failed checks: ${names[*]}"
 echo "judge: $passed passed, $failed failed"

@@ -109,6 +109,8 @@ edit "$work/reconnected.odb" "reconnect b_sync_stage_reg D a2_q"
 edit "$work/untouched.odb" "untouch b_sync_stage_reg"
 edit "$work/like_swap.odb" "pinswap rst_hold A B"
 edit "$work/mux_swap.odb" "pinswap tcr_tm_mux A0 A1"
+edit "$work/enable_free.odb" "reconnect br4_reg SCE br3_q"
+edit "$work/reset_free.odb" "reconnect a3_reg RESET_B rst_n"
 echo no_such_flop >"$work/missing.dont_touch"
 KNOWN_IN=$odb KNOWN_OUT=$work/known.odb KNOWN_EXPECT=$work/known.txt \
   openroad -no_init -no_splash -exit tests/checks/known_wires.tcl > "$work/known_wires.log" 2>&1
@@ -176,6 +178,33 @@ check kept_like_swap pass 'rst_hold \(sg13g2_or2_1\) has its inputs A, B swapped
 check kept_mux_swap fail 'tcr_tm_reg/Q no longer reaches pin tcr_tm_mux/A0' \
   "${kept[@]}" --final "$work/mux_swap.odb" --out "$work/kept_mux_swap"
 check kept_no_database error 'missing database' "${kept[@]}" --final "$work/no_such.odb" --out "$work/kept_missing"
+
+echo "=== shift-mode exceptions"
+shift_sdc=$case_dir/tiny_shift.sdc
+sed 's#^set_false_path -to \[get_pins {#&lockup_0/D #' "$shift_sdc" > "$work/latch_exempt.sdc"
+{ cat "$shift_sdc"; echo 'set_multicycle_path 2 -setup -to [get_pins br1_reg/D]'; } > "$work/multicycle.sdc"
+{ cat "$shift_sdc"; echo 'set_disable_timing [get_cells br2_and]'; } > "$work/disabled.sdc"
+{ cat "$shift_sdc"; echo 'set_voltage 1.2'; } > "$work/unparsed.sdc"
+python3 tests/checks/swap_scan_mux.py "$stdcells" "$work/swapped_mux.lib" sg13g2_sdfrbp_1
+exempt=(python3 scripts/exempt/exempt.py --setup "$setup")
+check exempt_good pass 'summary: 13 exempted inputs, 0 failed; 2 reset ports' \
+  "${exempt[@]}" --odb "$odb" --liberty "$stdcells" --sdc "$shift_sdc" --out "$work/exempt_good"
+check exempt_enable_free fail 'br4_reg/D .*scan enable SCE is not constant in shift mode, driven from br3_reg/Q' \
+  "${exempt[@]}" --odb "$work/enable_free.odb" --liberty "$stdcells" --sdc "$shift_sdc" --out "$work/exempt_enable_free"
+check exempt_mux_reversed fail 'a2_reg/D .*next_state "\(SCE\*D\)\+\(!SCE\*SCD\)" lets D through with SCE=1' \
+  "${exempt[@]}" --odb "$odb" --liberty "$work/swapped_mux.lib" --sdc "$shift_sdc" --out "$work/exempt_mux_reversed"
+check exempt_reset_free fail 'port rst_n .*can still reset a3_reg through RESET_B in shift mode' \
+  "${exempt[@]}" --odb "$work/reset_free.odb" --liberty "$stdcells" --sdc "$shift_sdc" --out "$work/exempt_reset_free"
+check exempt_latch fail 'lockup_0/D \(latch data.*reaches bf0_reg/SCD' \
+  "${exempt[@]}" --odb "$odb" --liberty "$stdcells" --sdc "$work/latch_exempt.sdc" --out "$work/exempt_latch"
+check exempt_multicycle fail 'set_multicycle_path -setup\) is of a kind that the check cannot prove' \
+  "${exempt[@]}" --odb "$odb" --liberty "$stdcells" --sdc "$work/multicycle.sdc" --out "$work/exempt_multicycle"
+check exempt_disabled fail 'the SDC holds set_disable_timing, an exception kind that the check cannot prove' \
+  "${exempt[@]}" --odb "$odb" --liberty "$stdcells" --sdc "$work/disabled.sdc" --out "$work/exempt_disabled"
+check exempt_unparsed error 'unparsed line in the written SDC: .*invalid command name "set_voltage"' \
+  "${exempt[@]}" --odb "$odb" --liberty "$stdcells" --sdc "$work/unparsed.sdc" --out "$work/exempt_unparsed"
+check exempt_no_database error 'missing .*no_such.odb' \
+  "${exempt[@]}" --odb "$work/no_such.odb" --liberty "$stdcells" --sdc "$shift_sdc" --out "$work/exempt_missing"
 
 echo "=== undriven inputs"
 check undriven_good pass 'UNDRIVEN PASS' bash scripts/undriven.sh --odb "$odb"

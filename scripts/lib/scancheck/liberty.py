@@ -109,14 +109,15 @@ def parse(path):
 
 
 class Pin:
-    __slots__ = ('name', 'direction', 'function', 'three_state', 'clock')
+    __slots__ = ('name', 'direction', 'function', 'three_state', 'clock', 'attrs')
 
-    def __init__(self, name, direction, function=None, three_state=None, clock=False):
+    def __init__(self, name, direction, function=None, three_state=None, clock=False, attrs=None):
         self.name = name
         self.direction = direction
         self.function = function
         self.three_state = three_state
         self.clock = clock
+        self.attrs = attrs or {}
 
 
 class Cell:
@@ -128,6 +129,7 @@ class Cell:
         self.flops = []
         self.latches = []
         self.statetable = False
+        self.statetables = []
         self.test_signals = {}
         self.clock_gate = None
         self.dont_use = False
@@ -169,7 +171,7 @@ class Library:
 def _read_pin(group, name):
     direction = group.attrs.get('direction', '').strip()
     return Pin(name, direction, group.attrs.get('function'), group.attrs.get('three_state'),
-               group.attrs.get('clock', '') == 'true' or 'clock_gate_clock_pin' in group.attrs)
+               group.attrs.get('clock', '') == 'true' or 'clock_gate_clock_pin' in group.attrs, dict(group.attrs))
 
 
 def _read_cell(group, types, path):
@@ -203,6 +205,9 @@ def _read_cell(group, types, path):
             cell.latches.append({'state': child.args, **child.attrs})
         elif child.kind == 'statetable':
             cell.statetable = True
+            cell.statetables.append({'inputs': child.args[0].split() if child.args else [],
+                                     'states': child.args[1].split() if len(child.args) > 1 else [],
+                                     'table': child.attrs.get('table', '')})
         elif child.kind == 'test_cell':
             for pin in child.children('pin'):
                 if 'signal_type' in pin.attrs:

@@ -40,8 +40,9 @@ routing, the judge and shift-mode timing, the tests of the shift-mode timing
 step, and the planted faults. The judge traces every chain with the engine in a
 fresh process, and runs the independent chain judge, the flush with its
 position check, equivalence with the pre-stitch netlist, the undriven-input
-check, scan wirelength and the check that every dont-touch and register flop
-kept its cell and connections. Shift-mode timing (`flow/shift_timing.sh`) runs
+check, scan wirelength, the check that every dont-touch and register flop
+kept its cell and connections, and the proof of the shift-mode SDC's
+exceptions from the netlist. Shift-mode timing (`flow/shift_timing.sh`) runs
 sign-off's timing checks on the routed block and fails on any shift-mode slack
 below zero at the slow and fast corners, with extracted parasitics and the 5%
 derate. It prints the functional slack without judging it, because the
@@ -75,7 +76,7 @@ the content of its inputs changes.
 | `engine/` | the engine and its tests |
 | `tcl/` | the Tcl layer |
 | `flow/` | the block flow driver, hooks and judge |
-| `scripts/` | independent checks: flush, chain judge, equivalence, scan wirelength, undriven pins, dont-touch and register flops kept; the comparison of predicted and signed-off link hold slack |
+| `scripts/` | independent checks: flush, chain judge, equivalence, scan wirelength, undriven pins, dont-touch and register flops kept, shift-mode exceptions; the comparison of predicted and signed-off link hold slack |
 | `tests/cases/` | test blocks, unit-test views, small designs |
 | `tests/shift/` | tests of CI's shift-mode timing step |
 | `tests/faults/` | planted faults that CI must catch |
@@ -342,13 +343,22 @@ gives its reason.
     registers that the flow's two-corner session sees and a one-corner
     session does not, because OpenSTA mixes the corners in the generated
     clock's latency. Baseline and clutha variants share it.
-23. **The shift SDCs exempt the functional data inputs inside the test
-    clock without a proof of their own.** The packet buffer's drop those
-    paths and the header parser's bound them and drop their hold checks. The
-    reason is the scan cell's function, which selects `SCD` while scan enable
-    is 1, and the case analysis that holds scan enable there; no separate
-    proof or testbench assertion checks it, and sign-off lists both as in need
-    of one.
+23. **The shift SDCs' crossing from the test-control clock has no proof.**
+    The judge's exempt check (user guide, "Shift-mode exceptions") reads each
+    final database with its shift SDC as sign-off does, takes the exempted pins
+    from OpenSTA's `write_sdc`, and proves every exempted data input and reset
+    port from the netlist and Liberty. On the full-size clutha databases it
+    proved 7,091 inputs of the packet buffer, 7,329 of its second revision and
+    4,195 of the header parser (the header parser's baseline too), and 1,109
+    on the reduced block, with no failure. The header parser's bound and hold
+    drop from `tcr_clk` to `test_clk` cross between two clocks and rest on the
+    tester stopping the test clock while it loads the register, so the check
+    prints them without judging them. The functional reset ports still reset
+    their reset synchronisers in shift mode (4 to 10 flops for each port), and
+    the check accepts that only because those flops' state reaches nothing but
+    exempted inputs there. It accepts `tcr_rst_n` because asserting it resets
+    the register out of shift mode. SRAM inputs and non-scan flops are
+    proved by that containment, not by a function of their own.
 24. **Domain names made unique by a suffix carry the mux instance name**
     (for example `clk_u_clock_mux_class.u_mux_rise`), so a drop that renames
     that instance renames the partition too.

@@ -14,6 +14,7 @@ Python parts use the standard library only, and the shared readers live in
 | equivalence | `python3 equiv/equiv.py` | `EQUIV PASS` |
 | undriven inputs | `bash undriven.sh` | `UNDRIVEN PASS` |
 | kept flops | `python3 kept/kept.py` | `KEPT PASS` |
+| shift-mode exceptions | `python3 exempt/exempt.py` | `EXEMPT PASS` |
 
 | exit status | meaning |
 |---|---|
@@ -197,6 +198,25 @@ and the pins. A swap on a gate without a combinational function, or one that
 changes the function (`A0` and `A1` of a mux), fails as before. A placed
 database with no dont-touch instance fails too, since the flow always marks the
 synchronisers.
+
+## Shift-mode exceptions
+
+The check proves, on a routed database, every path exception that the
+shift-mode SDC holds. `exempt/dump.tcl` reads the database and the SDC in a
+fresh `openroad` process as sign-off does, writes the constraints back with
+`write_sdc` and reads that file in an interpreter that knows only the commands
+`write_sdc` writes, so the exempted pins are the ones that OpenSTA holds. It
+then dumps the netlist, and `exempt.py` does the proof with the Liberty
+functions.
+
+    python3 scripts/exempt/exempt.py --odb 6_final.odb --setup clutha.setup --liberty STDCELL.lib \
+        [--liberty SRAM.lib] (--config signoff/BLOCK.toml [--mode shift] | --sdc FILE [--var NAME=VALUE]...) --out DIR
+
+The user guide (section "Shift-mode exceptions") gives the argument for each
+kind of exception. The check prints one `FAIL` line for each input or port that
+it cannot prove, writes the verdict of every exempted input to
+`DIR/exempt.rpt`, and ends with a summary. An unparsed line of the written SDC,
+a missing file or a dump that fails gives status 2.
 
 ## Undriven inputs
 
