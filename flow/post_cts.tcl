@@ -15,6 +15,9 @@ foreach list {FUNCTIONAL_CLOCKS TEST_CLOCKS} {
   }
 }
 
+# Balance the test clock's branches as the tree builder balanced the functional clock's
+source $::env(FLOW_ROOT)/flow/balance_test_clocks.tcl
+
 # Drop the flow SDC's two pin-list exceptions (test clocks to functional inputs, functional clocks to scan data pins) before reading the SDC again. The port budgets measure clock arrivals through path tags, and a tag that carries an exception of some thousand pins makes that measure take hours. The pin list is the flow SDC's own, clock gates' enables included
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"]
 set plain_flops [get_cells -quiet -filter "ref_name =~ sg13g2_df*"]

@@ -155,8 +155,14 @@ if [ "$variant" = clutha ] || [ "$variant" = clutha_noreorder ]; then
   stitch_inputs="$own/3_7_branch.odb $own/3_7_branch.sdc $root/flow/stitch_clutha.tcl $root/flow/after_stitch.tcl $root/flow/scan_setup.tcl $root/flow/dont_touch.tcl $root/tcl/clutha.tcl $CLUTHA_BIN"
 else
   stitch_script=$root/flow/stitch_stock.tcl
-  stitch_inputs="$own/3_7_branch.odb $own/3_7_branch.sdc $root/flow/stitch_stock.tcl $root/flow/after_stitch.tcl $root/flow/scan_setup.tcl $root/flow/dont_touch.tcl"
-  stitch_ignored=FUNC_SDC
+
+  # Key the stock stitch on the setup records that it reads, so that a change to the reorder's margins leaves the
+  # baseline built
+  setup=$(sed -n 's/^export CLUTHA_SETUP="\(.*\)"$/\1/p' "$(variables "$variant")")
+  [ -f "$setup" ] || { echo "run_block: no scan setup for $block/$variant" >&2; exit 2; }
+  grep -E '^(clutha-setup|chains|scan_in|scan_out|scan_enable|register)[[:space:]]' "$setup" >"$own/stock_setup.records"
+  stitch_inputs="$own/3_7_branch.odb $own/3_7_branch.sdc $root/flow/stitch_stock.tcl $root/flow/after_stitch.tcl $root/flow/scan_setup.tcl $root/flow/dont_touch.tcl $own/stock_setup.records"
+  stitch_ignored="FUNC_SDC CLUTHA_SETUP"
 fi
 stitch() {
   orfs "$variant" run RUN_SCRIPT="$stitch_script" RUN_LOG_NAME_STEM=3_8_stitch
@@ -169,11 +175,13 @@ stage stitch "$variant" stitch "3_8_stitch.odb 3_8_stitch.scandef 3_place.odb 3_
 [ "$last_stage" = stitch ] && exit 0
 
 # Clock tree, with the clutha reorder and hold cells in its post hook for the clutha variant alone
-cts_inputs="$own/3_place.odb $own/3_place.sdc"
+cts_inputs="$own/3_place.odb $own/3_place.sdc $root/flow/balance_test_clocks.tcl"
 cts_ignored="SHIFT_SDC FUNC_SDC"
 if [ "$variant" = clutha ]; then
   cts_inputs="$cts_inputs $root/tcl/clutha.tcl $root/flow/clutha_after_tree.tcl $CLUTHA_BIN"
   cts_ignored=
+elif [ "$variant" != clutha_noreorder ]; then
+  cts_ignored="$cts_ignored CLUTHA_SETUP"
 fi
 stage cts "$variant" cts "4_cts.odb 4_cts.sdc" "$cts_inputs" "$cts_ignored" \
   orfs "$variant" do-cts

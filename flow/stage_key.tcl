@@ -110,7 +110,11 @@ foreach path $inputs {
     puts stderr "stage_key: missing input $path"
     exit 1
   }
-  lappend material "input [string map [list $root <root>] $path] [sha256_file $path]"
+  set name [file normalize $path]
+  if {$work_home ne ""} {
+    set name [string map [list $work_home <work>] $name]
+  }
+  lappend material "input [string map [list $root <root>] $name] [sha256_file $path]"
 }
 
 # Add the tool versions

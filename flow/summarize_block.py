@@ -24,7 +24,7 @@ FIGURES = [
     ("drc_violations", "DRC violations"),
     ("clock_skew_ns", "clock skew (ns)"),
 ]
-JUDGE_CHECKS = ["trace", "judge", "flush", "equiv", "undriven", "scan_wirelength"]
+JUDGE_CHECKS = ["trace", "judge", "flush", "equiv", "undriven", "scan_wirelength", "kept", "exempt"]
 HOLD_KINDS = ["repair_link", "repair_other", "clutha_link", "clutha_other"]
 HOLD_LINE = re.compile(r"link_hold_cells (\w+)\s+(\d+) cells\s+([0-9.]+) um2$")
 JUDGE_VERDICT = re.compile(r"judge_block: (\w+) (passed|FAILED)\b")
@@ -69,10 +69,13 @@ def slack_text(report):
 def judge_line(block, variant, name):
     log = root / block / "judge" / variant / f"{name}.log"
     if not log.is_file():
-        return "not run"
+        # The stock stitcher writes no SCANDEF that the engine reads, so the judge does not trace its chains
+        if name == "trace" and (variant == "stock" or RERUN.match(variant)):
+            return "not run (no SCANDEF)"
+        return lacking(log, "no log")
     lines = log.read_text(errors="replace").splitlines()
     verdicts = [line for line in lines if re.search(r"\b(PASS|FAIL)\b", line) or "every chain" in line]
-    return verdicts[-1].strip() if verdicts else "no verdict"
+    return verdicts[-1].strip() if verdicts else lacking(log, "no verdict")
 
 
 def lacking(source, what):
