@@ -133,3 +133,51 @@ checks, structure, crossings, corners, parasitics, clocks, electrical, SDC,
 constrained and exceptions, with cell area 798,686 um2 (+0.034%), and leaves
 slack open at the slow corner. The stitch without the reorder was signed off
 for timing and placement.
+
+## What moves the slow corner's worst path
+
+The slow-corner worst path of every netlist was timed again in OpenROAD as
+sign-off times it (slow Liberty, `func.sdc`, propagated clocks, sign-off's
+slow SPEF), which reproduced sign-off's slacks to 0.1 ps. The databases were
+the frozen baseline and its reruns (246b975) and the clutha and
+`clutha_noreorder` variants of the three attempts (c1, c2, c3; "n" is the
+stitch without the reorder). The -1.112 ns path of c3 starts at
+`u_request_fifo.storage[0][0]` on the transmit clock and crosses into the core
+clock under the flow SDC's `set_max_delay 15 -ignore_clock_latency`, so clock
+latency plays no part in it. The baseline's own worst path, from
+`u_ingress_fifo.read_bin[0]`, shares its last 13 stages.
+
+| | stock | r1 | r2 | c1 | c1n | c2 | c3 | c3n |
+|---|---|---|---|---|---|---|---|---|
+| slack (ns) | -0.621 | -0.770 | -0.571 | -0.676 | -1.099 | -1.025 | -1.112 | -0.842 |
+| `read_bin` path slack (ns) | -0.716 | -0.905 | -0.827 | -0.402 | -0.464 | -0.672 | -0.843 | -0.709 |
+| 10 buffer stages (ns) | 4.876 | 4.824 | 4.867 | 4.822 | 4.824 | 4.822 | 4.773 | 4.749 |
+| 24 gate stages (ns) | 11.912 | 12.109 | 11.861 | 12.007 | 12.439 | 12.367 | 12.502 | 12.273 |
+| routed length against HPWL (um) | 5620/5142 | 5613/5139 | 5617/5139 | 5588/5142 | 5599/5142 | 5619/5142 | 5611/5142 | 5604/5142 |
+| slack with the coupling to scan-only nets removed (ns) | | | | -0.470 | -0.628 | -0.937 | -1.098 | -0.785 |
+
+The path's 34 cells, their sizes and places are the same in all eight
+netlists. Its buffers come from the shared placement's repair, the later
+resizes are the same in every variant, and no lockup latch or hold cell lies
+within 30 um of it. On placement estimates the path has +0.57 ns in the
+baseline and +0.56 ns in every clutha netlist at every stage, so no repair
+treats it differently. Every net keeps its HPWL and routes within 1.087 to
+1.093 times it, and global routing has no overflow. What differs is the
+coupling that extraction finds on the path's long nets from weak drivers,
+which follows the wires that the detailed router lays on the next track (for
+example `_07233_` from 0.079 to 0.106 SPEF units beside the output net
+`tx_data[116]` in c2, c3 and c3n).
+
+The scan wires account for part of that coupling. The clutha stitch's legs
+from the scan-in ports run across the core in the path's band, about 1.6k um
+of scan-only wire there against 0.2k um in the baseline. Removing every
+coupling entry to a scan-only net from the SPEF and timing again gains
+0.471 ns in c1n and 0.207 ns in c1, but only 0.087, 0.057 and 0.015 ns in c2,
+c3n and c3. The third attempt, with the least scan coupling, is the worst, and
+would still miss the bar at -1.098 ns without any. The reruns, which carry no
+scan-only coupling on the path, spread by 0.2 ns on it as well. The move is
+therefore the detailed router's placement of functional neighbours beside
+nets that the repair left on `sg13g2_buf_1` and weak gates, not the scan
+wires, and the miss stays listed (known issues 3 and 25). Whether the scan
+legs push functional nets onto the path's tracks was not measured, since it
+would need the block routed again without them.
