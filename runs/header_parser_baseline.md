@@ -1,5 +1,21 @@
 # Header parser: baseline and rerun noise
 
+## Third freeze
+
+The block was unfrozen at 9021c73 for one change to its clock-tree stage. The
+second freeze's baseline failed sign-off's shift-mode port skew of `test_clk`
+(0.764 ns against 0.6 ns) and its output hold at `in_ready` (-0.351 ns),
+because the tree builder had balanced the parse and class branches under
+`clk` with 14 `delaybuf_*_clk` buffers (`sg13g2_buf_16`) in front of the
+parse-clock mux's functional input and none in front of its test input. The
+post-tree hook now copies those buffers, in order and in place, in front of
+the test input (`flow/balance_test_clocks.tcl`). On the second freeze's
+placement, in OpenROAD with placement parasitics at the slow corner alone,
+the parse registers' latency in shift mode went from 1.464 to 1.815 ns to
+2.787 to 3.277 ns, the same as their latency from `clk` (2.786 to
+3.277 ns). The class registers keep 3.98 to 4.63 ns in both modes. The shared
+placement, the synthesis and the stitches are not touched.
+
 ## Second freeze
 
 The block was frozen again after the electrical repair on the final global
