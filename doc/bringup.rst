@@ -324,6 +324,17 @@ within ``CLOCK_INVERTER_SPAN`` um, 60 by default) an inverter of its own at
 the cluster's centre, and replaces the stage's own ``repair_clock_inverters``,
 which would clone them again one per register.
 
+The tree builder balances a functional clock's branches behind its test-clock
+muxes with strings of ``delaybuf_*`` buffers on the functional side, and the
+test clock's own tree gets none. In shift mode the registers behind such a mux
+would then see the test clock early, which fails sign-off's port skew and hold
+at the ports that those registers drive. The post-tree hook therefore gives
+the test input of every mux whose functional input carries delay buffers a copy
+of them, the same cells in the same order, placed on the originals and then
+legalised (``flow/balance_test_clocks.tcl``). It prints each mux and the count
+of buffers that it copied, and changes nothing on a block whose muxes have no
+delay buffers in front of them.
+
 The global-route stage repairs slew and load once, on its first routes, and
 its timing repair and incremental routes can then leave long nets over their
 limits. Set ``POST_GLOBAL_ROUTE_TCL`` to ``flow/post_grt.tcl`` to repair them

@@ -217,7 +217,11 @@ The gate takes its clock from the class clock mux, which selects ``clk`` in func
 ``test_clk`` in test mode, and the gate's output is the class clock. The class registers therefore sit
 behind the same mux, gate and tree in both modes, and the tree builder balances the two domains from
 ``clk`` as one tree. With the mux after the gate, the test clock had reached the class registers 1.24 ns
-early in shift mode (run record "Header parser period search"). The gate passes every second pulse, so
+early in shift mode (run record "Header parser period search"). The tree builder balances the parse
+branch against the class branch with 14 delay buffers between ``clk`` and the parse clock mux, and the
+post-tree hook copies them in front of the mux's ``test_clk`` input, so that the test clock reaches the
+parse registers as late as ``clk`` does (run record "Header parser: baseline and rerun noise", third
+freeze). The gate passes every second pulse, so
 the divided clock rises with every second rising
 edge of ``clk`` and falls half a parse period later, at a duty cycle of 25%. Its period is two parse
 periods, and a class register that captures on the falling edge does so half a parse period after the
