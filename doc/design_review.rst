@@ -255,8 +255,11 @@ Rows 2 and 5 stand open in the known issues.
      - Find why the links view and sign-off disagree on these links, and until
        then give each link class its own measured margin, or run the hold-cell
        step again after routing on extracted parasitics.
-     - open; the release run's comparison and shift sign-off show whether any
-       such link fails
+     - open; the links view took the port budgets' reference register before
+       it loaded any wires, and now reads the SDC after them as sign-off does
+       (``test_port_reference``), so on the routed block it equals sign-off on
+       every link. The step from estimated to routed wires on long links is
+       left, and shift sign-off shows whether any such link fails
    * - 3
      - Into a lockup latch at a same-edge crossing, hold is an ordinary
        zero-cycle check, not half a period. With the falling-edge inverter

@@ -1380,6 +1380,16 @@ proc clutha::load_corner {request tree_built propagated} {
     read_liberty $lib
   }
   read_db [dict get $request odb]
+
+  # Load derates and parasitics before the SDC, as sign-off does. An SDC that counts port budgets from the mean clock
+  # arrival picks its reference register while it is read, and without wires it can pick one far from the mean, which
+  # shifts the slack of every link from or to a port
+  set_timing_derate -early $early_derate
+  set_timing_derate -late $late_derate
+  source [dict get $request rc_script]
+  load_parasitics $request
+
+  # Read the SDC
   set ::clock_tree_built $tree_built
   read_sdc [dict get $request sdc]
   if {$propagated} {
@@ -1388,13 +1398,19 @@ proc clutha::load_corner {request tree_built propagated} {
   set_timing_derate -early $early_derate
   set_timing_derate -late $late_derate
   sta::set_crpr_enabled 1
-  source [dict get $request rc_script]
+
+  # Load the parasitics again, because an estimate made before the SDC leaves out the port loads that the SDC sets.
+  # Sign-off reads its SPEF a second time after the SDC too
+  load_parasitics $request
+  sta::find_timing
+}
+
+proc clutha::load_parasitics {request} {
   if {[dict get $request spef] ne ""} {
     read_spef [dict get $request spef]
   } else {
     estimate_parasitics -placement
   }
-  sta::find_timing
 }
 
 proc clutha::slack_corner {request} {

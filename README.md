@@ -249,10 +249,17 @@ gives its reason.
    the flop and latch links of the run at 22f8daa (58.4 ps, so 0.06 ns). The
    release run, which did not set it, had one flop link 73.3 ps optimistic, and
    one link signed off below 0.06 ns, none below zero. Links from scan-in
-   ports, into scan-out ports and out of lockup latches have errors of up to
-   434, 254 and 230 ps with the cause not shown; sign-off's shift timing covers
-   them. The margin was left at 0.06 ns, because the setup is an input of the
-   flow's stages.
+   ports, into scan-out ports and out of lockup latches had errors of up to
+   434, 254 and 230 ps. Part of it came from the links view, which took the
+   port budgets' reference register before it loaded any wires (0.53 ns at the
+   header parser's slow corner) and now reads the SDC after them, as sign-off
+   does. Timed on the routed block with sign-off's SPEF, the view then equals
+   sign-off on every link of all three blocks. What is left is the placement
+   estimate of long wires, up to 0.51 ns optimistic on port legs and links out
+   of lockup latches, and the cells that the flow's repair adds after the view
+   (run record "Link slack against sign-off on one database"). Sign-off's shift
+   timing covers them. The margin was left at 0.06 ns, because the setup is an
+   input of the flow's stages.
 5. **Two cases of the review of functional criticality and the hold margin
    and one of the review of divided clocks stay open** (design review): links
    from scan-in ports, into scan-out ports and out of lockup latches are not
