@@ -852,7 +852,11 @@ holdfix alike. A setup without it is rejected, because a margin of 0 ns would
 leave nothing for the step to extracted parasitics (see Setup file).
 
 Every chain link is considered, including those from the scan-in port, into
-and out of lockup latches, and into the scan-out port. A link with
+and out of lockup latches, and into the scan-out port. With ``port_links
+after_route`` in the setup, the links from scan-in ports and into scan-out
+ports are left to the flow's step after routing, since the view times their
+long legs on estimated wires and was up to 0.51 ns optimistic there (run
+record "Link slack against sign-off on one database"). A link with
 ``min(hold_fast, hold_slow) < margin`` gets a string of hold cells, chosen from
 ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and
 ``sg13g2_buf_1``, at most four cells long. A string closes the link when, at
@@ -1264,6 +1268,8 @@ um2 and ns.
      - as for the stitch
    * - ``hold_margin``, ``setup_margin``
      - the margins used, in ns
+   * - ``port_links``
+     - ``plan`` or ``after_route``, as the setup gives it
    * - ``links``, ``links_below_margin``
      - chain links timed, and those with ``min(hold_fast, hold_slow)`` below
        the margin
@@ -1459,10 +1465,15 @@ any status but 0, and says whether the input was rejected (status 2).
 
 The Tcl layer saves the database into ``FILE.work`` and runs one ``openroad``
 process per corner, in parallel and with one thread each. Each process reads
-only its own corner's Liberty files, the saved database and the SDC, sets
-propagated clocks, a 0.95 early and 1.05 late derate and common-path pessimism
-removal, then sources the RC script and reads the SPEF or estimates the
-parasitics. The corners never share a process, because with both corners loaded
+only its own corner's Liberty files and the saved database, sets a 0.95 early
+and 1.05 late derate, sources the RC script and reads the SPEF or estimates the
+parasitics. Only then does it read the SDC, and it sets propagated clocks, the
+derates again and common-path pessimism removal, and loads the parasitics once
+more, in the order that sign-off uses. An SDC that counts port budgets from the
+mean clock arrival picks its reference register while it is read, and without
+wires it can pick one that the test clock reaches hundreds of picoseconds away
+from the mean, which would move the slack of every link from or to a port by as
+much. The corners never share a process, because with both corners loaded
 the fast view would get slow delays. ``FILE.work`` is removed when
 every corner succeeds, and kept with each corner's log otherwise. The
 processes run the ``openroad`` named by ``OPENROAD_EXE``, or the one on
@@ -1560,6 +1571,11 @@ slack count as critical launchers at each corner, and it has an effect only
 when you give a functional SDC. ``setup_margin`` is optional too and defaults to
 0.10 ns. It is the shift setup slack that a string of hold cells must leave at
 each corner (see Hold cells), so a setup written without it works unchanged.
+``port_links after_route`` makes the hold-cell planner leave every link from a
+scan-in port and into a scan-out port, each listed with the reason
+``port_link_after_route``. Use it when your flow times the chain links again
+after routing, because the links view times those legs on estimated wires
+(see Hold cells).
 
 The hold margin covers only the step from the links view, which OpenSTA times
 with placement parasitics, to the routed and extracted block that sign-off
@@ -1576,10 +1592,69 @@ the errors have a long tail. On the packet buffer's run at 22f8daa the 5,919
 such links had a mean error of +1.9 ps, a standard deviation of 4.6 ps and a
 largest error of 58.4 ps, so the margin is 0.06 ns. Links from scan-in ports,
 into scan-out ports and out of lockup latches are not covered by it: their
-errors reached 445, 255 and 197 ps there, all on links with ample slack, and
-their cause has not been shown. Sign-off's shift timing covers them. The
-``hold_margin`` record is required, and the engine rejects a setup without it
-rather than assume 0 ns.
+errors reached 445, 255 and 197 ps there, all on links with ample slack.
+Timed on the routed block with sign-off's SPEF, the links view equals sign-off
+on every link. What is left is the step from estimated to routed wires, which
+grows with a link's length, and these classes hold most of the long links (a
+port leg runs to the die's edge, and a link out of a latch runs to the next
+segment's first flop). The run record "Link slack against sign-off on one
+database" gives the figures. Sign-off's shift timing covers them.
+
+The runs that set the margin and the runs that checked it are these. Each
+figure is the step from estimated to extracted wires alone, the view timed on
+the same routed database once with the placement estimate and once with
+sign-off's SPEF, as the worst optimistic error in ps at the fast and the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - role
+     - flop to flop
+     - into a lockup latch
+     - from a scan-in port
+     - into a scan-out port
+     - out of a lockup latch
+   * - packet buffer, 22f8daa
+     - set the margin (0.06 ns)
+     - 58.4 at the fast corner
+     - within it
+     - 445
+     - 255
+     - 197
+   * - packet buffer, 93a047a
+     - checked it
+     - 103, 137
+     - 15, 6
+     - 378, 368
+     - 276, 338
+     - 212, 191
+   * - packet buffer, second revision, 6ee506c
+     - checked it
+     - 82, 106
+     - 2, 9
+     - 364, 301
+     - 284, 384
+     - 236, 268
+   * - header parser, c6edaee
+     - checked it
+     - 58, 72
+     - 16, 25
+     - 480, 410
+     - 395, 513
+     - 465, 453
+
+On the runs that checked it, the margin covers every link into a lockup latch
+and most flop-to-flop links, whose mean error stays within 5 ps. A few long
+flop links exceed it by up to 77 ps, and the port and latch-output classes by
+up to 0.45 ns, so no margin can be taken for those three classes from the view.
+Give the setup ``port_links after_route`` and run the flow's shift hold step
+after routing, which times every link on extracted wires. Links out of lockup
+latches get no cell from the planner in any case (reason ``latch_timing``).
+The header parser's setup takes the packet buffer's 0.06 ns; its earlier
+0.10 ns was a first value that no run had set. The ``hold_margin`` record is
+required, and the engine rejects a setup without it rather than assume 0 ns.
 
 Measurement
 -----------

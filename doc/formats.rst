@@ -149,10 +149,16 @@ domain, no flop count and no instance outside the test-control register.
      - N
      - scan elements that count as critical launchers at each corner of a slack
        view; an integer of at least 0, 32 when the record is absent
+   * - ``port_links``
+     - ``plan`` or ``after_route``
+     - whether the hold-cell planner closes links from scan-in ports and into
+       scan-out ports (``plan``, when the record is absent) or leaves them to
+       the flow's shift hold step after routing (``after_route``)
 
-Every record except ``critical_launchers`` and ``setup_margin`` is required,
-``register`` and ``shift_value`` at least once and every other record exactly
-once. ``critical_launchers`` and ``setup_margin`` may each be given once. Each
+Every record except ``critical_launchers``, ``setup_margin`` and
+``port_links`` is required, ``register`` and ``shift_value`` at least once and
+every other record exactly once. ``critical_launchers``, ``setup_margin`` and
+``port_links`` may each be given once. Each
 pattern must match at least one object, and a ``shift_value`` or
 ``scan_enable`` pattern only register members.
 The numbers of scan-in and scan-out ports must equal ``chains``.
@@ -163,7 +169,11 @@ Timing view
 The first line is ``clutha-timing 1``. Written by ``clutha::export_timing``
 from one separate ``openroad`` process for each corner, which loads that corner
 alone and the shift-mode SDC, with propagated clocks, the sign-off derates and
-common-path pessimism removal. The file holds both corners.
+common-path pessimism removal. The file holds both corners. Each process loads
+the derates and parasitics before it reads the SDC, as sign-off does, and loads
+the parasitics again after it. A port budget that the SDC counts from the mean
+clock arrival (``at_mean_arrival``) then takes the same reference register as
+sign-off on the same database.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ while {[gets $channel line] >= 0} {
     scan_in { set setup_scan_in [lindex $fields 1] }
     register { lappend setup_registers [lindex $fields 1] }
     scan_enable { set setup_enable [lrange $fields 1 2] }
-    chains - test_clock - shift_value - hold_margin - setup_margin - critical_launchers {}
+    chains - test_clock - shift_value - hold_margin - setup_margin - critical_launchers - port_links {}
     default { fail "$setup_file:$number: unknown record [lindex $fields 0]" }
   }
 }

@@ -120,6 +120,7 @@ int command_holdfix(const Options& options) {
     int to = link.to_inst == "PIN" ? -1 : design.find_instance(link.to_inst);
     int from = link.from_inst == "PIN" ? -1 : design.find_instance(link.from_inst);
     slack.receiver_dont_touch = to >= 0 && design.instances[to].dont_touch;
+    slack.port_link = link.from_inst == "PIN" || link.to_inst == "PIN";
 
     // A latch at a crossing between flops of one edge closes on the launcher's own edge, so the link into it is an
     // ordinary zero-cycle hold check. Every other latch link has half a period by construction.
@@ -224,6 +225,7 @@ int command_holdfix(const Options& options) {
   HoldOptions hold_options;
   hold_options.hold_margin = setup.hold_margin;
   hold_options.setup_margin = setup.setup_margin;
+  hold_options.leave_port_links = setup.port_links_after_route;
   hold_options.stage = stage;
   HoldPlan plan = plan_hold_cells(slacks, cells, hold_options);
 
@@ -319,6 +321,7 @@ int command_holdfix(const Options& options) {
   overview.add({"fingerprint", design.fingerprint});
   overview.add({"hold margin (ns)", format_fixed(setup.hold_margin, 3)});
   overview.add({"setup margin (ns)", format_fixed(setup.setup_margin, 3)});
+  overview.add({"port links", setup.port_links_after_route ? "left to the step after routing" : "planned"});
   overview.add({"chain links timed", std::to_string(links.size())});
   overview.add({"links below the margin", std::to_string(below)});
   overview.add({"links fixed", std::to_string(fixed)});
@@ -347,6 +350,7 @@ int command_holdfix(const Options& options) {
       .add("fingerprint", design.fingerprint)
       .add("hold_margin", setup.hold_margin, 4)
       .add("setup_margin", setup.setup_margin, 4)
+      .add("port_links", setup.port_links_after_route ? "after_route" : "plan")
       .add("links", links.size())
       .add("links_below_margin", below)
       .add("links_fixed", fixed)

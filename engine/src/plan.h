@@ -220,6 +220,7 @@ struct LinkSlack {
   double setup_slow = 0;
   bool receiver_dont_touch = false;
   bool latch_link = false;  // gets no cell: out of a lockup latch, or into one from a falling to a rising flop
+  bool port_link = false;   // from a scan-in port or into a scan-out port
 };
 
 struct HoldOptions {
@@ -228,6 +229,7 @@ struct HoldOptions {
   double early_derate = kEarlyDerate;  // on minimum delays at both corners
   double late_derate = kLateDerate;    // on maximum delays at both corners
   int max_cells = kMaxHoldCells;
+  bool leave_port_links = false;  // port links are left to a step after routing
 
   // Delay of cell `cell` driving the input of cell `next`, or the receiving pin of link `link` when next is -1.
   // Without it every cell has its DelayCell figures at every load.

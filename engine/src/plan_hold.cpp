@@ -90,6 +90,10 @@ HoldPlan plan_hold_cells(const std::vector<LinkSlack>& links, const std::vector<
       plan.left.push_back({i, "latch_timing"});
       continue;
     }
+    if (link.port_link && options.leave_port_links) {
+      plan.left.push_back({i, "port_link_after_route"});
+      continue;
+    }
     if (cells.empty()) throw InputError("hold cells are needed but no delay cell was found in the Liberty files");
 
     // Look up the delays inside a string once, since they do not depend on the link

@@ -11,7 +11,7 @@ Setup read_setup(const std::string& path) {
   RecordFile file = read_record_file(path, "clutha-setup", 1);
   Setup setup;
   setup.path = path;
-  int chains_line = 0, hold_line = 0, setup_line = 0, critical_line = 0, last_line = 1;
+  int chains_line = 0, hold_line = 0, setup_line = 0, critical_line = 0, port_line = 0, last_line = 1;
   for (const auto& [line, f] : file.records) {
     last_line = line;
     const std::string& key = f[0];
@@ -62,6 +62,13 @@ Setup read_setup(const std::string& path) {
       if (!parse_double(f[1], setup.setup_margin) || setup.setup_margin < 0)
         fail_at(path, line, "bad setup margin '" + f[1] + "'");
       setup_line = line;
+    } else if (key == "port_links") {
+      count(2);
+      once(port_line);
+      if (f[1] == "plan") setup.port_links_after_route = false;
+      else if (f[1] == "after_route") setup.port_links_after_route = true;
+      else fail_at(path, line, "port_links must be plan or after_route, found '" + f[1] + "'");
+      port_line = line;
     } else if (key == "critical_launchers") {
       count(2);
       once(critical_line);

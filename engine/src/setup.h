@@ -31,6 +31,7 @@ struct Setup {
   double hold_margin = 0;
   double setup_margin = kDefaultSetupMargin;  // shift setup slack that hold cells must leave, in ns
   int critical_launchers = 32;  // per corner
+  bool port_links_after_route = false;  // leave links from and to scan ports to a step after routing
 
   // Resolved against a design
   std::vector<int> scan_in_ports, scan_out_ports;  // natural order

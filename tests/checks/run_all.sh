@@ -77,6 +77,9 @@ check setup_same pass 'SETUP SAME' bash tests/checks/same_setup.sh
 check setup_changed fail 'changed.setup differs from' bash tests/checks/same_setup.sh "$first_setup" "$work/changed.setup"
 check setup_missing error 'missing .*no_such.setup' bash tests/checks/same_setup.sh "$first_setup" "$work/no_such.setup"
 
+echo "=== setup reader on port_links records"
+check setup_port_links pass 'SETUP PORT LINKS PASS' python3 tests/checks/test_setup_port_links.py "$work/setup_port_links"
+
 echo "=== wire RC fit on synthetic tables"
 check correlate_rc pass 'CORRELATE_RC PASS' python3 tests/checks/test_correlate_rc.py "$work/correlate_rc"
 

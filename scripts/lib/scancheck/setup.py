@@ -28,6 +28,7 @@ class Setup:
         self.hold_margin = None
         self.setup_margin = None
         self.critical_launchers = None
+        self.port_links = None
 
     def scan_ports(self, ports):
         """Scan-in and scan-out port lists in natural order, checked against the chain count."""
@@ -60,7 +61,7 @@ def read(path):
         raise CheckError(f'{path}:1: expected "clutha-setup 1"')
     sizes = {'chains': 2, 'scan_in': 2, 'scan_out': 2, 'test_clock': 2, 'register': 2,
              'shift_value': 3, 'scan_enable': 3, 'hold_margin': 2, 'setup_margin': 2,
-             'critical_launchers': 2}
+             'critical_launchers': 2, 'port_links': 2}
     for number, fields in records[1:]:
         key = fields[0]
         if key not in sizes:
@@ -68,7 +69,7 @@ def read(path):
         if len(fields) != sizes[key]:
             raise CheckError(f'{path}:{number}: "{key}" needs {sizes[key] - 1} fields')
         once = key in ('chains', 'scan_in', 'scan_out', 'test_clock', 'scan_enable', 'hold_margin',
-                       'setup_margin', 'critical_launchers')
+                       'setup_margin', 'critical_launchers', 'port_links')
         if once and getattr(setup, key) is not None:
             raise CheckError(f'{path}:{number}: second "{key}" record')
         if key == 'chains':
@@ -92,6 +93,10 @@ def read(path):
                 raise CheckError(f'{path}:{number}: bad hold margin') from None
         elif key in ('setup_margin', 'critical_launchers'):
             setattr(setup, key, fields[1])
+        elif key == 'port_links':
+            if fields[1] not in ('plan', 'after_route'):
+                raise CheckError(f'{path}:{number}: port_links must be plan or after_route')
+            setup.port_links = fields[1]
     for key in ('chains', 'scan_in', 'scan_out', 'test_clock', 'scan_enable'):
         if getattr(setup, key) is None:
             raise CheckError(f'{path}: missing "{key}" record')
