@@ -5,9 +5,14 @@
 # on the header parser at 28 ns the stage's own last estimate showed 24 slews and 8 loads over their limits, the same
 # pins that sign-off's extraction failed (run record "Header parser: electrical repair after global route"). This hook
 # repairs them on the routes that the detailed router will follow, with the flow's margins, routes the changed nets
-# again and repeats while the estimate still finds violators, at most ELECTRICAL_REPAIR_PASSES times (3 by default).
+# again and repeats while the estimate still finds violators, at most ELECTRICAL_REPAIR_PASSES times (6 by default).
 # A pass that leaves violators once the passes are spent is reported and does not stop the flow, since sign-off's
 # electrical check then fails on them.
+#
+# Each pass's incremental route can itself detour a net that was clean. On the header parser's first rerun the third
+# pass moved one sink by 6 um, the reroute took its 350 um net over 1,300 um, and the path through it lost 3.1 ns that
+# nothing repaired (run record "Header parser: baseline and rerun noise", third freeze). Setup is therefore checked
+# once more at the end, and repaired with the stage's margins where the reroutes took it below zero.
 
 proc post_grt_violators {} {
   set slews [sta::max_slew_violation_count]
@@ -15,7 +20,27 @@ proc post_grt_violators {} {
   return [list $slews $caps]
 }
 
-set passes 3
+proc post_grt_reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# Repair slew and load until the estimate is clean or the passes are spent
+proc post_grt_electrical {passes margins label} {
+  lassign [post_grt_violators] slews caps
+  puts "post_grt: $label, $slews slew and $caps capacitance violators at the final global routes"
+  for {set pass 1} {$pass <= $passes && $slews + $caps > 0} {incr pass} {
+    repair_design {*}$margins
+    post_grt_reroute
+    lassign [post_grt_violators] slews caps
+    puts "post_grt: after pass $pass, $slews slew and $caps capacitance violators"
+  }
+  return [expr {$slews + $caps}]
+}
+
+set passes 6
 if {[info exists ::env(ELECTRICAL_REPAIR_PASSES)] && $::env(ELECTRICAL_REPAIR_PASSES) ne ""} {
   set passes $::env(ELECTRICAL_REPAIR_PASSES)
 }
@@ -28,18 +53,19 @@ if {[info exists ::env(CAP_MARGIN)] && $::env(CAP_MARGIN) ne ""} {
 }
 
 estimate_parasitics -global_routing
-lassign [post_grt_violators] slews caps
-puts "post_grt: before repair, $slews slew and $caps capacitance violators at the final global routes"
-for {set pass 1} {$pass <= $passes && $slews + $caps > 0} {incr pass} {
-  repair_design {*}$margins
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  lassign [post_grt_violators] slews caps
-  puts "post_grt: after pass $pass, $slews slew and $caps capacitance violators"
+set left [post_grt_electrical $passes $margins "before repair"]
+
+# Repair setup that the reroutes cost, then slew and load again
+set worst [sta::worst_slack -max]
+puts "post_grt: worst setup slack [format %.3f $worst] ns at the final global routes"
+if {$worst < 0} {
+  repair_timing_helper -setup
+  post_grt_reroute
+  puts "post_grt: worst setup slack [format %.3f [sta::worst_slack -max]] ns after the setup repair"
+  set left [post_grt_electrical $passes $margins "after the setup repair"]
 }
-if {$slews + $caps > 0} {
+if {$left > 0} {
+  lassign [post_grt_violators] slews caps
   utl::warn FLW 970 "post_grt: $slews slew and $caps capacitance violators are left after $passes passes"
   report_check_types -max_slew -max_capacitance -violators
 }

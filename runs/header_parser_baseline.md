@@ -16,6 +16,23 @@ the parse registers' latency in shift mode went from 1.464 to 1.815 ns to
 3.277 ns). The class registers keep 3.98 to 4.63 ns in both modes. The shared
 placement, the synthesis and the stitches are not touched.
 
+A second change, to the hook after global route, came from tracing the second
+freeze's rerun spread (1.354 ns at the slow corner). The first rerun's worst
+path lost 3.1 ns through one net, `_28441_` from `_39985_`, which the third and
+last electrical pass of `flow/post_grt.tcl` had detoured. That pass buffered
+two other violators, detailed placement moved the net's sink `_39997_` by
+6.24 um, and the incremental route took the 351 um net over 1,771 um (1,315 um
+after detailed routing, 311.5 fF and 4.0 ns of slew at sign-off). The hook's
+passes were spent, so nothing repaired it, and the path stood at -1.564 ns in
+the stage's own estimate. A replay of the stage from the rerun's clock-tree
+database matched the original figure for figure. With six passes the fourth
+mended the net and the fifth ended clean, but the estimate still ended at
+-0.226 ns. The hook now allows six passes and, where the reroutes leave setup
+below zero, repairs setup with the stage's margins and then slew and load
+again. The trio built at da3387a was stopped in global routing for this
+change, and the new trio reuses its placement and clock-tree stages, whose
+keys are unchanged.
+
 ## Second freeze
 
 The block was frozen again after the electrical repair on the final global
