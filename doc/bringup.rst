@@ -424,7 +424,7 @@ test-control register. A pattern that selects nothing stops the flow
      - scan substitution skips dont-touch flops. The flags are then cleared,
        because the resizer and the clock-tree builder refuse to buffer a net
        with a dont-touch load
-   * - ``stitch_clutha.tcl``, ``clutha_after_tree.tcl``
+   * - ``stitch_clutha.tcl``, ``clutha_after_tree.tcl``, ``shift_hold.tcl``
      - set on every pattern but the register's, then cleared
      - the stitch, reorder and holdfix leave the synchronisers alone. The
        register stays unmarked, because the scan-enable pins must join its
@@ -481,9 +481,22 @@ one before it wrote, in ``results/ihp-sg13g2/BLOCK/clutha``.
        ``FAST_LIB_FILES``, ``SLOW_LIB_FILES``
      - ``clutha_reorder/`` and ``clutha_holdfix/`` with their reports,
        ``4_cts.scandef`` (the reorder's SCANDEF) and ``4_cts.odb``
-   * - routing, fill, finish
-     - stock, with ``PRE_FINAL_REPORT_TCL``
+   * - routing, fill
+     - stock
      - ``4_cts.odb``
+     - ``5_route.odb``
+   * - shift hold
+     - ``make run RUN_SCRIPT=flow/shift_hold.tcl``, with
+       ``SHIFT_HOLD_SCANDEF`` set by the driver
+     - ``5_route.odb``, ``4_cts.scandef``, ``CLUTHA_SETUP``, ``SHIFT_SDC``,
+       ``FAST_LIB_FILES``, ``TYP_LIB_FILES``, ``SLOW_LIB_FILES``
+     - ``shift_hold/`` with ``shift_hold.rpt``, and ``5_4_shift_hold.odb``,
+       a byte copy of ``5_route.odb`` when no link needs a cell
+   * - finish
+     - ``do-6_report`` and ``do-gds``, with ``PRE_FINAL_REPORT_TCL``. The
+       driver copies ``5_4_shift_hold.odb`` to ``6_1_fill.odb``, which is
+       what the stock finish does with ``5_route.odb`` when ``USE_FILL`` is 0
+     - ``5_4_shift_hold.odb``
      - ``6_final.odb``
    * - trace
      - a fresh ``openroad`` process on the final database
@@ -513,7 +526,12 @@ clutha variant, sources ``flow/clutha_after_tree.tcl``, which runs:
      -scandef $::env(RESULTS_DIR)/clutha_reorder/scan.def \
      -sdc $::env(SHIFT_SDC) -out $::env(RESULTS_DIR)/clutha_holdfix
 
-The hook then runs the stock timing repair with the tree built. To trace the
+The hook then runs the stock timing repair with the tree built. After
+routing, the shift hold stage times every chain link on extracted parasitics
+at the slow, typical and fast corners, inserts hold cells on the links below
+0.02 ns as an ECO on the routed database, and traces the chains again (user
+guide, "Hold repair after routing"). Its stage key covers the routing stage's
+settings as well as ``SHIFT_SDC`` and ``CLUTHA_SETUP``. To trace the
 final database yourself, load the Liberty files and the database in a fresh
 ``openroad`` and run:
 
@@ -537,11 +555,15 @@ final database yourself, load the Liberty files and the database in a fresh
    * - ``CLUTHA_BIN``
      - the engine (default: ``clutha`` on ``PATH``). ``run_block.sh`` points it
        at ``build/engine/clutha``
-   * - ``FAST_LIB_FILES``, ``SLOW_LIB_FILES``
-     - Liberty files of the two corners, from the platform configuration. Add
-       the SRAMs' corner files with ``ADDITIONAL_FAST_LIBS`` and
-       ``ADDITIONAL_SLOW_LIBS``, or the corner processes load no Liberty for
-       the SRAMs
+   * - ``FAST_LIB_FILES``, ``SLOW_LIB_FILES``, ``TYP_LIB_FILES``
+     - Liberty files of the corners, from the platform configuration. Add
+       the SRAMs' corner files with ``ADDITIONAL_FAST_LIBS``,
+       ``ADDITIONAL_SLOW_LIBS`` and ``ADDITIONAL_TYP_LIBS``, or the corner
+       processes load no Liberty for the SRAMs. The shift hold stage alone
+       reads the typical files
+   * - ``SHIFT_HOLD_ROUNDS``
+     - the most ECO rounds of the shift hold stage (3 by default). Set it in
+       the block's ``.mk`` file, so that it enters the stage key
    * - ``OPENROAD_EXE``, ``LAYER_PARASITICS_FILE``, ``SET_RC_TCL``
      - the ``openroad`` of the corner processes and the wire RC script, when
        the defaults do not suit (the flow's ``LAYER_PARASITICS_FILE`` comes
@@ -704,6 +726,26 @@ Tcl layer and flow
        a flop that should be dont-touch is not
      - fix the cause in the RTL, or add the flop to ``DONT_TOUCH_PATTERNS``
        so that it is not substituted
+   * - ``FLW 980 shift_hold: cannot read ...``
+     - the extraction rules, the shift SDC or the technology LEF is missing
+     - check ``PDK_ROOT``, ``SHIFT_SDC`` and ``TECH_LEF``
+   * - ``FLW 981 shift_hold: extraction of ... failed``, ``FLW 982
+       shift_hold: extraction of ... found no routed net``
+     - the extraction process stopped, or the database has no wires
+     - read ``round_N/extract.log`` in ``shift_hold/``
+   * - ``FLW 983 shift_hold: ... of ... links were timed``
+     - a corner process timed fewer links than the SCANDEF holds
+     - read the corner logs in ``shift_hold/round_N``, and check the shift
+       SDC's exceptions as for ``no timed ... path for link``
+   * - ``FLW 984 shift_hold: the chains of ... do not trace``
+     - the routed database does not match the SCANDEF, before the first round
+       or after the last
+     - read ``shift_hold/trace_before.log`` or ``trace_after.log`` and the
+       trace report beside it
+   * - ``shift_hold: ... links left below the margin``
+     - a link keeps less than 0.02 ns of hold slack, with its reason
+     - see the hold-cell reasons in the user guide. A link marked ``fails
+       sign-off`` fails sign-off's shift timing too
 
 Engine
 ~~~~~~

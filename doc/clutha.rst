@@ -64,7 +64,8 @@ The stitch, reorder and holdfix steps each end with ``clutha::apply_changes``
 in the flow's session. The timing and links views are exported in separate
 ``openroad`` processes, one per corner, that load the shift-mode SDC, because
 the flow's session keeps its functional constraints. The flow then goes on with its stock
-timing repair, routing and fill.
+timing repair, routing and fill, and repairs shift-mode hold once more on the
+routed chain links (see Hold repair after routing).
 
 Scan flops are substituted in the floorplan step, before the power grid. The
 substitution skips dont-touch flops and the flops of the test-control register,
@@ -82,6 +83,103 @@ to the scan data pins by the test clock's period with
 ``set_false_path -hold``. The test clock still times every link. The
 equivalence of the final netlist with the pre-stitch one, with scan enable
 held at 0, shows that scan data pins reach no functional state.
+
+Hold repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The holdfix step plans its cells on placement parasitics, before the block is
+routed. A late change to the routed block, or an error in that prediction, can
+therefore still leave a chain link short of shift-mode hold. The flow repairs
+the chain links once more in a stage between routing and the final stage
+(``flow/shift_hold.tcl``). It runs for the clutha variants, with the variant's
+SCANDEF: the reorder's, or the stitch's where no reorder ran.
+
+The stage first traces the chains against the SCANDEF. It then times every
+chain link at the slow, typical and fast corners as sign-off does. The routed
+database is extracted once with the kit's nominal rules and the cut
+resistances of the technology LEF, the capacitance is scaled by 1.12 for the
+slow corner and by 0.88 for the fast one, and each corner is timed in an
+``openroad`` process of its own with the shift SDC and its 5% derates. The SPEF
+is read both before and after the SDC, because the SDC takes its port budgets
+from the mean clock arrival while it is read. On the reduced packet buffer the
+hold slack of each of the 871 links equals sign-off's at its receiving pin to
+within 0.05 ps at every corner.
+
+A link whose hold slack at any corner is below 0.02 ns gets a string of hold
+cells, chosen and placed by the holdfix planner (see Hold cells) with this
+margin in place of the setup's ``hold_margin``. The planner knows a fast and a
+slow corner, so it gets the lesser of the fast and typical hold slacks as the
+fast one, and the lesser of the slow and typical setup slacks as the slow one.
+Both are safe, since fast cells are quicker than typical ones and slow cells
+slower. Because the parasitics are sign-off's own, the margin only has to keep
+a string clear of the error of its planned delay and of the few picoseconds by
+which rerouting the link and its neighbours moves its slack, either of which
+would otherwise cost another round. On the reduced packet buffer a round moved
+the hold slack of the links it did not touch by 2.4 ps at most, and the string
+gained 5 ps more than planned.
+
+The cells go in as an ECO on the routed database. The stage removes the fill
+cells, applies the change list and legalises the new cells with every other
+cell locked, removes the wires of the nets that the change list touches, and
+routes them again with the global and detailed routers before it puts the fill
+cells back. It then extracts and times every link again, and repeats while a
+link is below the margin, for at most three rounds (``SHIFT_HOLD_ROUNDS``).
+When anything changed, it traces the chains again. Note that the detailed
+router also reroutes some nets that the ECO did not touch, mostly clock nets.
+Every link is timed after the last round, so those changes are in the figures
+that it prints.
+
+When no link needs a cell, ``5_4_shift_hold.odb`` is a byte copy of
+``5_route.odb``, and the final stage writes the same ``6_final.odb`` as it did
+without the stage. A link left below zero does not stop the flow, since
+sign-off's shift timing fails on it. A chain that does not trace stops the
+stage (``FLW 984``), as do a missing input (``FLW 980``), a failed extraction
+(``FLW 981``, ``FLW 982``) and a link left untimed (``FLW 983``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - line
+     - meaning
+   * - ``shift_hold: start fast worst link hold ... ns (into ...), worst link
+       setup ... ns``
+     - the worst link slacks at one corner before any change, one line for
+       each corner, and again with ``round N`` after each round
+   * - ``shift_hold: start 871 links timed, 1 below the 0.020 ns margin``
+     - the links that need cells
+   * - ``shift_hold: round 1: 1 cells added, 2 nets to route again``
+     - the ECO of one round
+   * - ``shift_hold: round 1: 0 routing violations, 0 antenna violations``
+     - the detailed router's markers and ``check_antennas`` after the ECO
+   * - ``shift_hold: no chain link needs a cell; 5_4_shift_hold.odb is
+       5_route.odb unchanged``
+     - nothing was needed, and the database is untouched
+   * - ``shift_hold: no cell added; 5_4_shift_hold.odb is 5_route.odb
+       unchanged``
+     - links are below the margin, but the engine planned no cell for them,
+       its change list could not be applied, or no round was allowed. They are
+       listed with their reasons
+   * - ``shift_hold: 1 cells added in 1 rounds``
+     - what the stage changed in all
+   * - ``shift_hold: 1 links left below the margin:``
+     - followed by one line for each link left: its receiving pin, its least
+       hold slack over the corners, ``fails sign-off`` or ``meets sign-off``,
+       and the reason
+   * - ``shift_hold: every chain of FILE traces and matches the SCANDEF``
+     - the trace before the first round, and after the last when anything
+       changed
+
+The reason for a link left below the margin is one of the holdfix reasons
+(``dont_touch_receiver``, ``latch_timing``, ``deficit_too_large``,
+``no_setup_room``, ``dont_touch_net``), ``not_applied`` when the change list
+of a round could not be applied (the message before it says why, usually that
+the new cells found no room) and was rolled back whole, or ``still below the
+margin after N rounds`` when the cells of the last round did not close it.
+The stage writes ``shift_hold/shift_hold.rpt`` in the variant's results folder,
+with each corner's worst link hold slack before and after and the links left.
+Each round keeps its SPEF files, corner logs and holdfix output in
+``shift_hold/round_N``.
 
 Scan model
 ----------

@@ -9,7 +9,8 @@
 # are stock (the stock stitcher), clutha, clutha_noreorder (the clutha stitch
 # with shift hold left to the flow's own repair), and stock_rN, a rerun of
 # stock whose chains are rotated by N over the scan port pairs to measure
-# rerun noise.
+# rerun noise. The clutha variants repair shift-mode hold on the routed
+# database (shift_hold.tcl) before the final stage.
 # A stage is redone only when the key of what it reads has changed (see
 # stage_key.tcl). Every stage's database stays under build/BLOCK.
 set -euo pipefail
@@ -193,6 +194,34 @@ stage grt "$variant" grt "5_1_grt.odb 5_1_grt.sdc" "$own/4_cts.odb $own/4_cts.sd
 [ "$last_stage" = grt ] && exit 0
 stage route "$variant" route "5_route.odb 5_route.sdc" "$own/5_1_grt.odb $own/5_1_grt.sdc" "" \
   orfs "$variant" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-stage final "$variant" final "6_final.odb 6_final.gds 6_final.v" "$own/5_route.odb $own/5_route.sdc" "" \
-  orfs "$variant" do-finish do-gds
+[ "$last_stage" = route ] && exit 0
+
+# Shift-mode hold repair on the routed database, for the clutha variants
+if [ "$variant" = clutha ] || [ "$variant" = clutha_noreorder ]; then
+  scandef=$own/4_cts.scandef
+  [ "$variant" = clutha_noreorder ] && scandef=$own/3_8_stitch.scandef
+  rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  shift_hold_inputs="$own/5_route.odb $own/5_route.sdc $scandef $root/flow/shift_hold.tcl $root/flow/shift_hold_extract.tcl $root/flow/dont_touch.tcl $root/flow/scan_setup.tcl $root/tcl/clutha.tcl $CLUTHA_BIN $rules /opt/signoff/sdc.tcl"
+  shift_hold() {
+    SHIFT_HOLD_SCANDEF=$scandef orfs "$variant" run RUN_SCRIPT="$root/flow/shift_hold.tcl" RUN_LOG_NAME_STEM=5_4_shift_hold
+  }
+  stage shift_hold "$variant" route,shift_hold "5_4_shift_hold.odb" "$shift_hold_inputs" "" \
+    shift_hold
+  grep '^shift_hold:' "$(logs_of "$variant")/shift_hold.run.log" | sed 's/^/run_block: /' || true
+  [ "$last_stage" = shift_hold ] && exit 0
+
+  # Finish from the repaired database as ORFS finishes an ECO, which stands in for 6_1_fill.odb where there is no
+  # density fill
+  final_from_shift_hold() {
+    grep -q '^export USE_FILL="0"$' "$(variables "$variant")" \
+      || { echo "run_block: the shift hold stage needs USE_FILL=0" >&2; return 1; }
+    cp "$own/5_4_shift_hold.odb" "$own/6_1_fill.odb"
+    orfs "$variant" do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
+  }
+  stage final "$variant" final "6_final.odb 6_final.gds 6_final.v" "$own/5_4_shift_hold.odb $own/5_route.sdc" "" \
+    final_from_shift_hold
+else
+  stage final "$variant" final "6_final.odb 6_final.gds 6_final.v" "$own/5_route.odb $own/5_route.sdc" "" \
+    orfs "$variant" do-finish do-gds
+fi
 echo "run_block: $block/$variant final database $own/6_final.odb"

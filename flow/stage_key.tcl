@@ -6,7 +6,9 @@
 # flow's variable table assigns to the stage (or to every stage, and every
 # setting that the table does not know), the content of every file that such a
 # setting names, the given input files and the tool versions. Dates never enter
-# it, so a stage is redone only when what it reads has changed.
+# it, so a stage is redone only when what it reads has changed. STAGE may name
+# several stages separated by commas, for a stage that reads the settings of
+# each.
 
 proc sha256_file {path} {
   return [lindex [exec sha256sum $path] 0]
@@ -17,6 +19,7 @@ proc sha256_text {text} {
 }
 
 lassign $argv stage vars_file root ignored
+set categories [split $stage ,]
 set inputs [lrange $argv 4 end]
 if {$stage eq "" || ![file readable $vars_file] || ![file isdirectory $root]} {
   puts stderr "stage_key: usage: tclsh stage_key.tcl STAGE VARS_FILE ROOT IGNORED INPUT..."
@@ -47,10 +50,11 @@ close $handle
 # Give the flow's own settings their stages
 foreach {name own} {
   FLOW_SDC {synth floorplan cts}
-  SHIFT_SDC cts
+  SHIFT_SDC {cts shift_hold}
+  SHIFT_HOLD_ROUNDS shift_hold
   FUNC_SDC {stitch cts}
   DONT_TOUCH_PATTERNS floorplan
-  CLUTHA_SETUP {stitch cts}
+  CLUTHA_SETUP {stitch cts shift_hold}
   CLUTHA_CHAINS stitch
   STOCK_MAX_LENGTH stitch
   STOCK_MAX_CHAINS stitch
@@ -87,7 +91,15 @@ set handle [open $vars_file]
 while {[gets $handle line] >= 0} {
   if {![regexp {^export ([A-Za-z0-9_]+)="?(.*?)"?$} $line -> name value]} continue
   if {$name eq "FLOW_HOME" || $name in $skipped || $name in $ignored} continue
-  if {[info exists stages($name)] && $stage ni $stages($name) && "All stages" ni $stages($name)} continue
+  if {[info exists stages($name)] && "All stages" ni $stages($name)} {
+    set read 0
+    foreach category $categories {
+      if {$category in $stages($name)} {
+        set read 1
+      }
+    }
+    if {!$read} continue
+  }
   set value [string map [list {${FLOW_HOME}} $::env(FLOW_HOME)] $value]
   if {$work_home ne ""} {
     set value [string map [list $work_home <work>] $value]

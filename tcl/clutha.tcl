@@ -1286,8 +1286,13 @@ proc clutha::export_timing_view {file options links} {
       spef [expr {[dict exists $spef $corner] ? [file normalize [dict get $spef $corner]] : ""}]]
   }
   run_corners "timing export" $work timing_corner $requests
+  merge_corners $file $corners $work
+  file delete -force $work
+  return $file
+}
 
-  # Merge the corners
+# Merges the corner files CORNER.txt in WORK into one timing view
+proc clutha::merge_corners {file corners work} {
   set header [list "clutha-timing 1"]
   set body {}
   set clock_line ""
@@ -1323,11 +1328,9 @@ proc clutha::export_timing_view {file options links} {
   set liberty_lines [lsearch -all -inline -glob $body "liberty *"]
   set other_lines [lsearch -all -inline -not -glob $body "liberty *"]
   write_lines $file [concat $header $liberty_lines [list $clock_line] $tree $other_lines]
-  file delete -force $work
   progress "timing view $file: [llength $corners] corners, [llength $tree] tree pins,\
     [llength [lsearch -all -glob $other_lines {element *}]] element records,\
     [llength [lsearch -all -glob $other_lines {link *}]] link records"
-  return $file
 }
 
 # Functional slack at every register's outputs, one corner a process
@@ -1389,6 +1392,15 @@ proc clutha::load_corner {request tree_built propagated} {
   source [dict get $request rc_script]
   load_parasitics $request
 
+  # Give the SDC sign-off's variables where the request carries them
+  set signoff_order [dict exists $request signoff_variables]
+  if {$signoff_order} {
+    dict for {name value} [dict get $request signoff_variables] {
+      set ::$name $value
+      set ::env($name) $value
+    }
+  }
+
   # Read the SDC
   set ::clock_tree_built $tree_built
   read_sdc [dict get $request sdc]
@@ -1398,6 +1410,9 @@ proc clutha::load_corner {request tree_built propagated} {
   set_timing_derate -early $early_derate
   set_timing_derate -late $late_derate
   sta::set_crpr_enabled 1
+  if {$signoff_order} {
+    sta::set_analysis_type_cmd on_chip_variation
+  }
 
   # Load the parasitics again, because an estimate made before the SDC leaves out the port loads that the SDC sets.
   # Sign-off reads its SPEF a second time after the SDC too

@@ -39,6 +39,7 @@ for suite in "$@"; do
     parser) run_suite parser bash tests/cases/header_parser/tb/run_smoke.sh ;;
     block)  run_suite block make --no-print-directory ci-block ;;
     shift)  run_suite shift bash tests/shift/run.sh ;;
+    hold)   run_suite hold bash tests/shift/hold_repair.sh ;;
     faults) run_suite faults bash tests/faults/run.sh ;;
     *) echo "unknown suite $suite"; failed=$((failed + 1)); failures+=("$suite") ;;
   esac

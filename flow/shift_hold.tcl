@@ -1,0 +1,392 @@
+# Shift-mode hold repair on the routed database
+#
+# Usage: in the ORFS run target, with SHIFT_HOLD_SCANDEF naming the variant's SCANDEF and optionally SHIFT_HOLD_ROUNDS
+# (3 by default). Reads 5_route.odb and writes 5_4_shift_hold.odb, which is a byte copy of 5_route.odb when no chain
+# link needs a cell.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(FLOW_ROOT)/flow/dont_touch.tcl
+source $::env(FLOW_ROOT)/flow/scan_setup.tcl
+source $::env(FLOW_ROOT)/tcl/clutha.tcl
+
+set block [ord::get_db_block]
+set input $::env(RESULTS_DIR)/5_route.odb
+set output $::env(RESULTS_DIR)/5_4_shift_hold.odb
+set scandef $::env(SHIFT_HOLD_SCANDEF)
+set work $::env(RESULTS_DIR)/shift_hold
+file delete -force $work $output
+file mkdir $work
+
+# Links with less hold slack than this at any corner get cells, and a string must reach it at the fast and slow
+# corners. The step times with sign-off's own extraction and constraints, so the margin only keeps a string clear of
+# the few picoseconds that rerouting the link and its neighbours moves, which would otherwise cost another round.
+set margin 0.02
+set rounds 3
+if {[env_var_exists_and_non_empty SHIFT_HOLD_ROUNDS]} {
+  set rounds $::env(SHIFT_HOLD_ROUNDS)
+}
+set corners {fast typ slow}
+
+# List the chain links
+set links [clutha::read_scandef_links $scandef]
+clutha::check_links $block $scandef $links
+set channel [open $work/links.txt w]
+foreach link $links {
+  puts $channel [join $link " "]
+}
+close $channel
+puts "shift_hold: [llength $links] chain links in $scandef"
+
+# Corner inputs
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set libraries [dict create fast $::env(FAST_LIB_FILES) slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES)]
+set roles [dict create fast fast slow slow typ typical]
+set test_clock [clutha::setup_test_clock $::env(CLUTHA_SETUP)]
+set rc_script [clutha::default_rc_script]
+set openroad [clutha::openroad_program]
+foreach file [list $rules $::env(SHIFT_SDC) $::env(TECH_LEF)] {
+  if {![file readable $file]} {
+    utl::error FLW 980 "shift_hold: cannot read $file"
+  }
+}
+
+# Trace the chains of a database in a fresh process, as the judge does, and stop unless every chain traces
+proc trace_chains {odb out} {
+  set script $out.tcl
+  set channel [open $script w]
+  foreach lib $::env(LIB_FILES) {
+    puts $channel [list read_liberty $lib]
+  }
+  puts $channel [list read_db $odb]
+  puts $channel [list source $::env(FLOW_ROOT)/tcl/clutha.tcl]
+  puts $channel [list clutha::trace -setup $::env(CLUTHA_SETUP) -scandef $::scandef -out $out]
+  close $channel
+  if {[catch {exec $::openroad -no_init -no_splash -threads 1 -exit $script >& $out.log}]
+      || [catch {exec grep -q "every chain traces and matches the SCANDEF" $out.log}]} {
+    file delete $::output
+    utl::error FLW 984 "shift_hold: the chains of $odb do not trace, see $out.log"
+  }
+  puts "shift_hold: every chain of [file tail $odb] traces and matches the SCANDEF"
+}
+
+# Time every link of a database at every corner from its extracted parasitics, one openroad process a corner, and
+# return the slacks as a dictionary of receiving pin, corner and {hold setup}
+proc time_links {odb folder} {
+  global openroad rules corners libraries roles test_clock rc_script work
+  file mkdir $folder
+
+  # Extract once, then scale the capacitance by the spread of the kit's rule sets, 12% up at the slow corner and down
+  # at the fast one, as sign-off does
+  set log $folder/extract.log
+  set status [catch {exec env EXTRACT_ODB=$odb EXTRACT_RULES=$rules EXTRACT_SPEF=$folder/nominal.spef \
+    $openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_ROOT)/flow/shift_hold_extract.tcl >& $log}]
+  if {$status || ![file exists $folder/nominal.spef]} {
+    utl::error FLW 981 "shift_hold: extraction of $odb failed, see $log"
+  }
+  set channel [open $folder/nominal.spef]
+  set text [read $channel]
+  close $channel
+  if {[string first "*D_NET" $text] < 0 || [string first "*C_UNIT 1 PF" $text] < 0} {
+    utl::error FLW 982 "shift_hold: extraction of $odb found no routed net, see $log"
+  }
+  set requests {}
+  foreach corner $corners {
+    set scale [dict get {fast 0.88 typ 1 slow 1.12} $corner]
+    set spef $folder/$corner.spef
+    set channel [open $spef w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $channel
+    set corner_name $corner
+    regexp {sg13g2_stdcell_(\w+)\.lib} [dict get $libraries $corner] -> corner_name
+    dict set requests $corner [dict create corner $corner libs [dict get $libraries $corner] odb $odb \
+      sdc [file normalize $::env(SHIFT_SDC)] rc_script $rc_script test_clock $test_clock \
+      out $folder/$corner.txt links $work/links.txt spef $spef \
+      signoff_variables [dict create SIGNOFF_MODE shift SIGNOFF_ROLE [dict get $roles $corner] SIGNOFF_CORNER $corner_name]]
+  }
+  file delete $folder/nominal.spef
+
+  # Time the corners side by side
+  clutha::run_corners "shift hold timing" $folder timing_corner $requests
+  set slacks [dict create]
+  foreach corner $corners {
+    foreach record [clutha::read_records $folder/$corner.txt "clutha-corner 1"] {
+      set fields [lindex $record 1]
+      if {[lindex $fields 0] ne "link"} continue
+      lassign $fields - - from_inst from_pin to_inst to_pin hold setup
+      dict set slacks "$to_inst $to_pin" $corner [list $hold $setup]
+    }
+  }
+  if {[dict size $slacks] != [llength $::links]} {
+    utl::error FLW 983 "shift_hold: [dict size $slacks] of [llength $::links] links were timed, see $folder"
+  }
+  return $slacks
+}
+
+# Return the least hold slack of a link over the corners
+proc worst_hold {slacks key} {
+  set worst inf
+  foreach corner $::corners {
+    set worst [expr {min($worst, [lindex [dict get $slacks $key $corner] 0])}]
+  }
+  return $worst
+}
+
+# Print each corner's worst link hold and setup slack and return the links below the margin
+proc summarise {slacks label} {
+  foreach corner $::corners {
+    set hold inf
+    set setup inf
+    dict for {key values} $slacks {
+      lassign [dict get $values $corner] link_hold link_setup
+      if {$link_hold < $hold} {
+        set hold $link_hold
+        set hold_at $key
+      }
+      set setup [expr {min($setup, $link_setup)}]
+    }
+    puts [format "shift_hold: %-8s %-4s worst link hold %7.4f ns (into %s), worst link setup %7.4f ns" \
+      $label $corner $hold $hold_at $setup]
+  }
+  set below {}
+  dict for {key values} $slacks {
+    if {[worst_hold $slacks $key] < $::margin} {
+      lappend below $key
+    }
+  }
+  puts "shift_hold: $label [dict size $slacks] links timed, [llength $below] below the [format %.3f $::margin] ns margin"
+  return $below
+}
+
+# Write a links view for the engine. The planner knows a fast and a slow corner, so the fast corner's hold slack
+# carries the typical corner's where that is less, and the slow corner's setup slack likewise. Both are safe, since
+# fast cells are quicker than typical ones and slow cells slower.
+proc write_links_view {folder slacks} {
+  file mkdir $folder/folded
+  foreach corner {fast slow} {
+    set lines {}
+    set channel [open $folder/$corner.txt]
+    foreach line [split [string trimright [read $channel] "\n"] "\n"] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[lindex $fields 0] eq "link"} {
+        lassign $fields - - from_inst from_pin to_inst to_pin hold setup
+        lassign [dict get $slacks "$to_inst $to_pin" typ] typ_hold typ_setup
+        if {$corner eq "fast"} {
+          set hold [format %.4f [expr {min($hold, $typ_hold)}]]
+        } else {
+          set setup [format %.4f [expr {min($setup, $typ_setup)}]]
+        }
+        set line [join [list link $corner $from_inst $from_pin $to_inst $to_pin $hold $setup] " "]
+      }
+      lappend lines $line
+    }
+    close $channel
+    clutha::write_lines $folder/folded/$corner.txt $lines
+  }
+  clutha::merge_corners $folder/links_view.txt {fast slow} $folder/folded
+  return $folder/links_view.txt
+}
+
+# Write the setup with the step's hold margin, which replaces the margin for placement parasitics
+proc write_setup {file} {
+  set lines {}
+  set channel [open $::env(CLUTHA_SETUP)]
+  foreach line [split [string trimright [read $channel] "\n"] "\n"] {
+    if {[lindex [regexp -all -inline {\S+} $line] 0] ne "hold_margin"} {
+      lappend lines $line
+    }
+  }
+  close $channel
+  lappend lines "hold_margin $::margin"
+  clutha::write_lines $file $lines
+  return $file
+}
+
+# Return the nets that a change list connects or disconnects, as they are named before it is applied
+proc touched_nets {block changes} {
+  set nets {}
+  foreach change $changes {
+    lassign $change line keyword first second third
+    switch -- $keyword {
+      add_net {
+        lappend nets $first
+      }
+      connect {
+        lappend nets $third
+      }
+      connect_port {
+        lappend nets $second
+        set old [[$block findBTerm $first] getNet]
+        if {$old ne "NULL"} {
+          lappend nets [$old getName]
+        }
+      }
+      disconnect {
+        set old [[[$block findInst $first] findITerm $second] getNet]
+        if {$old ne "NULL"} {
+          lappend nets [$old getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Trace before timing, so that a SCANDEF that does not match the netlist stops the step early
+trace_chains $input $work/trace_before
+
+# Repair and time again until no link is below the margin
+set register [scan_setup_value register]
+set current $input
+set left [dict create]
+set added 0
+set repaired 0
+for {set round 0} {1} {incr round} {
+  set started [clock seconds]
+  set folder $work/round_$round
+  set slacks [time_links $current $folder]
+  if {$round == 0} {
+    set first_slacks $slacks
+  }
+  set below [summarise $slacks [expr {$round == 0 ? "start" : "round $round"}]]
+  if {[llength $below] == 0 || $round == $rounds} break
+
+  # Plan strings with the engine on the present database, fill taken out
+  remove_fillers
+  global_route -start_incremental
+  puts "shift_hold: [flow_dont_touch 1 $register] registers marked dont-touch"
+  set design [clutha::export_design $folder/design.txt]
+  set view [write_links_view $folder $slacks]
+  set setup [write_setup $folder/setup]
+  clutha::engine_step holdfix [list --design $design --setup $setup --scandef $scandef --timing $view \
+    --out $folder/holdfix]
+  set left [dict create]
+  set planned {}
+  set channel [open $folder/holdfix/holdfix.rpt]
+  set section ""
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^[A-Z]} $line]} {
+      set section $line
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 8 || ![string is integer -strict [lindex $fields 0]]} continue
+    if {$section eq "Hold paths left"} {
+      dict set left "[lindex $fields 3] [lindex $fields 4]" [lindex $fields 7]
+    } elseif {$section eq "Hold cells inserted"} {
+      lappend planned "[lindex $fields 3] [lindex $fields 4]"
+    }
+  }
+  close $channel
+  lassign [clutha::parse_changes $folder/holdfix/changes.txt] fingerprint step changes
+  set strings [llength [lsearch -all -index 1 $changes add_inst]]
+  if {$strings == 0} {
+    puts "shift_hold: round [expr {$round + 1}]: the engine inserts no cell"
+    flow_dont_touch 0
+    break
+  }
+
+  # Insert and legalise with every other cell locked. A change list that cannot be applied (no room for the new cells,
+  # say) is rolled back whole, and its links are left with a reason.
+  set nets [touched_nets $block $changes]
+  if {[catch {clutha::apply_changes $folder/holdfix/changes.txt} message]} {
+    puts "shift_hold: round [expr {$round + 1}]: $message"
+    foreach key $planned {
+      dict set left $key not_applied
+    }
+    flow_dont_touch 0
+    break
+  }
+  incr added $strings
+  incr repaired
+
+  # Route the touched nets again
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "shift_hold: round [expr {$round + 1}]: $strings cells added, [llength $nets] nets to route again"
+  global_route -end_incremental
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $folder/route_drc.rpt {*}$arguments
+  set markers 0
+  if {[file exists $folder/route_drc.rpt]} {
+    set channel [open $folder/route_drc.rpt]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  puts "shift_hold: round [expr {$round + 1}]: $markers routing violations, [check_antennas] antenna violations"
+  if {[env_var_exists_and_non_empty FILL_CELLS]} {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement
+  flow_dont_touch 0
+  set current $work/round_[expr {$round + 1}].odb
+  write_db $current
+  puts "shift_hold: round [expr {$round + 1}] took [expr {[clock seconds] - $started}] s"
+}
+
+# Keep the database as it came when nothing changed
+if {$current eq $input} {
+  file copy $input $output
+  if {[llength $below] == 0} {
+    puts "shift_hold: no chain link needs a cell; 5_4_shift_hold.odb is 5_route.odb unchanged"
+  } else {
+    puts "shift_hold: no cell added; 5_4_shift_hold.odb is 5_route.odb unchanged"
+  }
+} else {
+  file copy $current $output
+  puts "shift_hold: $added cells added in $repaired rounds"
+}
+
+# Give a reason for every link left below the margin
+set kept {}
+foreach key $below {
+  set worst [worst_hold $slacks $key]
+  if {[dict exists $left $key]} {
+    set reason [dict get $left $key]
+  } elseif {$round == $rounds} {
+    set reason "still below the margin after $rounds rounds"
+  } else {
+    set reason "no cell inserted"
+  }
+  set verdict [expr {$worst < 0 ? "fails sign-off" : "meets sign-off"}]
+  lappend kept [format "%-48s %8.4f  %-14s %s" $key $worst $verdict $reason]
+}
+if {[llength $kept] > 0} {
+  puts "shift_hold: [llength $kept] links left below the margin:"
+  foreach line $kept {
+    puts "shift_hold:   $line"
+  }
+}
+
+# Write the report
+set lines [list "shift hold repair of $input" "" "margin $margin ns, [llength $links] chain links, $added cells added" ""]
+lappend lines [format "%-6s %12s %12s" corner "hold before" "hold after"]
+foreach corner $corners {
+  set before inf
+  set after inf
+  dict for {key values} $first_slacks {
+    set before [expr {min($before, [lindex [dict get $values $corner] 0])}]
+    set after [expr {min($after, [lindex [dict get $slacks $key $corner] 0])}]
+  }
+  lappend lines [format "%-6s %12.4f %12.4f" $corner $before $after]
+}
+lappend lines "" "links left below the margin: [llength $kept]" {*}$kept
+clutha::write_lines $work/shift_hold.rpt $lines
+
+# Trace the changed chains again
+if {$current ne $input} {
+  trace_chains $output $work/trace_after
+}

@@ -31,13 +31,14 @@ the project uses and runs the test command:
 
     make ci
 
-It builds the engine and runs nine suites: the engine's unit and command
+It builds the engine and runs ten suites: the engine's unit and command
 tests, the Tcl-layer tests, the tests of the independent checks with the
 check that the packet buffer's second revision uses the first revision's setup
 file byte for byte, the smoke tests of both packet buffer revisions and of the
 header parser, the reduced packet buffer (two SRAMs, four chains) through stitch, clock tree, reorder and hold cells,
-routing, the judge and shift-mode timing, the tests of the shift-mode timing
-step, and the planted faults. The judge traces every chain with the engine in a
+routing, the hold repair after routing, the judge and shift-mode timing, the
+tests of the shift-mode timing step, the tests of the hold repair, and the
+planted faults. The judge traces every chain with the engine in a
 fresh process, and runs the independent chain judge, the flush with its
 position check, equivalence with the pre-stitch netlist, the undriven-input
 check, scan wirelength, the check that every dont-touch and register flop
@@ -48,7 +49,11 @@ below zero at the slow and fast corners, with extracted parasitics and the 5%
 derate. It prints the functional slack without judging it, because the
 functional bar compares full-size runs with the baseline. Its tests take a hold
 cell off a chain link in a copy of the routed database, which must then fail
-shift-mode hold.
+shift-mode hold. The clutha variants repair shift-mode hold on the routed
+chain links in a stage of their own before the final stage (user guide, "Hold
+repair after routing"). Its tests check that the routed block comes through
+it byte for byte, and that a copy without one of its hold cells gets a cell
+back and passes sign-off's shift timing at every corner.
 `make test` runs the first three suites alone. `clutha --version` and
 `clutha::version` give the release, 2.0.
 
@@ -78,7 +83,7 @@ the content of its inputs changes.
 | `flow/` | the block flow driver, hooks and judge |
 | `scripts/` | independent checks: flush, chain judge, equivalence, scan wirelength, undriven pins, dont-touch and register flops kept, shift-mode exceptions; the comparison of predicted and signed-off link hold slack |
 | `tests/cases/` | test blocks, unit-test views, small designs |
-| `tests/shift/` | tests of CI's shift-mode timing step |
+| `tests/shift/` | tests of CI's shift-mode timing step and of the hold repair after routing |
 | `tests/faults/` | planted faults that CI must catch |
 | `signoff/`, `designs/` | sign-off configurations |
 | `runs/` | records of the runs that decided something |
@@ -257,9 +262,9 @@ gives its reason.
    sign-off on every link of all three blocks. What is left is the placement
    estimate of long wires, up to 0.51 ns optimistic on port legs and links out
    of lockup latches, and the cells that the flow's repair adds after the view
-   (run record "Link slack against sign-off on one database"). Sign-off's shift
-   timing covers them. The margin was left at 0.06 ns, because the setup is an
-   input of the flow's stages.
+   (run record "Link slack against sign-off on one database"). The hold repair
+   after routing times those links as sign-off does and gives cells to any
+   below 0.02 ns.
 5. **Two cases of the review of functional criticality and the hold margin
    and one of the review of divided clocks stay open** (design review): links
    from scan-in ports, into scan-out ports and out of lockup latches are not
@@ -403,3 +408,12 @@ gives its reason.
     is loose. The first rerun's worst path runs from
     `u_record_fifo.slots[1][323]` to `u_classifier.hits[31]`, 1.32 ns below
     the baseline's, and why that rerun loses it was not traced.
+28. **The hold repair after routing has run on the reduced block only.** None
+    of the full-size figures above comes from a flow with that stage. On the
+    reduced block, the detailed router of its ECO also rerouted 22 nets that
+    the ECO did not touch, 21 of them clock nets. Its first pass finds 24
+    Metal1 and Metal2 spacing violations on the reread routing, on the
+    unchanged routed block as well, which is the likely cause. It was not
+    traced further. Every link is timed
+    again after each round, so those changes are in its figures. An ECO round
+    costs a whole detailed route (about 3 minutes on 3 cores at 4,000 cells).
