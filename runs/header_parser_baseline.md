@@ -33,6 +33,63 @@ again. The trio built at da3387a was stopped in global routing for this
 change, and the new trio reuses its placement and clock-tree stages, whose
 keys are unchanged.
 
+The baseline and its two reruns were then built from a clean checkout of
+d64e444 with
+
+    make full-header_parser NOISE=1 VARIANTS="stock stock_r1 stock_r2"
+
+The shared placement has the same SHA-256 as in both earlier freezes
+(`af1e99df`). Sign-off ran in full but for the bench groups on the baseline
+and for timing on the reruns.
+
+| figure | baseline | rerun 1 | rerun 2 | spread | bar |
+|---|---|---|---|---|---|
+| functional setup, slow (ns) | 1.7619 | 1.5861 | 1.5863 | 0.1758 | 1.5861 |
+| functional setup, typical (ns) | 4.5199 | 4.5541 | 4.5674 | 0.0475 | 4.4724 |
+| functional setup, fast (ns) | 4.8582 | 4.8824 | 4.8873 | 0.0291 | 4.8291 |
+| functional hold, slow / typical / fast (ns) | 0.141 / 0.056 / 0.022 | 0.191 / 0.090 / 0.033 | 0.149 / 0.079 / 0.025 | | |
+| shift setup, slow (ns) | 2.284 | 2.352 | 1.841 | | |
+| shift hold, slow / typical / fast (ns) | 0.053 / -0.028 / -0.111 | 0.030 / -0.034 / -0.107 | 0.123 / 0.014 / -0.079 | | |
+| shift port skew of `test_clk`, slow (ns; at most 0.6) | 0.362 | 0.348 | 0.285 | | |
+| clock skew (ns) | 0.550 | 0.535 | 0.444 | | |
+
+The setup repair after the electrical passes ran on the baseline alone, whose
+worst slack at the final global routes was -0.409 ns after two passes (the
+reruns ended at +0.306 and +0.064 ns) and +0.435 ns after it. The slow
+corner's spread fell from 1.354 to 0.176 ns. The electrical check passes on
+all three, the first rerun's detoured net included.
+
+| baseline figure | value |
+|---|---|
+| standard-cell area (um2) | 558,229 |
+| placed cells | 33,448 |
+| signal wirelength (um) | 2,453,022 |
+| DRC violations (router and KLayout deck) | 0 |
+| hold cells on chain links, from the flow's repair | 29 (473.6 um2) |
+| other hold cells from the flow's repair | 495 (8,083.2 um2) |
+| scan wirelength, routed (um) | 115,992 |
+| power, workload (mW) | 6.95 |
+| IR drop | 0.041% |
+
+In shift mode the parse registers now see `test_clk` at about the mean
+(`phase_q` 0.362 ns above the mean of 2.859 ns at the slow corner, the
+largest), so the port skew and the output hold at `in_ready` pass. In
+functional mode sign-off's means of `clk` and `clk_class` are 2.965 and
+2.784 ns at the slow corner. The baseline misses shift hold on up to four
+links from scan-in ports into parse registers (`scan_in[11]` to
+`u_record_fifo.slots[0][184]` at -0.111 ns at the fast corner, -0.028 ns at
+the typical one). That is the stock flow's result: the flow SDC defines
+`test_clk_class` on the divider's gate, so its mean of `test_clk` covers the
+parse registers alone, while sign-off's shift SDC takes the mean over every
+register, and the flow's repair sees these links easier than sign-off does.
+Slack fails only on those links, and the clocks check only on its stale
+pending row. Size, structure, placement, antenna, grid, crossings, both
+equivalence checks, routing, macros, parasitics, corners, LVS, DRC, power,
+IR, electrical, SDC, constrained and exceptions pass. The judge fails balance
+(339 flops in the longest chain, bar 316, as before) and the flush's position check,
+on chains 3 and 7, and passes equivalence, undriven inputs, scan wirelength, the kept-flops
+check and the exceptions proof.
+
 ## Second freeze
 
 The block was frozen again after the electrical repair on the final global
