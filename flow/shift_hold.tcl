@@ -187,17 +187,18 @@ proc write_links_view {folder slacks} {
   return $folder/links_view.txt
 }
 
-# Write the setup with the step's hold margin, which replaces the margin for placement parasitics
+# Write the setup with the step's hold margin, which replaces the margin for placement parasitics, and with the port
+# links planned, since a setup that leaves them until after routing leaves them to this step
 proc write_setup {file} {
   set lines {}
   set channel [open $::env(CLUTHA_SETUP)]
   foreach line [split [string trimright [read $channel] "\n"] "\n"] {
-    if {[lindex [regexp -all -inline {\S+} $line] 0] ne "hold_margin"} {
+    if {[lindex [regexp -all -inline {\S+} $line] 0] ni {hold_margin port_links}} {
       lappend lines $line
     }
   }
   close $channel
-  lappend lines "hold_margin $::margin"
+  lappend lines "hold_margin $::margin" "port_links plan"
   clutha::write_lines $file $lines
   return $file
 }

@@ -40,12 +40,15 @@ give_up() {
   exit 1
 }
 
-# Run the repair step on VARIANT's 5_route.odb with SCANDEF, as the flow runs it
+# Run the repair step on VARIANT's 5_route.odb with SCANDEF, as the flow runs it, with SETUP in place of the block's
+# setup when given
 run_step() {
-  local variant=$1 chains=$2
+  local variant=$1 chains=$2 setup=${3:-}
   local start=$SECONDS
+  local extra=()
+  [ -n "$setup" ] && extra=(CLUTHA_SETUP="$setup")
   (cd "$build" && SHIFT_HOLD_SCANDEF=$chains make --no-print-directory -f "$FLOW_HOME/Makefile" \
-    DESIGN_CONFIG="$root/$config" WORK_HOME="$build" FLOW_VARIANT="$variant" \
+    DESIGN_CONFIG="$root/$config" WORK_HOME="$build" FLOW_VARIANT="$variant" "${extra[@]}" \
     run RUN_SCRIPT="$root/flow/shift_hold.tcl" RUN_LOG_NAME_STEM=5_4_shift_hold) >"$work/$variant.log" 2>&1
   grep '^shift_hold:' "$work/$variant.log" | sed 's/^/    /'
   say "$variant took $((SECONDS - start)) s"
@@ -85,11 +88,16 @@ load=$(sed -n 's/^drop_hold_cell: load //p' "$work/drop_hold_cell.log" | head -1
 grep '^drop_hold_cell:' "$work/drop_hold_cell.log" | sed 's/^/    /'
 receiver=${load%/*}
 
-# Repair the copy, which must close hold at every corner and trace
+# Repair the copy, which must close hold at every corner and trace. The removed cell sat on a link from a scan-in
+# port, so the copy runs with a setup that leaves port links until after routing, as the full-size blocks' setups do,
+# and the step must still close it
 say "=== repairing the copy"
+after_route=$work/after_route.setup
+cat tests/cases/packet_buffer/flow/clutha_reduced.setup >"$after_route"
+echo "port_links after_route" >>"$after_route"
 variant=clutha_hold_repair
 new_variant $variant "$work/no_hold.odb"
-run_step $variant "$scandef"
+run_step $variant "$scandef" "$after_route"
 log=$work/$variant.log
 repaired=$results/$variant/5_4_shift_hold.odb
 if grep -qE "^shift_hold: start +[0-9]+ links timed, [1-9][0-9]* below" "$log" \
