@@ -122,11 +122,17 @@ foreach path $inputs {
     puts stderr "stage_key: missing input $path"
     exit 1
   }
-  set name [file normalize $path]
-  if {$work_home ne ""} {
-    set name [string map [list $work_home <work>] $name]
+  # Name an input by its place in the checkout or in the build folder, never by where a link leads, so that a
+  # checkout or build folder in another place keeps the key. The engine's path runs through the build link
+  if {[string first $root/ $path] == 0} {
+    set name "<root>/[string range $path [string length $root/] end]"
+  } else {
+    set name [file normalize $path]
+    if {$work_home ne ""} {
+      set name [string map [list $work_home <work>] $name]
+    }
   }
-  lappend material "input [string map [list $root <root>] $name] [sha256_file $path]"
+  lappend material "input $name [sha256_file $path]"
 }
 
 # Add the tool versions
