@@ -107,7 +107,9 @@ within 0.05 ps at every corner.
 
 A link whose hold slack at any corner is below 0.02 ns gets a string of hold
 cells, chosen and placed by the holdfix planner (see Hold cells) with this
-margin in place of the setup's ``hold_margin``. The planner knows a fast and a
+margin in place of the setup's ``hold_margin``, and with the port links
+planned whatever the setup's ``port_links`` says, since this stage is the one
+that ``port_links after_route`` leaves them to. The planner knows a fast and a
 slow corner, so it gets the lesser of the fast and typical hold slacks as the
 fast one, and the lesser of the slow and typical setup slacks as the slow one.
 Both are safe, since fast cells are quicker than typical ones and slow cells

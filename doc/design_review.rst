@@ -223,7 +223,8 @@ to a reviewer who had no part in them, with the requirements. The delays in
 the cases are read from the kit's fast and slow Liberty at about 3.7 fF. Rows 1,
 3, 4, 6 and 7 are fixed in the engine, and each has a test that was written from
 the review's statement apart from the fix and failed on the engine before it.
-Rows 2 and 5 stand open in the known issues.
+Rows 2 and 5 were closed later, by the links view's load order, the hold repair after
+routing and a check of the margin on three runs that did not set it.
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +256,13 @@ Rows 2 and 5 stand open in the known issues.
      - Find why the links view and sign-off disagree on these links, and until
        then give each link class its own measured margin, or run the hold-cell
        step again after routing on extracted parasitics.
-     - open; the links view took the port budgets' reference register before
+     - fixed; the links view took the port budgets' reference register before
        it loaded any wires, and now reads the SDC after them as sign-off does
        (``test_port_reference``), so on the routed block it equals sign-off on
-       every link. The step from estimated to routed wires on long links is
-       left, and shift sign-off shows whether any such link fails
+       every link. The step from estimated to routed wires on long links
+       cannot be covered by a margin, so ``port_links after_route`` leaves
+       port links to the hold repair after routing, which times every link on
+       sign-off's extraction (``cli_hold_port_links``, the ``hold`` suite)
    * - 3
      - Into a lockup latch at a same-edge crossing, hold is an ordinary
        zero-cycle check, not half a period. With the falling-edge inverter
@@ -289,8 +292,10 @@ Rows 2 and 5 stand open in the known issues.
      - medium
      - Check the margin on a run that did not set it, at both corners, or run
        the hold-cell step after routing.
-     - open; the release run's comparison at the fast corner is the first
-       such check
+     - fixed; checked at both corners on three runs that did not set it,
+       class by class (user guide, "Setup file"): it covers the links into
+       lockup latches and most flop links, and the hold repair after routing
+       closes what it misses
    * - 6
      - The output box takes the sinks of ``Q_N`` as well as ``Q``, though a link
        rides ``Q`` alone, and a box charges nothing for a receiver inside it: a

@@ -215,7 +215,7 @@ Sign-off passes size, structure, placement, antenna, grid, crossings,
 equivalence with the synthesised netlist and with the RTL, routing, macros,
 parasitics, corners, LVS, DRC, power, IR, SDC, constrained and exceptions, and
 fails slack (shift-mode output hold), clocks and electrical, as every search
-point does (known issue 21).
+point does (known issue 20).
 
 ### Rerun noise
 
@@ -236,7 +236,7 @@ The slow corner's spread is large. The baseline and the first rerun share the
 worst path (`in_sop` to `u_record_fifo.slots[1][374]`), which the first rerun
 ends 1.05 ns lower, and the second rerun ends on a path from the record FIFO
 to a statistics counter. Both paths pass the nets that the detailed router
-detours (known issue 21), so a different chain order moves them by a
+detours (known issue 20), so a different chain order moves them by a
 nanosecond.
 
 The bars for a variant on this placement are therefore the baseline less the

@@ -1,5 +1,63 @@
 # Header parser: clutha at version 2.0
 
+## Third freeze
+
+After the third freeze (run record "Header parser: baseline and rerun noise",
+third freeze, 12353b7), the clutha variant and the clutha stitch without the
+reorder were built from a clean checkout of 09d4892 on the frozen placement,
+with the links view reading the SDC after the wires, the setup's 0.06 ns
+margin and `port_links after_route`, and the hold repair after routing:
+
+    make full-header_parser VARIANTS="clutha clutha_noreorder"
+
+A first build of the pair at 12353b7 ran its hold repair after routing with
+the setup's `port_links after_route` passed on to the engine, which therefore
+planned no cell for the two failing links from scan-in ports of
+`clutha_noreorder` (-0.084 ns at the fast corner). That was fixed in 09d4892,
+and the build continued from a copy of the first one's stages up to routing,
+whose keys were the same. The stage keys of that checkout named the engine by
+the target of the build link, so the new build's engine folder was a link to
+the first build's, whose binary is byte-identical to the one that the new
+checkout builds (fixed in 5864581). The clutha variant's detailed route was
+stopped by mistake once and run again.
+
+The hold-cell step timed 3,794 links, found two below the margin, both from
+scan-in ports, and left them to the repair after routing, so the engine added
+no cell before routing (the second freeze's run added 32 at a margin of
+0.10 ns). The reorder reconnected 1,660 links and moved 6 flops between
+chains. The hold repair after routing then found four links below 0.02 ns in
+the clutha variant (worst -0.110 ns at the fast corner, into
+`u_record_fifo.slots[1][102]`) and two in `clutha_noreorder` (-0.084 ns),
+closed them with one cell each in one round of 9 and 14 minutes, and traced
+the chains again. After it the worst link had 0.051 and 0.033 ns at the fast
+corner.
+
+| figure | baseline | clutha | `clutha_noreorder` |
+|---|---|---|---|
+| trace, judge, flush, equivalence, undriven, kept, exceptions | judge fails balance, flush fails chains 3 and 7 | pass | pass |
+| longest chain (bar 316) | 339 | 315 | 315 |
+| functional setup, slow / typical / fast (ns; bars 1.5861, 4.4724, 4.8291) | 1.7619 / 4.5199 / 4.8582 | 1.8439 / 4.9165 / 5.1328 | 1.6603 / 4.9134 / 5.1293 |
+| functional hold, fast (ns) | 0.022 | 0.0015 | 0.016 |
+| shift setup and hold, worst of three corners (ns) | hold -0.111 at four scan-in links | setup 0.000 at the lockup latches, hold 0.051 | setup 0.000, hold 0.033 |
+| hold cells on chain links | 29, 473.6 um2, all the flow's repair | 27, 430.0 um2 (23 the flow's repair, 4 the repair after routing) | 28, 453.6 um2 (26 and 2) |
+| scan wirelength, routed (um) | 115,992 | 74,126 | 74,023 |
+
+The engine took 0.58 s to stitch, 0.82 s to reorder and 0.57 s to plan hold
+cells, each rerun from its views on the loaded machine, with the same change
+lists. The clutha figures come from sign-off's timing facts (`sta.tsv`),
+and the worst functional hold of both clutha variants is on an SRAM address
+pin (`u_classifier.u_stats.gen_slice[3].u_ram/A_ADDR[6]`), where the baseline
+has 0.022 ns. Whether the hold repair's incremental detailed route, which
+also reroutes some clock nets, moved it was not traced.
+
+The hook after global route checks setup once more after its electrical
+passes, and in both clutha variants the stage's estimate gave -20.2 ns there,
+on four links out of the lockup latches (for example into the scan pin of
+`u_record_fifo.slots[1][150]`), a whole test-clock period short, where sign-off
+finds the chains' shift setup met. The setup repair therefore ran in both
+clutha variants, resized and buffered a few cells on those links and left the
+figure as it was.
+
 ## Second freeze
 
 After the block was frozen again (run record "Header parser: baseline and
@@ -39,7 +97,7 @@ is not clean: the output hold at `scan_out[8]` misses by 0.075 ns at the slow
 corner. That chain ends at `u_record_fifo.slots[1][25]`, a parse-clock
 register that the test clock reaches at 1.876 ns against the mean of 2.458 ns
 that the port is timed against, the mechanism that fails the baseline's
-`in_ready` (known issue 21). The engine's view timed that link at 0.087 ns at
+`in_ready` (known issue 20). The engine's view timed that link at 0.087 ns at
 the fast corner, inside its 0.10 ns margin, and put one `sg13g2_buf_1` on it.
 Sign-off found -0.017 ns at the fast corner and -0.075 ns at the slow one, so
 the view was optimistic by more than 0.1 ns on this link into a scan-out port,
@@ -121,13 +179,13 @@ The clutha variant meets every functional setup bar, 0.134, 0.257 and 0.177 ns
 above the baseline itself, the balance bar, DRC, area and scan wirelength
 (35% below the stock stitcher's). Every chain link meets shift hold at every
 corner. Shift mode is not clean, because the output hold at `in_ready` fails
-as it does on the baseline (known issue 21). It needs more hold cells on chain
+as it does on the baseline (known issue 20). It needs more hold cells on chain
 links than the baseline, 63 against 48: after the engine's 26, the flow's own
 repair added 37 on clutha's links. Why the repair still found those links
 short after the engine had closed every link that its OpenSTA view showed
 below the margin was not traced; the repair works in the flow's two-corner
 session, whose generated-clock latencies also give the extra hold buffers of
-known issue 22. The reorder matters: without it the slow corner ends 1.71 ns
+known issue 21. The reorder matters: without it the slow corner ends 1.71 ns
 below its bar, on a path from the record FIFO to a rule-hit counter, and three links between falling-edge result
 registers miss shift hold by up to 0.684 ns.
 
@@ -159,7 +217,7 @@ register. The engine's view timed the same link at -0.031 ns (`scan_in[5]` to
 `u_classifier.u_stats.selected_bytes[18]`) and gave it one cell, and the
 repair then added five. These links start at a port that the flow SDC times
 against the test clock's mean arrival, and they end on the divided clock, whose
-latency the flow's two-corner session mixes across corners (known issue 22).
+latency the flow's two-corner session mixes across corners (known issue 21).
 The 23 cells that the engine adds between flops are mostly `sg13g2_buf_1` on
 links that its view timed between 0.070 and 0.100 ns, inside the setup's hold
 margin of 0.10 ns, so the clutha variant's excess over the baseline comes from

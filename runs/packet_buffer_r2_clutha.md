@@ -178,6 +178,46 @@ would still miss the bar at -1.098 ns without any. The reruns, which carry no
 scan-only coupling on the path, spread by 0.2 ns on it as well. The move is
 therefore the detailed router's placement of functional neighbours beside
 nets that the repair left on `sg13g2_buf_1` and weak gates, not the scan
-wires, and the miss stays listed (known issues 3 and 25). Whether the scan
+wires, and the miss stays listed (known issues 3 and 24). Whether the scan
 legs push functional nets onto the path's tracks was not measured, since it
 would need the block routed again without them.
+
+## Fourth attempt: port links left to the hold repair after routing
+
+The clutha variant and the stitch without the reorder were built again from a
+clean checkout of 12353b7 on the frozen placement (same SHA-256, `4e37d88d`),
+with the links view reading the SDC after the wires, the setup's
+`port_links after_route`, and the hold repair after routing:
+
+    make full-packet_buffer_r2 VARIANTS="clutha clutha_noreorder" FULL_CORES=6
+
+The hold-cell step found three links below the 0.06 ns margin, all from
+scan-in ports (`scan_in[14]` at -0.096 ns, `scan_in[5]` at -0.023 ns,
+`scan_in[13]` at 0.025 ns at the fast corner), and left them with the reason
+`port_link_after_route`, so the engine added no cell. The flow's repair put
+its usual seven cells on links from scan-in ports, and the hold repair after
+routing timed all 6,102 links on sign-off's extraction and found none below
+0.02 ns (worst 0.0457 ns at the fast corner), so it left the routed database
+unchanged in both variants. That stage ran from the checkout's script, which
+passed the setup's `port_links after_route` on to the engine; the fix in
+09d4892 changes nothing where no link is below the margin.
+
+| figure (bar) | clutha | `clutha_noreorder` | baseline |
+|---|---|---|---|
+| functional setup, slow (ns; -0.905) | -1.008 | -0.842 | -0.716 |
+| functional setup, typical (ns; 2.3569) | 2.3596 | 2.3634 | 2.3614 |
+| functional setup, fast (ns; 2.5264) | 2.5312 | 2.5328 | 2.5316 |
+| functional hold, fast (ns) | 0.048 | 0.048 | 0.049 |
+| shift hold, fast (ns) | 0.048 | 0.048 | 0.049 |
+| longest chain (bar 382) | 381 | 381 | 402 |
+| hold cells on chain links | 7, 114.3 um2, all the flow's repair | 7, 114.3 um2 | 7, 114.3 um2 |
+
+The clutha figures come from sign-off's timing facts (`sta.tsv`) of its
+clutha run, read before its decks had finished, and the others from its
+reports. The slow corner misses the bar by 0.103 ns, on the same path from
+`u_request_fifo.storage[0][0]` to `u_core.write_pointer[42]` as in the
+third attempt, where the difference lies in the coupling that extraction
+finds on that path (previous section). The judge, trace, flush, equivalence,
+undriven, kept and exceptions checks pass on both variants. This is a fourth
+sample of the same miss and does not count as an attempt of its own, since no
+change in it was aimed at that path.
