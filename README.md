@@ -61,8 +61,9 @@ Full-size runs are outside CI, one make target for each block:
 `make full-packet_buffer`, `make full-packet_buffer_r2` (the packet buffer's
 second revision, a netlist drop) and `make full-header_parser`. Each builds the
 shared placement, then the stock baseline, the clutha variant and the clutha
-stitch without the reorder (`clutha_noreorder`, whose shift hold is left to the
-flow's own repair) side by side from that one placed database. It judges all
+stitch without the reorder (`clutha_noreorder`, with neither the reorder nor
+the engine's hold cells, but with the flow's repair and the hold repair after
+routing) side by side from that one placed database. It judges all
 three and counts their hold cells on chain links, signs off the baseline and
 the clutha variant in full and `clutha_noreorder` for timing and cell area, and
 writes a summary to `build/BLOCK/full/summary.md`. `NOISE=1` adds the two
@@ -124,101 +125,124 @@ open (known issues 1 and 2). The engine stitches the block in under a second.
 
 ## Second release (2.0)
 
-Version 2.0 of the engine and the Tcl layer fixes thirteen of the sixteen
-cases that two design reviews found (design review, "Review of functional criticality and the
-hold margin" and "Review of divided clocks, gated branches and renamed
-domains"). Each domain is now keyed on the test-clock mux nearest its flops,
+Version 2.0 of the engine and the Tcl layer fixes every case but one that two
+design reviews found (design review, "Review of functional criticality and
+the hold margin" and "Review of divided clocks, gated branches and renamed
+domains"). Each domain is keyed on the test-clock mux nearest its flops,
 gate-built muxes are found from functional-mode constants, the hold-cell
 planner sizes its strings at each corner with derated delays and keeps a setup
 margin (the setup key `setup_margin`, 0.10 ns by default), and links into
-same-edge lockup latches get cells. The clock-tree hooks take the block's
-clocks from its flow configuration, and a pre-tree hook holds a divided
-clock's generated clock back from the tree builder. Since 6ee506c the stitch
-and the reorder charge a critical launcher's link from the receiver's scan
-data pin to a tree over the launcher's `Q` pin and its sinks' pins (the design
-view, now version 2, carries each master pin's centre), and the junction
-before a segment that ends in a lockup latch enters it away from its most
-critical launcher, so that this launcher always ends the segment beside the
-latch. Every block's clutha figures below come from this engine.
+same-edge lockup latches get cells. The stitch and the reorder charge a
+critical launcher's link between real pin positions (the design view, version
+2, carries each master pin's centre), and the junction before a segment that
+ends in a lockup latch enters it away from its most critical launcher.
+
+Since the third attempts below, the links view reads the shift SDC after the
+wires, as sign-off does, and equals sign-off on every link of a routed block.
+What it cannot see before routing is the step to routed wires on long links,
+so the setup record `port_links after_route` leaves the links from scan-in
+ports and into scan-out ports to a new stage after routing. That stage times
+every chain link on sign-off's extraction at the slow, typical and fast
+corners, closes each one below 0.02 ns with delay cells placed and routed
+incrementally, and traces the chains again (user guide, "Hold repair after
+routing"). The judge also proves the shift SDCs' exceptions from the netlist.
 
 The header parser's flow estimates wires with a wire RC script fitted to
 sign-off's extraction (run record "Wire RC correlation"), because the kit's
 values took long Metal4 and Metal5 nets at about half their capacitance. Its
 class-clock mux sits before the divider's gate, so that the test clock
 reaches both domains through the same tree. It repairs slew and load again on
-the global router's final routes, and gives each cluster of falling-edge
-registers one clock inverter (run record "Header parser: electrical repair
-after global route").
+the global router's final routes, and setup where those repairs' reroutes
+took it below zero, and gives each cluster of falling-edge registers one clock
+inverter (run record "Header parser: electrical repair after global route").
+After the tree, the test input of the parse-clock mux gets copies of the delay
+buffers that the tree builder put in front of its functional input, so that
+both modes see a balanced tree (run record "Header parser: baseline and rerun
+noise", third freeze).
 
 The second release names three full-size blocks. What stands at the end of
 this round:
 
 | block | baseline and freeze | clutha at 2.0 | bars |
 |---|---|---|---|
-| packet buffer, second revision (a ninth queue, the egress domain renamed transmit) | frozen at 246b975 with two reruns (run record "Packet buffer second revision: baseline and rerun noise") | built, judged and signed off from clean checkouts with the first revision's setup file, last at 6ee506c (run record "Packet buffer second revision: clutha at version 2.0") | all met but functional setup at the slow corner, missed by 0.207 ns (below); the attempt before missed the typical corner by 3 ps |
-| header parser | frozen again at 28 ns (c6edaee) with two reruns from a clean checkout of 2318ed9, after the repair on the final global routes and the clustered clock inverters (run records "Header parser: baseline and rerun noise" and "Header parser: electrical repair after global route"); the baseline passes sign-off's electrical check and fails its shift-mode port skew and output hold at `in_ready` | clutha and `clutha_noreorder` built, judged and signed off on the frozen placement from a clean checkout of c6edaee (run record "Header parser: clutha at version 2.0") | every functional setup bar met (1.201, 4.904 and 5.124 ns against bars of 0.250, 4.558 and 4.886 ns); longest chain 315 (bar 316); judge, trace, flush and kept pass; electrical passes; cell area +0.355%; DRC 0; scan wirelength 74,104 um against 115,866; shift mode not clean (output hold at `scan_out[8]` -0.075 ns); 63 link hold cells against 47 |
-| packet buffer, first revision | frozen figures of release 1.0, from the same placement (the stock stages were not rebuilt) | clutha and `clutha_noreorder` built, judged and signed off from a clean checkout of 93a047a, the present engine (run record "Packet buffer at version 2.0") | functional setup met at every corner (-0.149, 2.351 and 2.522 ns against bars of -0.387, 2.338 and 2.514 ns); longest chain 371; judge, trace, flush and kept pass; 2 link hold cells (23.6 um2) against 6; scan wirelength 109,196 um against 205,490; shift mode clean; cell area +0.012%; DRC 0 |
+| packet buffer, second revision (a ninth queue, the egress domain renamed transmit) | frozen at 246b975 with two reruns (run record "Packet buffer second revision: baseline and rerun noise") | built, judged and signed off from clean checkouts with the first revision's setup file, last at 12353b7 with the hold repair after routing (run record "Packet buffer second revision: clutha at version 2.0") | all met but functional setup at the slow corner, missed by 0.103 ns (below); an attempt before missed the typical corner by 3 ps |
+| header parser | frozen a third time at 28 ns (12353b7), with the test clock's branches balanced and setup repaired after the electrical passes; baseline and two reruns from a clean checkout of d64e444 (run record "Header parser: baseline and rerun noise") | clutha and `clutha_noreorder` built, judged and signed off on the frozen placement from a clean checkout of 09d4892 (run record "Header parser: clutha at version 2.0") | every bar met but two (below): the hold repair after routing left two antenna violations, and functional hold at the fast corner is positive but below the baseline's by more than the reruns' spread |
+| packet buffer, first revision | frozen figures of release 1.0, from the same placement (the stock stages were not rebuilt here) | clutha and `clutha_noreorder` built, judged and signed off from a clean checkout of 93a047a, before the links view's load order and the hold repair after routing (run record "Packet buffer at version 2.0") | functional setup met at every corner (-0.149, 2.351 and 2.522 ns against bars of -0.387, 2.338 and 2.514 ns); longest chain 371; judge, trace, flush and kept pass; scan wirelength 109,196 um against 205,490; shift mode clean; cell area +0.012%; DRC 0 |
 
-Packet buffer, second revision, F = 6,082, N = 16, third attempt at 6ee506c
-(run record "Packet buffer second revision: clutha at version 2.0"):
+Hold cells on chain links, count and area, with the run that gave each:
+
+| block | clutha | stock stitcher (baseline) | `clutha_noreorder` |
+|---|---|---|---|
+| packet buffer, 93a047a (baseline 22f8daa) | 2, 23.6 um2 (1 engine, 1 the flow's repair) | 6, 98.0 um2 | 2, 32.7 um2 |
+| packet buffer, second revision, 12353b7 (baseline 246b975) | 7, 114.3 um2, all the flow's repair | 7, 114.3 um2 | 7, 114.3 um2 |
+| header parser, 09d4892 (baseline d64e444) | 27, 430.0 um2 (23 the flow's repair, 4 the repair after routing) | 29, 473.6 um2 | 28, 453.6 um2 (26 and 2) |
+
+The engine takes under a second for each step on every block: 0.44, 0.59
+and 0.42 s to stitch, reorder and plan hold cells on the packet buffer, 0.45,
+0.60 and 0.43 s on its second revision, and 0.58, 0.82 and 0.57 s on the
+header parser (each step rerun from its views, on a loaded machine).
+
+Packet buffer, second revision, F = 6,082, N = 16, at 12353b7 (run record
+"Packet buffer second revision: clutha at version 2.0", fourth attempt; the
+third attempt's sign-off gave the layout figures):
 
 | bar | clutha | stock stitcher (baseline) | met |
 |---|---|---|---|
 | every chain traces and matches the SCANDEF | `clutha trace` passes; the independent judge follows all 16 chains | no SCANDEF of the engine's | yes |
 | flush through all chains with no mismatch (Verilator, routed netlist) | 0 mismatches | 3 of 16 chains lose a bit | yes |
-| shift mode: no setup or hold violation, slow, typical and fast corners | setup 0.000 ns at the lockup latches, which borrow time; hold 0.044 ns | setup 3.290 ns, hold 0.049 ns | yes |
+| shift mode: no setup or hold violation, slow, typical and fast corners | setup 0.000 ns at the lockup latches, which borrow time; hold 0.048 ns | setup 3.290 ns, hold 0.049 ns | yes |
 | longest chain at most ceil(F/N) + 1 = 382 | 381 | 402 | yes |
-| functional setup no worse than the baseline beyond rerun noise (0.189, 0.0045 and 0.0052 ns) | -1.112, 2.3581 and 2.5300 ns at the slow, typical and fast corners | -0.716, 2.3614 and 2.5316 ns | typical and fast yes; slow no, 0.207 ns below the bar of -0.905 ns (known issue 25) |
+| functional setup no worse than the baseline beyond rerun noise (0.189, 0.0045 and 0.0052 ns) | -1.008, 2.3596 and 2.5312 ns at the slow, typical and fast corners | -0.716, 2.3614 and 2.5316 ns | typical and fast yes; slow no, 0.103 ns below the bar of -0.905 ns (known issue 24) |
 | functional hold | 0.048 ns | 0.049 ns | yes |
-| no new DRC violation | 0, router and KLayout deck | 0, router and KLayout deck | yes |
-| cell area at most 3% above the baseline | 798,686 um2 (+0.034%) | 798,412 um2 | yes |
-| scan wirelength at most the stock stitcher's (routed, per link) | 111,567 um | 211,838 um | yes, 47% below |
+| no new DRC violation | 0, router and KLayout deck (third attempt) | 0, router and KLayout deck | yes |
+| cell area at most 3% above the baseline | 798,686 um2 (+0.034%, third attempt) | 798,412 um2 | yes |
+| scan wirelength at most the stock stitcher's (routed, per link) | 111,567 um (third attempt) | 211,838 um | yes, 47% below |
 | equivalence with the pre-stitch netlist, scan enable 0 | pass | pass | yes |
 
 The setup file is the first revision's, byte for byte, and CI's checks suite
 fails if the two differ. The stitch named the renamed domain's partitions
-`clk_tx_rise` and `clk_tx_fall` from the netlist. Hold cells on chain links:
-9 (2 from the engine, 7 from the flow's repair, 136.1 um2) against the
-baseline's 7 (114.3 um2); the repair's seven are the same in every variant.
-Without the reorder (`clutha_noreorder`) the same stitch meets every
-functional bar (-0.842, 2.3634 and 2.5328 ns). The clutha variant passes
-sign-off's placement, macros, grid, routing, antenna, power (28.39 mW), IR
-(0.068%), DRC, LVS, size, equivalence with the synthesised netlist and with
-the RTL, structure, crossings, corners, parasitics, clocks, electrical, SDC,
-constrained and exceptions checks, and fails slack at the slow corner as the
-baseline does. Sign-off's bench groups were not run on this revision.
+`clk_tx_rise` and `clk_tx_fall` from the netlist. Without the reorder
+(`clutha_noreorder`) the same stitch meets every functional bar (-0.842,
+2.3634 and 2.5328 ns). The third attempt's clutha variant passed sign-off's
+placement, macros, grid, routing, antenna, power (28.39 mW), IR (0.068%),
+DRC, LVS, size, equivalence with the synthesised netlist and with the RTL,
+structure, crossings, corners, parasitics, clocks, electrical, SDC,
+constrained and exceptions checks, and failed slack at the slow corner as the
+baseline does. The fourth attempt's full sign-off had not finished when these
+figures were taken. Sign-off's bench groups were not run on this revision.
 
-Header parser at 28 ns, F = 3,779, N = 12, second freeze (run record "Header
+Header parser at 28 ns, F = 3,779, N = 12, third freeze (run record "Header
 parser: clutha at version 2.0"):
 
 | bar | clutha | stock stitcher (baseline) | met |
 |---|---|---|---|
 | every chain traces and matches the SCANDEF | `clutha trace` passes; the independent judge follows all 12 chains | no SCANDEF of the engine's | yes |
 | flush through all chains with no mismatch | 0 mismatches | the position check fails on chains 3 and 7 | yes |
-| shift mode: no setup or hold violation, slow, typical and fast corners | every chain link meets setup and hold; output hold at `scan_out[8]` -0.075 ns at the slow corner | output hold at `in_ready` -0.351 ns | no (known issue 21) |
+| shift mode: no setup or hold violation, slow, typical and fast corners | setup 0.000 ns at the lockup latches, which borrow time; hold 0.051 ns | hold -0.111 ns on four links from scan-in ports (known issue 20) | yes |
 | longest chain at most ceil(F/N) + 1 = 316 | 315 | 339 | yes |
-| functional setup no worse than the baseline beyond rerun noise (1.354, 0.029 and 0.015 ns) | 1.201, 4.904 and 5.124 ns at the slow, typical and fast corners | 1.605, 4.586 and 4.901 ns | yes |
-| functional hold | 0.026 ns at the fast corner | 0.031 ns | yes |
-| no new DRC violation | 0, router and KLayout deck | 0, router and KLayout deck | yes |
-| cell area at most 3% above the baseline | 558,743 um2 (+0.355%) | 556,767 um2 | yes |
-| scan wirelength at most the stock stitcher's (routed, per link) | 74,104 um | 115,866 um | yes, 36% below |
+| functional setup no worse than the baseline beyond rerun noise (0.176, 0.048 and 0.029 ns) | 1.844, 4.917 and 5.133 ns at the slow, typical and fast corners | 1.762, 4.520 and 4.858 ns | yes |
+| functional hold | 0.0015 ns at the fast corner, on an SRAM address pin | 0.022 ns | positive; 0.020 ns below the baseline, against a rerun spread of 0.011 ns (known issue 26) |
+| no new DRC violation | 0, router and KLayout deck; sign-off's antenna check fails on two scan-in nets that the hold repair after routing rerouted | 0, router and KLayout deck; antenna passes | no (known issue 25) |
+| cell area at most 3% above the baseline | 558,891 um2 (+0.119%) | 558,229 um2 | yes |
+| scan wirelength at most the stock stitcher's (routed, per link) | 74,126 um | 115,992 um | yes, 36% below |
 | equivalence with the pre-stitch netlist, scan enable 0 | pass | pass | yes |
 
-Both pass sign-off's electrical check and clock slew. The clutha variant
-passes the shift-mode port skew (0.581 ns against 0.6 ns), which the baseline
-fails (0.764 ns), and the baseline's output hold at `in_ready`, and it misses
-the output hold at `scan_out[8]`, whose chain ends at a parse-clock register
-that the test clock reaches early (known issue 21). Hold cells on chain links:
-63 (32 from the engine, 31 from the flow's repair, 814.6 um2) against the
-baseline's 47 (767.5 um2) and 35 without the reorder (571.5 um2), known issue
-26. Without the reorder (`clutha_noreorder`) every functional bar and every
-link's shift hold is met, and the output hold at `scan_out[8]` misses by
-0.288 ns. The first freeze's figures are kept in the same run record.
+The baseline passes the shift-mode port skew since the test clock's branches
+are balanced (0.362 ns against 0.6 ns) and the output hold at `in_ready`.
+Without the reorder (`clutha_noreorder`) every functional setup bar and shift
+mode are met too (1.660, 4.913 and 5.129 ns). The clutha variant passes
+sign-off's size, both equivalence checks, structure, crossings, placement,
+macros, grid, routing, power (7.14 mW), IR (0.037%), DRC, LVS, corners,
+parasitics, clocks (shift-mode port skew 0.251 ns), electrical, SDC,
+constrained and exceptions checks, and fails antenna on the two nets of known
+issue 25. The earlier freezes' figures are
+kept in the same run records.
 
-On the reduced block, `make ci` passed all nine suites from a fresh clone of
-8702863 with an empty home folder in 18 minutes, while two full-size runs and
-a sign-off shared the machine, and from a fresh clone of dd55e4c in 13 minutes
-on an idle machine. Later commits change only documents, run records and
+On the reduced block, `make ci` passed all ten suites from a fresh clone of
+5864581 with an empty home folder in 26 minutes, while two full-size runs and
+their sign-off shared the machine, and nine suites from a fresh clone of
+dd55e4c in 13 minutes on an idle machine. The hold repair's suite took 2 to
+4 minutes of the ten. Later commits change only documents, run records and
 `signoff/pending`. The run record "Reduced packet buffer: shift-mode timing in
 CI" gives the reduced block's shift figures.
 
@@ -247,32 +271,36 @@ gives its reason.
    the frozen band (0.104 ns) comes from three runs of the baseline. The
    release meets the bar there by 4 ps. On the second revision the clutha
    variant ends at -0.676, -1.025 and -1.112 ns over three engines, and the
-   stitch without the reorder at -1.099 and -0.842 ns, all on the core's
-   write-pointer path through the repair's `sg13g2_buf_1` fanout buffers,
-   which carries no scan link, against a band of 0.189 ns.
-4. **The hold margin does not cover every link.** It is the largest error of
-   the flop and latch links of the run at 22f8daa (58.4 ps, so 0.06 ns). The
-   release run, which did not set it, had one flop link 73.3 ps optimistic, and
-   one link signed off below 0.06 ns, none below zero. Links from scan-in
-   ports, into scan-out ports and out of lockup latches had errors of up to
-   434, 254 and 230 ps. Part of it came from the links view, which took the
-   port budgets' reference register before it loaded any wires (0.53 ns at the
-   header parser's slow corner) and now reads the SDC after them, as sign-off
-   does. Timed on the routed block with sign-off's SPEF, the view then equals
-   sign-off on every link of all three blocks. What is left is the placement
-   estimate of long wires, up to 0.51 ns optimistic on port legs and links out
-   of lockup latches, and the cells that the flow's repair adds after the view
-   (run record "Link slack against sign-off on one database"). The hold repair
-   after routing times those links as sign-off does and gives cells to any
-   below 0.02 ns.
-5. **Two cases of the review of functional criticality and the hold margin
-   and one of the review of divided clocks stay open** (design review): links
-   from scan-in ports, into scan-out ports and out of lockup latches are not
-   covered by the margin, the margin is calibrated on one run at one corner,
-   and a drop that renames a synchroniser while the flow's dont-touch pattern
-   names the old hierarchy gets it stitched. The other thirteen cases of the two
-   reviews are fixed in version 2.0, each with a test or, for one, in the user
-   guide's text.
+   stitch without the reorder at -1.099 and -0.842 ns, against a band of
+   0.189 ns. The worst path runs from `u_request_fifo.storage[0][0]` on the
+   transmit clock into `u_core.write_pointer[42]` under the flow SDC's
+   15 ns bound, through the shared placement's `sg13g2_buf_1` fanout buffers,
+   and has the same cells, sizes and places in all eight routed netlists. What
+   moves it is the coupling that extraction finds on its long nets, from the
+   wires that the detailed router lays beside them. Coupling to scan-only
+   nets explains 0.207 ns of the first attempt's figure and 0.015 ns of the
+   third's, and the reruns, with none, spread by 0.2 ns on the same path (run
+   record "Packet buffer second revision: clutha at version 2.0", last
+   section).
+4. **The hold margin does not cover every link before routing.** It is
+   0.06 ns, the largest error of the flop and latch links of the run at
+   22f8daa. On three runs that did not set it, it covered every link into a
+   lockup latch and most flop links, and a few long flop links exceeded it by
+   up to 77 ps (user guide, "Setup file"). Links from scan-in ports, into
+   scan-out ports and out of lockup latches were up to 0.51 ns optimistic in
+   the view, which times their long legs on placement-estimated wires (run
+   record "Link slack against sign-off on one database"). The full-size setups
+   therefore leave port links to the hold repair after routing
+   (`port_links after_route`), and links out of latches get no cell before
+   routing. The hold repair after routing times every link on sign-off's
+   extraction and closes what is left.
+5. **One case of the review of divided clocks stays open** (design review):
+   a drop that renames a synchroniser while the flow's dont-touch pattern
+   names the old hierarchy gets it stitched. The other fifteen cases of the two
+   reviews are fixed, each with a test or, for one, in the user guide's text.
+   The last two, links that the margin does not cover and a margin taken from
+   one run, were closed by the links view's load order, the hold repair after
+   routing and a check of the margin on three runs that did not set it.
 6. **The test-control register and the synchronisers are not dont-touch
    through the whole flow.** The installed OpenROAD refuses any pin edit on a
    dont-touch cell (ODB-0369, ODB-0370, RSZ-3006), so keeping the flags on
@@ -290,72 +318,75 @@ gives its reason.
    computes a 128-bit frame check in one cycle and has long core and egress
    update paths; the periods are the stock flow's limit for that RTL and are
    not eased.
-9. **The second release misses two bars.** On the header parser the clutha
-   variant misses shift-mode output hold at `scan_out[8]` by 0.075 ns (known
-   issue 21), and on the packet buffer's second revision it misses functional
-   setup at the slow corner by 0.207 ns (known issues 3 and 25). The first
-   revision's baseline is release 1.0's, built at f63f6a8 from the same
-   placement; its stock stages were not rebuilt under version 2.0's clock-tree
-   hooks. No single run from one clean checkout has rebuilt all three blocks.
+9. **The second release is not finished.** On the packet buffer's second
+   revision the clutha variant misses functional setup at the slow corner,
+   by 0.103 ns in the fourth run and 0.207 ns in the third (known issues 3 and
+   24). On the header parser the clutha variant has two antenna violations
+   that the hold repair after routing left (known issue 25), and its
+   functional hold at the fast corner is positive but below the baseline's by
+   more than the reruns' spread (known issue 26). The first revision's clutha figures come from 93a047a, before
+   the links view's load order, `port_links after_route` and the hold repair
+   after routing, and its baseline is release 1.0's, built at f63f6a8 from
+   the same placement. No single run from one clean checkout has rebuilt all
+   three blocks with their baselines, which the release needs.
 10. **The flow stops on any flop that the classifier leaves out** (FLW 955)
     and takes one `register` record only (FLW 941). The clock-tree hooks take
     the block's clocks from `FUNCTIONAL_CLOCKS`, `TEST_CLOCKS` and
     `CLOCKS_AFTER_TREE` in its flow configuration.
-11. **The stock stitch's stage key covers the whole setup file**, so a change to
-    a setting that only the clutha steps read (the hold margin, say) makes
-    `make baseline` stitch and build the stock variant again.
-12. **The flush is zero-delay**, so it cannot see a hold race; shift timing
+11. **The flush is zero-delay**, so it cannot see a hold race; shift timing
     rests on sign-off's shift mode.
-13. **The equivalence check runs every register on one implicit clock**, checks
+12. **The equivalence check runs every register on one implicit clock**, checks
     clock wiring only by tracing each clock pin to its source and edge, models
     clock gates as AND gates and cuts latches and SRAMs.
-14. **The tracer checks a lockup latch's clock by its tree root and parity,
+13. **The tracer checks a lockup latch's clock by its tree root and parity,
     not by net.** The clock-tree builder clones the inverters in front of
     falling-edge flops, so after the tree a latch's gate and its launcher's
     clock pin can sit on two clones of one inverter. The tracer therefore
     accepts a gate below the launcher's test-clock mux with the launcher's
     parity, which a gate on another branch of the same tree would also pass.
-15. **A scan cell without Liberty `test_cell` markings is taken to have an
+14. **A scan cell without Liberty `test_cell` markings is taken to have an
     active-high scan enable.** Every kit scan cell has them.
-16. **The distance grid closes channels narrower than one grid pitch** (about
+15. **The distance grid closes channels narrower than one grid pitch** (about
     two rows), and a tree node whose sinks need both clock polarities earns no
     common-path credit in the reorder's prediction (24 such nodes at full size).
-17. **The scan ports sit near two corners of the die** (`pins.tcl`), so every
+16. **The scan ports sit near two corners of the die** (`pins.tcl`), so every
     variant's scan wirelength includes long legs from the ports to the chains'
     ends.
-18. **Planted fault F005 was shown equivalent only on the reduced block**, and
+17. **Planted fault F005 was shown equivalent only on the reduced block**, and
     the SDC faults are drawn from the shift-mode SDC alone, since a flow-SDC
     fault would need the whole reduced flow again in CI.
-19. **The scan wirelength script's traced mode finds scan cells by their `SCD`
+18. **The scan wirelength script's traced mode finds scan cells by their `SCD`
     pin name**, and its two fixes from the release run (links through a
     repair's fanout buffer, wire joined on a diode's pin) were checked on the
     release databases only, not by a test case of their own.
-20. **The testbench catches 29 of the default 30 mutants and 19 of 20 in
+19. **The testbench catches 29 of the default 30 mutants and 19 of 20 in
     control logic, but 23 and 15 with `--seed 2`** (run record "Packet buffer:
     function checks at full size"), so its new checks are partly fitted to
     the default draw.
-21. **The header parser's shift mode fails sign-off's port skew of `test_clk`
-    and the output hold at `in_ready`, baseline included** (run record
-    "Header parser: electrical repair after global route"). The tree builder
-    balances the parse and class branches under `clk`, with about 1.3 ns of
-    `delaybuf_*_clk` buffers on `clk`'s own net ahead of the parse-clock mux,
-    and `test_clk` enters that mux behind them. In shift mode the parse
-    registers therefore see the test clock at about 1.5 ns against a mean of
-    2.34 ns at the slow corner: port skew 0.764 ns against 0.6 ns, and
-    `in_ready`, which a parse register launches against that mean, misses hold
-    by 0.351 ns. Balancing the test clock's own branches is not done. The
-    electrical check passes on the baseline since the repair on the final global
-    routes (third attempt, after the 20% margins with the kit's wire RC and then
-    the fitted wire RC). One net of the first rerun stays over the limits
-    (4.0 ns, 311.5 fF), which that repair found and did not mend, for a reason
-    not traced. All are the stock flow's and listed in `signoff/pending`.
-22. **The flow's repair adds about 500 hold buffers to the full header
+20. **The header parser's baseline misses shift hold on four links from
+    scan-in ports** (-0.111 ns at the fast corner, -0.028 ns at the typical
+    one, third freeze). The flow SDC defines `test_clk_class` on the divider's
+    gate, so its mean arrival of `test_clk`, against which the scan ports are
+    timed, covers the parse registers alone, while sign-off's shift SDC takes
+    the mean over every register. The flow's repair therefore sees these links
+    easier than sign-off does. It is the stock flow's result and is listed in
+    `signoff/pending`. The shift-mode port skew and the output hold at
+    `in_ready`, which the second freeze failed, pass since the test clock's
+    branches are balanced, and the electrical check passes on all three runs
+    since the hook after global route repairs setup after its passes.
+21. **The flow's repair adds about 500 hold buffers to the full header
     parser** (508 after the tree and 19 at global route at 28 ns, 8,606 um2 in
     all, 1.5% of the cell area), mostly on paths into the divided clock's
-    registers that the flow's two-corner session sees and a one-corner
-    session does not, because OpenSTA mixes the corners in the generated
-    clock's latency. Baseline and clutha variants share it.
-23. **The shift SDCs' crossing from the test-control clock has no proof.**
+    registers. The cause is OpenSTA's (run record "Header parser: hold repair
+    on the divided clock"). With both corners loaded, a session keeps one
+    source latency for a generated clock, the fast corner's early and the slow
+    corner's late (0.642 and 1.550 ns at the divider's gate, against 0.642 and
+    0.710 ns with the fast corner alone), so at the fast corner 203 hold
+    endpoints miss against 29 one corner at a time, and a repair in a
+    fast-only session needs 44 cells instead of 516. Explicit source latency
+    and one scene per corner did not serve. The flow keeps the stock repair,
+    and baseline and clutha variants share the cells.
+22. **The shift SDCs' crossing from the test-control clock has no proof.**
     The judge's exempt check (user guide, "Shift-mode exceptions") reads each
     final database with its shift SDC as sign-off does, takes the exempted pins
     from OpenSTA's `write_sdc`, and proves every exempted data input and reset
@@ -371,10 +402,10 @@ gives its reason.
     exempted inputs there. It accepts `tcr_rst_n` because asserting it resets
     the register out of shift mode. SRAM inputs and non-scan flops are
     proved by that containment, not by a function of their own.
-24. **Domain names made unique by a suffix carry the mux instance name**
+23. **Domain names made unique by a suffix carry the mux instance name**
     (for example `clk_u_clock_mux_class.u_mux_rise`), so a drop that renames
     that instance renames the partition too.
-25. **The packet buffer's second revision misses functional setup at one
+24. **The packet buffer's second revision misses functional setup at one
     corner in each of three attempts** (run record "Packet buffer second
     revision: clutha at version 2.0"). The first (312563f) missed the typical
     corner by 3 ps on the path from the falling-edge `u_transmit.frame_q` to
@@ -390,30 +421,34 @@ gives its reason.
     issue 3. The stitch without the reorder meets every corner in the third
     attempt. The first revision's three attempts at its own timing are in the
     run record "Packet buffer: functional timing at every corner".
-26. **On the header parser clutha ends with more hold cells on chain links
-    than the baseline** (second freeze: 63 against 47, 814.6 against
-    767.5 um2; 35 without the reorder). The flow's repair puts strings of
-    `sg13g2_dlygate4sd3_1` on the links from the scan-in ports in every
-    variant (all 47 of the baseline's, 31 of clutha's, all 35 without the
-    reorder), because those links end on the divided clock, whose latency the
-    flow's two-corner session mixes (known issue 22). The engine adds 32: 9 on
-    links from scan-in ports, one on the link into `scan_out[8]`, and 22 on
-    links between flops that its view timed inside the header parser's
-    0.10 ns hold margin. Without the reorder
-    those links meet sign-off's shift hold with no cell, so on this block the
-    margin costs cells that sign-off does not need (run record "Header parser:
-    clutha at version 2.0").
-27. **The header parser's reruns spread by 1.354 ns at the slow corner**
-    (second freeze; 1.054 ns at the first), so its slow-corner bar (0.250 ns)
-    is loose. The first rerun's worst path runs from
-    `u_record_fifo.slots[1][323]` to `u_classifier.hits[31]`, 1.32 ns below
-    the baseline's, and why that rerun loses it was not traced.
-28. **The hold repair after routing has run on the reduced block only.** None
-    of the full-size figures above comes from a flow with that stage. On the
-    reduced block, the detailed router of its ECO also rerouted 22 nets that
-    the ECO did not touch, 21 of them clock nets. Its first pass finds 24
-    Metal1 and Metal2 spacing violations on the reread routing, on the
-    unchanged routed block as well, which is the likely cause. It was not
-    traced further. Every link is timed
-    again after each round, so those changes are in its figures. An ECO round
-    costs a whole detailed route (about 3 minutes on 3 cores at 4,000 cells).
+25. **The hold repair after routing leaves antenna violations and reroutes
+    nets that it did not touch.** On the header parser its two cells on the
+    links from `scan_in[8]` and `scan_in[10]` left those long nets over the
+    antenna ratio (504.5 and 442.1 against 200, at the cells' inputs), which
+    sign-off's antenna check fails and the baseline passes, because the stage
+    reports antenna violations after its detailed route and does not repair
+    them. The next change is to repair antennas on the stage's global routes
+    before its detailed route, as the global-route stage does.
+    On the reduced block its incremental detailed route also rerouted 22 nets
+    that it did not touch, 21 of them clock nets; the router's first pass finds 24 Metal1 and
+    Metal2 spacing violations on the reread routing of the unchanged block
+    too, which is the likely cause, and it was not traced further. Every link
+    is timed again after each round, so those changes are in its figures, but
+    functional timing is not. An ECO round costs a whole detailed route: 9 and
+    14 minutes on the header parser, where it closed four and two links. The
+    stage ran at full size on the header parser and the packet buffer's
+    second revision, not on the first revision.
+26. **The header parser's clutha variants end with less functional hold at
+    the fast corner than the baseline** (0.0015 ns for clutha and 0.016 ns
+    without the reorder, against 0.022 ns; the reruns spread by 0.011 ns), on
+    the SRAM address pin `u_classifier.u_stats.gen_slice[3].u_ram/A_ADDR[6]`.
+    The slack is positive, so sign-off passes it, but it is below the
+    baseline by more than the rerun noise. Whether the hold repair's
+    incremental route of clock nets (known issue 25) moved it was not traced.
+27. **The setup check after the electrical passes on the final global routes
+    runs in every clutha variant.** The stage's estimate times four links out
+    of the lockup latches a whole test-clock period short (-20.2 ns on the
+    header parser), where sign-off finds the chains' shift setup met, so the
+    hook's setup repair runs there and resizes or buffers a few cells on those
+    links. The check should leave the links out of lockup latches out of its
+    worst slack.

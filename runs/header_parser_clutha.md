@@ -41,6 +41,17 @@ corner.
 | shift setup and hold, worst of three corners (ns) | hold -0.111 at four scan-in links | setup 0.000 at the lockup latches, hold 0.051 | setup 0.000, hold 0.033 |
 | hold cells on chain links | 29, 473.6 um2, all the flow's repair | 27, 430.0 um2 (23 the flow's repair, 4 the repair after routing) | 28, 453.6 um2 (26 and 2) |
 | scan wirelength, routed (um) | 115,992 | 74,126 | 74,023 |
+| standard-cell area (um2) | 558,229 | 558,891 (+0.119%) | 559,853 |
+| DRC, router and KLayout deck | 0 | 0 | not run |
+| sign-off's antenna check | pass | fails on 2 nets | not run |
+
+Sign-off ran in full but for the bench groups on clutha and for timing and
+placement on the other. The clutha variant passes every check but antenna: the
+two cells that the hold repair after routing put on the links from
+`scan_in[8]` and `scan_in[10]` left those long nets over the antenna ratio
+(504.5 and 442.1 against 200, at the new cells' inputs). The stage's own
+check after its detailed route had printed two antenna violations in each
+round and did not repair them.
 
 The engine took 0.58 s to stitch, 0.82 s to reorder and 0.57 s to plan hold
 cells, each rerun from its views on the loaded machine, with the same change
