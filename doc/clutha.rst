@@ -126,7 +126,9 @@ cell locked, removes the wires of the nets that the change list touches, and
 routes them again with the global and detailed routers before it puts the fill
 cells back. It then extracts and times every link again, and repeats while a
 link is below the margin, for at most three rounds (``SHIFT_HOLD_ROUNDS``).
-When anything changed, it traces the chains again. Note that the detailed
+After each detailed route it repairs the antenna violations of the rerouted
+nets with diodes and routes again, at most three times, as the route stage
+does. When anything changed, it traces the chains again. Note that the detailed
 router also reroutes some nets that the ECO did not touch, mostly clock nets.
 Every link is timed after the last round, so those changes are in the figures
 that it prints.

@@ -327,6 +327,16 @@ for {set round 0} {1} {incr round} {
     close $channel
   }
   puts "shift_hold: round [expr {$round + 1}]: $markers routing violations, [check_antennas] antenna violations"
+
+  # Repair the rerouted nets' antennas with diodes and route again, as the route stage does. On the header parser two
+  # new cells at the end of long scan-in legs left antenna ratios of 442 and 505 against 200
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $folder/route_drc.rpt {*}$arguments
+    incr antenna_rounds
+    puts "shift_hold: round [expr {$round + 1}]: [check_antennas] antenna violations after antenna repair $antenna_rounds"
+  }
   if {[env_var_exists_and_non_empty FILL_CELLS]} {
     filler_placement $::env(FILL_CELLS)
   }

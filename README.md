@@ -426,9 +426,11 @@ gives its reason.
     links from `scan_in[8]` and `scan_in[10]` left those long nets over the
     antenna ratio (504.5 and 442.1 against 200, at the cells' inputs), which
     sign-off's antenna check fails and the baseline passes, because the stage
-    reports antenna violations after its detailed route and does not repair
-    them. The next change is to repair antennas on the stage's global routes
-    before its detailed route, as the global-route stage does.
+    reported antenna violations after its detailed route and did not repair
+    them. The stage now repairs them with diodes and routes again,
+    at most three times, as the route stage does. That code has not yet run
+    on a block with an antenna violation: the reduced block's repair has none,
+    and the header parser was not built again with it.
     On the reduced block its incremental detailed route also rerouted 22 nets
     that it did not touch, 21 of them clock nets; the router's first pass finds 24 Metal1 and
     Metal2 spacing violations on the reread routing of the unchanged block
