@@ -270,8 +270,8 @@ gives its reason.
    the three attempts), through the repair's choices on the egress path, while
    the frozen band (0.104 ns) comes from three runs of the baseline. The
    release meets the bar there by 4 ps. On the second revision the clutha
-   variant ends at -0.676, -1.025 and -1.112 ns over three engines, and the
-   stitch without the reorder at -1.099 and -0.842 ns, against a band of
+   variant ends at -0.676, -1.025, -1.112 and -1.008 ns over four runs, and
+   the stitch without the reorder at -1.099 and -0.842 ns, against a band of
    0.189 ns. The worst path runs from `u_request_fifo.storage[0][0]` on the
    transmit clock into `u_core.write_pointer[42]` under the flow SDC's
    15 ns bound, through the shared placement's `sg13g2_buf_1` fanout buffers,
@@ -324,8 +324,8 @@ gives its reason.
    24). On the header parser the clutha variant has two antenna violations
    that the hold repair after routing left (known issue 25), and its
    functional hold at the fast corner is positive but below the baseline's by
-   more than the reruns' spread (known issue 26). The first revision's clutha figures come from 93a047a, before
-   the links view's load order, `port_links after_route` and the hold repair
+   more than the reruns' spread (known issue 26). The first revision's clutha
+   figures come from 93a047a, before the links view's load order, `port_links after_route` and the hold repair
    after routing, and its baseline is release 1.0's, built at f63f6a8 from
    the same placement. No single run from one clean checkout has rebuilt all
    three blocks with their baselines, which the release needs.
