@@ -222,7 +222,7 @@ parser: clutha at version 2.0"):
 | longest chain at most ceil(F/N) + 1 = 316 | 315 | 339 | yes |
 | functional setup no worse than the baseline beyond rerun noise (0.176, 0.048 and 0.029 ns) | 1.844, 4.917 and 5.133 ns at the slow, typical and fast corners | 1.762, 4.520 and 4.858 ns | yes |
 | functional hold | 0.0015 ns at the fast corner, on an SRAM address pin | 0.022 ns | positive; 0.020 ns below the baseline, against a rerun spread of 0.011 ns (known issue 26) |
-| no new DRC violation | 0, router and KLayout deck; sign-off's antenna check fails on two scan-in nets that the hold repair after routing rerouted | 0, router and KLayout deck; antenna passes | no (known issue 25) |
+| no new DRC violation | 0, router and KLayout deck; sign-off's antenna check fails on two scan-in nets that the hold repair after routing rerouted, and passes once that stage repairs antennas | 0, router and KLayout deck; antenna passes | no in the signed-off run, antenna passing after the fix (known issue 25) |
 | cell area at most 3% above the baseline | 558,891 um2 (+0.119%) | 558,229 um2 | yes |
 | scan wirelength at most the stock stitcher's (routed, per link) | 74,126 um | 115,992 um | yes, 36% below |
 | equivalence with the pre-stitch netlist, scan enable 0 | pass | pass | yes |
@@ -238,9 +238,9 @@ constrained and exceptions checks, and fails antenna on the two nets of known
 issue 25. The earlier freezes' figures are
 kept in the same run records.
 
-On the reduced block, `make ci` passed all ten suites from a fresh clone of
-5864581 with an empty home folder in 26 minutes, while two full-size runs and
-their sign-off shared the machine, and nine suites from a fresh clone of
+On the reduced block, `make ci` passed all ten suites from fresh clones of
+5864581 and e080a9d with an empty home folder in 26 and 25 minutes, while
+full-size runs and their sign-off shared the machine, and nine suites from a fresh clone of
 dd55e4c in 13 minutes on an idle machine. The hold repair's suite took 2 to
 4 minutes of the ten. Later commits change only documents, run records and
 `signoff/pending`. The run record "Reduced packet buffer: shift-mode timing in
@@ -321,8 +321,9 @@ gives its reason.
 9. **The second release is not finished.** On the packet buffer's second
    revision the clutha variant misses functional setup at the slow corner,
    by 0.103 ns in the fourth run and 0.207 ns in the third (known issues 3 and
-   24). On the header parser the clutha variant has two antenna violations
-   that the hold repair after routing left (known issue 25), and its
+   24). On the header parser the signed-off clutha variant has two antenna
+   violations that the hold repair after routing left, which that stage now
+   repairs, shown so far by antenna sign-off alone (known issue 25), and its
    functional hold at the fast corner is positive but below the baseline's by
    more than the reruns' spread (known issue 26). The first revision's clutha
    figures come from 93a047a, before the links view's load order, `port_links after_route` and the hold repair
@@ -421,16 +422,20 @@ gives its reason.
     issue 3. The stitch without the reorder meets every corner in the third
     attempt. The first revision's three attempts at its own timing are in the
     run record "Packet buffer: functional timing at every corner".
-25. **The hold repair after routing leaves antenna violations and reroutes
-    nets that it did not touch.** On the header parser its two cells on the
-    links from `scan_in[8]` and `scan_in[10]` left those long nets over the
-    antenna ratio (504.5 and 442.1 against 200, at the cells' inputs), which
-    sign-off's antenna check fails and the baseline passes, because the stage
-    reported antenna violations after its detailed route and did not repair
-    them. The stage now repairs them with diodes and routes again,
-    at most three times, as the route stage does. That code has not yet run
-    on a block with an antenna violation: the reduced block's repair has none,
-    and the header parser was not built again with it.
+25. **The hold repair after routing reroutes nets that it did not touch, and
+    its antenna repair has run once.** On the header parser its two cells on
+    the links from `scan_in[8]` and `scan_in[10]` left those long nets over
+    the antenna ratio (504.5 and 442.1 against 200, at the cells' inputs),
+    which sign-off's antenna check fails and the baseline passes, because the
+    stage reported antenna violations after its detailed route and did not
+    repair them. The stage now repairs them with diodes and routes again, at
+    most three times, as the route stage does. Its one run, the header
+    parser's clutha stage again from the same routed database (the checkout
+    of 09d4892 with `flow/shift_hold.tcl` of e080a9d), needed two repairs to
+    reach 0, and sign-off's antenna and placement checks then pass, with
+    functional timing unchanged and shift hold 0.055 ns at the fast corner.
+    The table above gives the clutha variant before that run, and its DRC
+    deck, LVS and the rest of its sign-off were not run again after it.
     On the reduced block its incremental detailed route also rerouted 22 nets
     that it did not touch, 21 of them clock nets; the router's first pass finds 24 Metal1 and
     Metal2 spacing violations on the reread routing of the unchanged block
