@@ -239,7 +239,7 @@ issue 25. The earlier freezes' figures are
 kept in the same run records.
 
 On the reduced block, `make ci` passed all ten suites from fresh clones of
-5864581 and e080a9d with an empty home folder in 26 and 25 minutes, while
+5864581 and e080a9d with an empty home folder in 26 and 21 minutes, while
 full-size runs and their sign-off shared the machine, and nine suites from a fresh clone of
 dd55e4c in 13 minutes on an idle machine. The hold repair's suite took 2 to
 4 minutes of the ten. Later commits change only documents, run records and
