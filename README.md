@@ -222,7 +222,7 @@ parser: clutha at version 2.0"):
 | longest chain at most ceil(F/N) + 1 = 316 | 315 | 339 | yes |
 | functional setup no worse than the baseline beyond rerun noise (0.176, 0.048 and 0.029 ns) | 1.844, 4.917 and 5.133 ns at the slow, typical and fast corners | 1.762, 4.520 and 4.858 ns | yes |
 | functional hold | 0.0015 ns at the fast corner, on an SRAM address pin | 0.022 ns | positive; 0.020 ns below the baseline, against a rerun spread of 0.011 ns (known issue 26) |
-| no new DRC violation | 0, router and KLayout deck; sign-off's antenna check fails on two scan-in nets that the hold repair after routing rerouted, and passes once that stage repairs antennas | 0, router and KLayout deck; antenna passes | no in the signed-off run, antenna passing after the fix (known issue 25) |
+| no new DRC violation | 0, router and KLayout deck; sign-off's antenna check fails on two scan-in nets that the hold repair after routing rerouted, and passes, with DRC 0, once that stage repairs antennas | 0, router and KLayout deck; antenna passes | no in the signed-off run; yes after the fix, by antenna, routing and DRC sign-off alone (known issue 25) |
 | cell area at most 3% above the baseline | 558,891 um2 (+0.119%) | 558,229 um2 | yes |
 | scan wirelength at most the stock stitcher's (routed, per link) | 74,126 um | 115,992 um | yes, 36% below |
 | equivalence with the pre-stitch netlist, scan enable 0 | pass | pass | yes |
@@ -432,10 +432,12 @@ gives its reason.
     most three times, as the route stage does. Its one run, the header
     parser's clutha stage again from the same routed database (the checkout
     of 09d4892 with `flow/shift_hold.tcl` of e080a9d), needed two repairs to
-    reach 0, and sign-off's antenna and placement checks then pass, with
-    functional timing unchanged and shift hold 0.055 ns at the fast corner.
-    The table above gives the clutha variant before that run, and its DRC
-    deck, LVS and the rest of its sign-off were not run again after it.
+    reach 0, and sign-off's antenna, placement, routing, DRC (0 with the
+    KLayout deck) and timing checks then pass, with functional timing
+    unchanged, shift hold 0.055 ns at the fast corner and cell area
+    558,913 um2 (+0.123%). The table above gives the clutha variant before
+    that run, and its LVS, equivalence and the rest of its sign-off were not
+    run again after it.
     On the reduced block its incremental detailed route also rerouted 22 nets
     that it did not touch, 21 of them clock nets; the router's first pass finds 24 Metal1 and
     Metal2 spacing violations on the reread routing of the unchanged block

@@ -57,11 +57,12 @@ The stage was changed to repair antennas with diodes and route again, at most
 three times (e080a9d), and run once more on the clutha variant's routed
 database, in the same checkout of 09d4892 with that one file updated. It added
 the same four cells, then needed two antenna repairs (2, 1 and 0 violations),
-and its round took 18 minutes. Sign-off's antenna, placement and timing checks
-then pass: functional setup and hold are unchanged to the picosecond (hold
+and its round took 18 minutes. Sign-off's antenna, placement, routing, DRC
+(0, KLayout deck) and timing checks then pass, with cell area 558,913 um2
+(+0.123%): functional setup and hold are unchanged to the picosecond (hold
 0.0015 ns at the fast corner, so the SRAM pin's figure is not the antenna
-repair's), and shift hold is 0.055 ns at the fast corner. The DRC deck, LVS
-and the other checks were not run again on that database.
+repair's), and shift hold is 0.055 ns at the fast corner. LVS, equivalence and
+the other checks were not run again on that database.
 
 The engine took 0.58 s to stitch, 0.82 s to reorder and 0.57 s to plan hold
 cells, each rerun from its views on the loaded machine, with the same change
