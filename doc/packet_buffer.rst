@@ -84,16 +84,17 @@ by the write side after the same path back, about six to eight cycles of the slo
 Sixteen entries cover that round trip with margin, so the FIFOs do not limit the port rate. The
 request FIFO is four entries deep, since at most two requests are outstanding.
 
-Egress keeps two requests in flight because a request's round trip is long. From the scheduler
-through the request FIFO, the descriptor fetch and the egress FIFO back to the output register it
-takes about 64 ns at the testbench periods, while the port needs 24 ns for a four-word packet. With
-two requests in flight a drain of stored four-word packets, with egress never stalled, takes about
-8.8 ns per word instead of 16 ns. The core spends six cycles on such a packet (the request, the
-descriptor fetch and four reads), so no drain can be faster than the slower of one egress cycle and
-1.5 core cycles per word. When the ingress writer and the egress reader need the packet RAM in the
-same core cycle they take turns, so neither port can starve the other. While ingress writes at its
-full rate a drain still gets every other core cycle, and a four-word packet then takes about ten
-core cycles, or 2.5 core cycles (10.75 ns) per word.
+Egress keeps two requests outstanding because a request's round trip is long. From the scheduler
+through the request FIFO, the descriptor fetch and the egress FIFO back to the output register it takes
+about 64 ns at the testbench periods, while the port needs 24 ns for a four-word packet. A request
+stays outstanding until its empty answer arrives or its last word leaves the output register, so an
+egress reset never finds more than two fetched packets. With two requests outstanding a drain of stored
+four-word packets, with egress never stalled, takes about 9.9 ns per word instead of 16 ns. The core
+spends six cycles on such a packet (the request, the descriptor fetch and four reads), so no drain can
+be faster than the slower of one egress cycle and 1.5 core cycles per word. When the ingress writer and
+the egress reader need the packet RAM in the same core cycle they take turns, so neither port can
+starve the other. While ingress writes at its full rate a drain still gets every other core cycle, and
+a four-word packet then takes about ten core cycles, or 2.5 core cycles (10.75 ns) per word.
 
 The ``traffic`` test holds the block to these rates with margin. A drain of stored four-word
 packets must take no more than twice the slower of one egress cycle and 1.5 core cycles per word

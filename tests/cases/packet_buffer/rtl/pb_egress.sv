@@ -180,7 +180,8 @@ module pb_egress #(
   logic [QUEUE_BITS-1:0]   round_robin, next_queue, strict_pick;
   logic signed [DEFICIT_BITS-1:0] deficit [NUM_QUEUES];
   logic                    can_issue, round_robin_ok, issue_strict, issue_round_robin, advance;
-  logic                    retire, debit;
+  logic                    debit, last_word_held;
+  logic [1:0]              retire;
   logic [QUEUE_BITS-1:0]   retire_queue;
 
   assign eligible          = queue_ready_sync & ~pause_mask;
@@ -200,8 +201,16 @@ module pb_egress #(
   assign request_valid = issue_strict || issue_round_robin;
   assign request_queue = issue_strict ? strict_pick : round_robin;
 
-  // A request retires when its last word or its empty answer leaves the FIFO
-  assign retire       = drop_null || (load_word && response_eop);
+  // A request retires at its empty answer or when its last word leaves the output register. Until then
+  // an egress reset loses its packet, so it must still hold its place among the outstanding requests.
+  // The flag is on the link reset, so that a packet ending after a core reset retires nothing.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n)                 last_word_held <= 1'b0;
+    else if (load_word)              last_word_held <= response_eop;
+    else if (load_abort || transfer) last_word_held <= 1'b0;
+  end
+
+  assign retire       = 2'(drop_null) + 2'(transfer && last_word_held);
   assign retire_queue = response_queue;
   assign debit        = load_word && response_eop;
 
