@@ -53,7 +53,7 @@ The parser reads each frame in this order:
   is checked over the pseudo header and the segment up to E, except for IPv4 UDP with a zero checksum and
   for IPv6 packets with a routing header, whose final destination may not be the one in the header. An
   IPv6 UDP checksum of zero is checked and fails. The frame check sequence is checked over all n bytes,
-  and a frame shorter than 64 bytes is a runt.
+  and a frame shorter than four bytes fails it. A frame shorter than 64 bytes is a runt.
 
 The parse record that each frame leaves carries the result fields below and the source and destination
 addresses, which the classifier needs for the hash.
@@ -75,10 +75,11 @@ addresses, which the classifier needs for the hash.
      - first tag's control field, 0 without a tag
    * - ``res_protocol``
      - 8
-     - IPv4 protocol, or the IPv6 next header where the chain stopped, 0 if not IP
+     - IPv4 protocol, or the IPv6 next header where the chain stopped, 0 unless the IPv4 or IPv6 flag is
+       set
    * - ``res_tos``
      - 8
-     - IPv4 type of service or IPv6 traffic class, 0 if not IP
+     - IPv4 type of service or IPv6 traffic class, 0 unless the IPv4 or IPv6 flag is set
    * - ``res_source_port``, ``res_destination_port``
      - 16, 16
      - transport ports, 0 without the transport flag
@@ -90,13 +91,13 @@ addresses, which the classifier needs for the hash.
      - byte offset of the transport header, 0 without the transport flag
    * - ``res_hash``
      - 32
-     - flow hash, 0 if not IP (see `Classification`_)
+     - flow hash, 0 unless the IPv4 or IPv6 flag is set (see `Classification`_)
    * - ``res_rule_hit``, ``res_rule``
      - 1, 3
-     - a rule matched, and which
+     - a rule matched, and which rule (0 without a match)
    * - ``res_queue``, ``res_drop``
      - 3, 1
-     - queue for the frame, and the matched rule's drop flag
+     - queue for the frame, and the matched rule's drop flag (0 without a match)
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +160,9 @@ key resets to the key of that document, so the figures in its table apply after 
 takes 36 tuple bits a cycle over eight cycles.
 
 Each of the eight rules compares a 64-bit key built from the record under its mask. The lowest-numbered
-enabled rule whose masked bits all equal its value matches. The frame then takes the rule's queue and
-drop flag. Without a match it takes queue ``res_hash[2:0]`` when spreading is on, or the default queue.
+enabled rule whose key equals its value in the bits where the mask is 1 matches. The frame then takes
+the rule's queue and drop flag. Without a match it takes queue ``res_hash[2:0]`` when spreading is on, or
+the default queue.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +230,8 @@ periods, and a class register that captures on the falling edge does so half a p
 rising edge. ``class_phase`` is high at exactly the rising edges of ``clk`` that are divided-clock edges.
 A neighbour that has only ``clk`` samples and drives the result and management ports at those edges.
 ``class_phase`` is launched on the falling edge of ``clk``, so that it is stable around the edge that it
-marks.
+marks. In test mode every ``test_clk`` edge is a class-clock edge for the result and management ports,
+and ``class_phase`` marks nothing.
 
 Both domains come from one clock source, so the paths between them are timed as synchronous paths. The
 record FIFO compares the two sides' binary pointers directly, and each side may see the other's move one
@@ -400,6 +403,8 @@ that is not listed reads 0.
      - rule r action: bit 0 enable, bit 1 drop, bits 6 to 4 queue
      - read, write
      - 0
+
+Bits that a register does not list have no effect, and what they read is free.
 
 To read a bucket, you write its number to ``0x02`` (with bit 8 set to clear it), wait until bit 0 of
 ``0x01`` is 0, and read ``0x03`` to ``0x05``. A read with clear is atomic with the updates, so no packet
@@ -614,8 +619,9 @@ not IP. Its setup file is ``clutha_reduced.setup``.
      - 2
 
 In the reduced block ``in_bytes`` is 1 bit (0 for two valid bytes, 1 for one), ``res_rule`` is 1 bit and
-``res_queue`` 2 bits, and the SRAM macro area is 56,254 µm². A minimum frame is 32 words, which covers the
-16 hash steps.
+``res_queue`` 2 bits, and the SRAM macro area is 56,254 µm². The default queue and a rule's queue are
+bits 5 and 4 of ``0x00`` and of ``0x80`` + r, and spreading takes ``res_hash[1:0]``. A minimum frame is
+32 words, which covers the 16 hash steps.
 
 Size
 ----

@@ -32,10 +32,14 @@ is dropped on the way never reaches a queue.
 The core drops a packet by these rules:
 
 * a packet whose frame check sequence fails, or that saw ``ing_error``, is dropped at its last word,
+  and a packet shorter than four bytes fails the check,
 * a packet longer than 16 words (256 bytes) is dropped whole,
 * a word without ``ing_sop`` outside a packet is dropped,
 * a word with ``ing_sop`` inside a packet drops the unfinished packet and starts the new one,
 * an unfinished packet is dropped when the ingress FIFO is reset (see `Resets`_).
+
+A packet for a full queue waits at the head of the ingress FIFO and holds the packets behind it,
+whatever their queue, so a paused queue that fills closes the ingress port.
 
 Egress sees which queues hold packets through synchronised status bits. Its scheduler sends queue
 requests to the core through the request FIFO. Queues in the strict mask are served first, lowest
@@ -265,6 +269,9 @@ The management registers are word addressed.
      - read
      - 0
 
+The counters are 32 bits wide and wrap. A write to a read-only register is ignored, and an address
+that is not listed reads 0.
+
 SRAM map
 --------
 
@@ -323,7 +330,8 @@ Core reset alone:
   until the ingress FIFO is open again. The scheduler's requests and the egress FIFO are cleared.
 * If egress is in the middle of a packet whose last word is not yet in its output register, it ends
   the packet with one extra word that has ``eg_eop`` and ``eg_abort`` high and zero data, and counts
-  it in the abort register. A packet whose last word is already in the output register completes.
+  it in the abort register and not in the queue's packets or bytes sent. A packet whose last word is
+  already in the output register completes.
 * The egress management registers and counters are kept and the management port stays usable.
 
 Egress reset alone:

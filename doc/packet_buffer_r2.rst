@@ -98,8 +98,12 @@ Each queue's region is a ring addressed by a pointer with one wrap bit, so its s
 of two. The core gives each queue the largest power of two that fits in the 256-word packet RAM,
 which for nine queues is 16 words, and leaves words 144 to 255 unused. A region of 16 words still
 holds one packet of the maximum 16 words, so a packet that has started can always be completed once
-the transmit side drains the queue. Each queue stores half as much as before, which the rates of the
-first revision do not depend on.
+the transmit side drains the queue. Each queue stores half as much as before. A queue holds one
+16-word packet, and a second request to it comes back empty, so with 16-word packets to the queues in
+turn the transmit side sends one about every 22 of its cycles, against 19.4 in the first revision. At
+clk_ing 7.0 ns, clk_core 2.5 ns and clk_tx 6.1 ns, with ``tx_ready`` high and no strict queue, ingress
+then takes one word every 8.2 ns, against 7.4 ns. With 8-word and 12-word packets the rates are those of
+the first revision.
 
 The descriptor SRAMs are ``ceil(9 / 2) = 5``. Queue 8 has the lower half of
 ``u_core.gen_descriptor[4].u_ram`` to itself, and the upper half is unused.

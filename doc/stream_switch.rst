@@ -158,9 +158,11 @@ Rates
 
 Each lane moves at most one word per cycle of its clock. The rates below hold when the core period Tc
 is at most 0.8 of both the rx period Tr and the tx period Tt, which the first targets and the testbench
-periods meet. Under traffic in which each output is fed by one input, each pair of lanes then moves one
-word per cycle of the slower of its two clocks. At the first targets that is 121 MB/s per pair, set by
-the tx clock, and 485 MB/s for the block.
+periods meet. Under traffic in which each output is fed by one input, with packets of one length, each
+pair of lanes then moves one word per cycle of the slower of its two clocks. At the first targets that is
+121 MB/s per pair, set by the tx clock, and 485 MB/s for the block. A long packet behind shorter ones
+waits for a place in its region and leaves its output idle while it is written. Three 8-word packets
+before each 64-word one give one word per 11.0 ns at the testbench periods.
 
 * **Input FIFO, 8 entries.** A word written at an rx edge is taken by the core at most 4 Tc later (up to
   two edges to the first synchroniser stage, where a metastable capture may resolve late, one to the
