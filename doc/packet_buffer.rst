@@ -567,9 +567,17 @@ appends is ignored, because it gives only the ingress period.
        must later arrive), a core reset while egress is sending (the packet must end with an abort
        word), an egress reset while egress is sending (the packet must stop without its last word),
        and an ingress reset in the middle of a packet with the ingress FIFO full and its read
-       pointer at 5 and write pointer at 21 of 32. Ports must be closed from the instant each reset
-       is asserted, packets kept by the rules above must arrive, packets flushed must never arrive,
-       and the counters must match.
+       pointer at 5 and write pointer at 21 of 32. Four egress resets on packets stored in paused
+       queues come first. In the first, 20 one-word packets (four-word in the reduced block) wait in
+       queue 1, the port stalls on the first one's last word for 500 cycles before a two-cycle
+       reset, and within 3,000 cycles the third packet and every later one must arrive in order. In
+       the other three, four to six short packets per queue (two or three words, four to six in the
+       reduced block) go out with random stalls, and the reset comes while the second or third is
+       on the port with its last word held, twice in one queue and once in two queues served in
+       turn. Ports must be closed from the instant each reset is asserted, packets kept by the rules
+       above must arrive, packets flushed must never arrive, an egress reset may lose at most two
+       stored packets in all queues together, the one on the port included, and the counters must
+       match.
    * - ``tcr``
      - loads the register over its serial port and checks the read-back on ``tcr_do``, output hold
        and input hold with a packet waiting at the egress port (it must not be taken during input

@@ -283,7 +283,9 @@ These tests were added or changed for the second revision:
      - the timed drains use four-word packets, four per queue, because the rates of the first
        revision are stated for four-word packets and a 16-word region holds four of them
    * - ``resets``
-     - unchanged in content, with the transmit reset in place of the egress reset. The padding before
+     - as in the first revision, with the transmit reset in place of the egress reset. The reset with
+       the last word held at the port runs in queue 1 and again in queue 8, with 16 packets because a
+       region holds 16 words, and the mid-packet resets use packets of two words. The padding before
        the backed-up ingress reset is spread over queues 0, 2, 3 and on, half a region each, and the
        bench now fails unless the ingress FIFO's read pointer is at 5 of 32 when the reset comes.
 

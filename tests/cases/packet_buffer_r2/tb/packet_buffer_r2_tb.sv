@@ -7,6 +7,8 @@ class Packet;
   int          error_word;
   bit          good;
   bit          may_lose;
+  int          transmit_reset;
+  int          line_position;
   longint      last_word;
   byte unsigned payload[$];
 endclass
@@ -134,6 +136,9 @@ module pb_bench #(
   string        sent_as [int];
   bit           verbose = 0;
   realtime      last_due_time = 0;
+  int           transmit_resets = 0, transmit_reset_losses = 0;
+  int           delivered_ids[$];
+  bit           hold_last_word = 0;
 
   bit    failed = 0, passed = 0;
   string failure;
@@ -184,6 +189,8 @@ module pb_bench #(
     p.error_word = kind == 1 ? $urandom_range(0, words - 1) : -1;
     p.good = kind == 0 && words <= MAX_PACKET_WORDS && queue < NUM_QUEUES;
     p.may_lose = 0;
+    p.transmit_reset = 0;
+    p.line_position = 0;
     sent_as[p.id] = $sformatf("queue %0d, %0d bytes, %s", queue, length,
                               kind == 1 ? "error strobe" : kind == 2 ? "bad FCS" : queue >= NUM_QUEUES ? "no such queue" :
                               p.good ? "good" : "oversize");
@@ -285,14 +292,27 @@ module pb_bench #(
   int           receive_queue;
   byte unsigned received[$];
 
+  // Stall on every last word while hold_last_word is set, so that the word stays in the output register
   always @(posedge clk_tx) begin
-    #(DRIVE_DELAY) tx_ready = $urandom_range(0, 99) >= transmit_stall_percent;
+    #(DRIVE_DELAY) tx_ready = $urandom_range(0, 99) >= transmit_stall_percent && !(hold_last_word && tx_valid && tx_eop);
   end
 
   function automatic bit same_bytes(input Packet p, input byte unsigned data[$]);
     if (p.payload.size() != data.size()) return 0;
     foreach (data[i]) if (p.payload[i] != data[i]) return 0;
     return 1;
+  endfunction
+
+  // Count a packet that never arrived. A transmit reset may lose only the packets whose descriptors were
+  // fetched, which is at most MAX_OUTSTANDING in all queues together.
+  function automatic void count_lost(input Packet p);
+    total_lost++;
+    if (p.transmit_reset == 0 || p.transmit_reset != transmit_resets) return;
+    transmit_reset_losses++;
+    if (verbose) $display("%0t: transmit reset lost packet %0d of queue %0d", $time, p.id, p.queue);
+    if (transmit_reset_losses > MAX_OUTSTANDING)
+      fail($sformatf("transmit reset lost packet %0d (queue %0d, %0d in line), %0d packets lost to that reset where at most %0d may be",
+                     p.id, p.queue, p.line_position, transmit_reset_losses, MAX_OUTSTANDING));
   endfunction
 
   function automatic void match_packet(input int queue, input byte unsigned data[$]);
@@ -307,15 +327,20 @@ module pb_bench #(
         total_delivered++;
         last_delivery_time = $realtime;
         if (order_logging) order_log.push_back(queue);
+        delivered_ids.push_back(p.id);
         return;
       end
       if (!p.may_lose) begin
-        fail($sformatf("queue %0d delivered packet id %0d (%0d bytes) where packet %0d was due",
-                       queue, id, data.size(), p.id));
+        if (p.transmit_reset != 0 && p.transmit_reset == transmit_resets)
+          fail($sformatf("transmit reset lost packet %0d (queue %0d, %0d in line at the reset), which must be kept: queue %0d delivered packet id %0d in its place",
+                         p.id, queue, p.line_position, queue, id));
+        else
+          fail($sformatf("queue %0d delivered packet id %0d (%0d bytes) where packet %0d was due",
+                         queue, id, data.size(), p.id));
         return;
       end
       void'(expected[queue].pop_front());
-      total_lost++;
+      count_lost(p);
     end
     fail($sformatf("queue %0d delivered unexpected packet id %0d (%0d bytes, sent as %s)", queue, id, data.size(),
                    sent_as.exists(id) ? sent_as[id] : "nothing"));
@@ -433,7 +458,7 @@ module pb_bench #(
       quiet = (tx_valid || receiving) ? 0 : quiet + 1;
     end
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      total_lost += expected[q].size();
+      foreach (expected[q][i]) count_lost(expected[q][i]);
       expected[q].delete();
     end
   endtask
@@ -485,10 +510,17 @@ module pb_bench #(
     end
   endfunction
 
+  // Let the reset lose up to MAX_OUTSTANDING packets from the head of each queue, and count_lost limit it to
+  // MAX_OUTSTANDING in all
   function automatic void model_transmit_reset();
-    // Packets already requested are lost, up to MAX_OUTSTANDING from the head of any queue; stored packets stay
+    transmit_resets++;
+    transmit_reset_losses = 0;
     for (int q = 0; q < NUM_QUEUES; q++)
-      for (int i = 0; i < expected[q].size() && i < MAX_OUTSTANDING; i++) expected[q][i].may_lose = 1;
+      foreach (expected[q][i]) begin
+        expected[q][i].transmit_reset = transmit_resets;
+        expected[q][i].line_position = i + 1;
+        if (i < MAX_OUTSTANDING) expected[q][i].may_lose = 1;
+      end
     receiving = 0;
     idle_frame_queue = 0;
     clear_counts();
@@ -790,10 +822,153 @@ module pb_bench #(
     check_counters("drain rate");
   endtask
 
+  // List the packets of a set that have not been delivered since delivered_ids was cleared
+  function automatic string missing_ids(input int ids[$]);
+    string text = "";
+    foreach (ids[i]) if (!(ids[i] inside {delivered_ids})) text = {text, $sformatf(" %0d", ids[i])};
+    return text;
+  endfunction
+
+  // Store short packets in one paused queue, hold the first one's last word at the port while the read engine
+  // runs ahead, and reset the transmit side. The first two packets may be lost and every later one must arrive
+  // in order.
+  task automatic transmit_reset_port_held(input int queue);
+    int length = (8 + BYTES - 1) / BYTES * BYTES;
+    int packets = REGION_WORDS / (length / BYTES) < 20 ? REGION_WORDS / (length / BYTES) : 20;
+    int ids[$], kept[$];
+    int lost;
+    Packet p;
+    $display("resets: transmit reset with the last word of queue %0d's first packet held at the port, %0d packets stored",
+             queue, packets);
+    mgmt_write_register(ADDRESS_PAUSE, '1);
+    for (int i = 0; i < packets; i++) begin
+      p = make_packet(queue, length, 0);
+      ids.push_back(p.id);
+      send(p);
+    end
+    wait_sent();
+    repeat (100) @(posedge clk_core);
+
+    // Release the queues with the port stalled on last words
+    transmit_stall_percent = 0;
+    hold_last_word = 1;
+    delivered_ids.delete();
+    mgmt_write_register(ADDRESS_PAUSE, '0);
+    repeat (500) @(posedge clk_tx);
+    if (!tx_valid || !tx_eop || delivered_ids.size() != 0)
+      fail("transmit reset with the port held: the first packet's last word is not waiting at the port");
+
+    reset_domain(2, 2);
+    hold_last_word = 0;
+    repeat (3000) @(posedge clk_tx);
+
+    // Check what came out after the reset
+    if (!(ids[MAX_OUTSTANDING] inside {delivered_ids}))
+      fail($sformatf("transmit reset with the port held: stored packet %0d (number %0d of %0d) never arrived",
+                     ids[MAX_OUTSTANDING], MAX_OUTSTANDING + 1, packets));
+    lost = packets - delivered_ids.size();
+    if (lost > MAX_OUTSTANDING)
+      fail($sformatf("transmit reset with the port held: stored packets%s never arrived, at most %0d may be lost",
+                     missing_ids(ids), MAX_OUTSTANDING));
+    foreach (delivered_ids[i])
+      if (!(delivered_ids[i] inside {ids[0:MAX_OUTSTANDING-1]})) kept.push_back(delivered_ids[i]);
+    for (int i = MAX_OUTSTANDING; i < packets; i++)
+      if (i - MAX_OUTSTANDING >= kept.size() || kept[i - MAX_OUTSTANDING] != ids[i])
+        fail($sformatf("transmit reset with the port held: stored packet %0d (number %0d of %0d) not delivered in order",
+                       ids[i], i + 1, packets));
+    $display("resets: %0d of %0d stored packets lost:%s", lost, packets, missing_ids(ids));
+    drain("transmit reset with the port held");
+    transmit_stall_percent = 30;
+    check_counters("transmit reset with the port held");
+  endtask
+
+  // Store four to six short packets per queue, let them out with random stalls and reset the transmit side once
+  // the packet at the given position is on the port with its last word waiting. That packet is cut, and at most
+  // one more may be lost, in whichever queue.
+  task automatic transmit_reset_mid_packet(input int queues[$], input int position);
+    int words = REGION_WORDS / 6 < 3 ? REGION_WORDS / 6 : 3;
+    int shortest = 8 > BYTES + 1 ? 8 : BYTES + 1;
+    int longest = 12 > words * BYTES ? 12 : words * BYTES;
+    int count = $urandom_range(position + 2, 6);
+    int ids[$];
+    int waited = 0, lost;
+    Packet p;
+    $display("resets: transmit reset mid-packet, packet %0d of %0d on the port, %0d queue(s)", position,
+             count * queues.size(), queues.size());
+    mgmt_write_register(ADDRESS_PAUSE, '1);
+    for (int i = 0; i < count; i++)
+      foreach (queues[k]) begin
+        p = make_packet(queues[k], $urandom_range(shortest, longest), 0);
+        ids.push_back(p.id);
+        send(p);
+      end
+    wait_sent();
+    repeat (100) @(posedge clk_core);
+
+    // Serve several queues in turn by a quantum of one short packet, so that the losses can fall in two queues.
+    // The reset returns the masks and quanta to their reset values.
+    if (queues.size() > 1) begin
+      mgmt_write_register(ADDRESS_STRICT, '0);
+      foreach (queues[k]) mgmt_write_register(ADDRESS_QUANTUM + 8'(queues[k]), shortest);
+    end
+
+    // Let packets out until the chosen one has started, then stall on its last word
+    transmit_stall_percent = 30;
+    delivered_ids.delete();
+    mgmt_write_register(ADDRESS_PAUSE, '0);
+    while (delivered_ids.size() < position - 1) begin
+      @(posedge clk_tx);
+      #1;
+      if (++waited > 20000) fail("transmit reset mid-packet: stored packets never came out");
+    end
+    hold_last_word = 1;
+    do begin
+      @(posedge clk_tx);
+      #(DRIVE_DELAY + 1);
+      if (++waited > 20000) fail("transmit reset mid-packet: the packet's last word never reached the port");
+    end while (!(receiving && tx_valid && tx_eop));
+    if (delivered_ids.size() != position - 1)
+      fail($sformatf("transmit reset mid-packet: %0d packets out before the reset, expected %0d",
+                     delivered_ids.size(), position - 1));
+
+    // Give the read engine time to fetch ahead, then reset
+    repeat (20) @(posedge clk_tx);
+    reset_domain(2, 2);
+    hold_last_word = 0;
+
+    // Wait a bounded time for every packet that must survive, so that a lost one is named
+    waited = 0;
+    while (pending_due() > 0 && waited < 3000) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (queues.size() == 1 && !(ids[position + 1] inside {delivered_ids}))
+      fail($sformatf("transmit reset mid-packet: stored packet %0d (number %0d of %0d, two after the cut one) never arrived",
+                     ids[position + 1], position + 2, ids.size()));
+    if (pending_due() > 0)
+      fail($sformatf("transmit reset mid-packet: stored packets%s not delivered within 3000 cycles", missing_ids(ids)));
+
+    // Check the losses once the packets that may be lost have had time to appear
+    drain("transmit reset mid-packet");
+    lost = ids.size() - delivered_ids.size();
+    if (lost > MAX_OUTSTANDING)
+      fail($sformatf("transmit reset mid-packet: stored packets%s never arrived, the cut one and at most %0d more may be lost",
+                     missing_ids(ids), MAX_OUTSTANDING - 1));
+    $display("resets: %0d of %0d stored packets lost:%s", lost, ids.size(), missing_ids(ids));
+    check_counters("transmit reset mid-packet");
+  endtask
+
   task automatic test_resets();
     string names[3] = '{"ingress", "core", "transmit"};
     int must_before, packet_words, waited, pad_words, pad_queue;
     longint read_pointer;
+
+    transmit_reset_port_held(1);
+    transmit_reset_port_held(NUM_QUEUES - 1);
+    transmit_reset_mid_packet('{4}, 2);
+    transmit_reset_mid_packet('{NUM_QUEUES - 1}, 3);
+    transmit_reset_mid_packet('{3, NUM_QUEUES - 1}, 2);
+
     for (int domain = 0; domain < 3; domain++) begin
       $display("resets: %s reset while idle", names[domain]);
       if (domain == 2) mgmt_write_register(ADDRESS_QUANTUM + 8'd1, 99);
