@@ -83,6 +83,60 @@ check setup_port_links pass 'SETUP PORT LINKS PASS' python3 tests/checks/test_se
 echo "=== wire RC fit on synthetic tables"
 check correlate_rc pass 'CORRELATE_RC PASS' python3 tests/checks/test_correlate_rc.py "$work/correlate_rc"
 
+echo "=== reset domains"
+rdc_cases=$case_dir/reset_domain
+rdc_work=$work/reset_domain
+mkdir -p "$rdc_work"
+rdc_liberty=(--liberty "${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+  --liberty "${PDK_ROOT:-/missing}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib")
+rdc=(python3 scripts/reset_domain/reset_domain.py "${rdc_liberty[@]}")
+sed 's/link_hold (.A(rx_core_n)/link_hold (.A(rst_rx_n)/' "$rdc_cases/link_sync.v" > "$rdc_work/link_async.v"
+sed 's/sg13g2_nand2_1 strobe_gate/sg13g2_nand2_9 strobe_gate/' "$rdc_cases/link_gate.v" > "$rdc_work/unknown_cell.v"
+sed 's/core_reg (\(.*\)\.RESET_B(core_rst_n)/core_reg (\1.RESET_B()/' "$rdc_cases/link_gate.v" > "$rdc_work/open_clear.v"
+sed 's/core_reg (\(.*\)\.RESET_B(core_rst_n)/core_reg (\1.RESET_B(floating_n)/' "$rdc_cases/link_gate.v" > "$rdc_work/floating_clear.v"
+grep -v '^constant' "$rdc_cases/flops.cfg" > "$rdc_work/no_constants.cfg"
+sed 's/link_and (.A(rst_rx_n), .B(rst_core_n)/link_and (.A(rst_rx_n), .B(tie_hi)/' "$rdc_cases/core_to_clocked.v" \
+  > "$rdc_work/clocked_rx_only.v"
+{ cat "$rdc_cases/flops.cfg"; echo 'accept core_reg rst_rx_n because the strobe only counts'; } > "$rdc_work/accept.cfg"
+sed 's/qualify (.A(link_q), .B(link_rst_n)/qualify (.A(link_q), .B(tie_hi)/' "$rdc_cases/clocked_qualifier.v" \
+  > "$rdc_work/unqualified.v"
+{ cat "$rdc_cases/flops.cfg"; echo 'accept link_reg rst_rx_n because nothing reaches it'; } > "$rdc_work/accept_stale.cfg"
+check rdc_link_gate fail 'VIOLATION core_reg/D on \{rst_core_n\}: rst_rx_n from link_reg on \{rst_rx_n rst_core_n\} via link_reg -> strobe_gate/A' \
+  "${rdc[@]}" --netlist "$rdc_cases/link_gate.v" --config "$rdc_cases/flops.cfg"
+check rdc_link_sram fail 'VIOLATION u_ram/A_ADDR\[0\] on \{rst_core_n\}: rst_rx_n from link_reg on \{rst_rx_n rst_core_n\} via link_reg -> address_mux/A1' \
+  "${rdc[@]}" --netlist "$rdc_cases/link_sram.v" --config "$rdc_cases/sram.cfg"
+check rdc_link_sync pass 'rx_sync0_reg/D on \{rst_core_n\} samples reset port\(s\) \{rst_rx_n\} directly' \
+  "${rdc[@]}" --netlist "$rdc_cases/link_sync.v" --config "$rdc_cases/flops.cfg"
+check rdc_link_async fail 'VIOLATION core_reg/D on \{rst_core_n\}: rst_rx_n from link_reg on \{rst_rx_n\}' \
+  "${rdc[@]}" --netlist "$rdc_work/link_async.v" --config "$rdc_cases/flops.cfg"
+check rdc_core_to_link pass 'registers cleared by \{rst_rx_n rst_core_n\}: 1$' \
+  "${rdc[@]}" --netlist "$rdc_cases/core_to_link.v" --config "$rdc_cases/flops.cfg"
+check rdc_core_to_clocked pass 'registers cleared at clock edges by \{rst_rx_n rst_core_n\}: 1$' \
+  "${rdc[@]}" --netlist "$rdc_cases/core_to_clocked.v" --config "$rdc_cases/clocked.cfg"
+check rdc_clocked_rx_only fail 'VIOLATION link_reg/D on \{rst_rx_n\}: rst_core_n from core_reg on \{rst_core_n\}' \
+  "${rdc[@]}" --netlist "$rdc_work/clocked_rx_only.v" --config "$rdc_cases/clocked.cfg"
+check rdc_clocked_qualifier pass 'clear held by reset_reg at 0: 1 registers on \{rst_rx_n rst_core_n\} settle, 0 other' \
+  "${rdc[@]}" --netlist "$rdc_cases/clocked_qualifier.v" --config "$rdc_cases/clocked.cfg"
+check rdc_unqualified fail 'VIOLATION held_reg/D follows link_reg, whose clear from reset_reg is not timed' \
+  "${rdc[@]}" --netlist "$rdc_work/unqualified.v" --config "$rdc_cases/clocked.cfg"
+check rdc_accepted pass 'accepted: 1 sink pin\(s\) of core_reg reached by \{rst_rx_n\}, because the strobe only counts' \
+  "${rdc[@]}" --netlist "$rdc_cases/link_gate.v" --config "$rdc_work/accept.cfg"
+check rdc_accept_stale error 'accept record for link_reg accepts no sink pin' \
+  "${rdc[@]}" --netlist "$rdc_cases/link_gate.v" --config "$rdc_work/accept_stale.cfg"
+check rdc_no_constants fail 'VIOLATION lockup/D on \{\}: .*tcr_rst_n from link_reg' \
+  "${rdc[@]}" --netlist "$rdc_cases/core_to_link.v" --config "$rdc_work/no_constants.cfg"
+check rdc_unknown_cell error 'no Liberty view for sg13g2_nand2_9' \
+  "${rdc[@]}" --netlist "$rdc_work/unknown_cell.v" --config "$rdc_cases/flops.cfg"
+check rdc_open_clear error 'core_reg/RESET_B \(sg13g2_dfrbpq_1\) is not connected' \
+  "${rdc[@]}" --netlist "$rdc_work/open_clear.v" --config "$rdc_cases/flops.cfg"
+check rdc_floating_clear error 'undriven nets, which the check cannot classify: core_reg/RESET_B' \
+  "${rdc[@]}" --netlist "$rdc_work/floating_clear.v" --config "$rdc_cases/flops.cfg"
+check rdc_unowned_sram error 'macro u_ram \(RM_IHPSG13_1P_256x32_c2_bm_bist\) matches 0 macro records' \
+  "${rdc[@]}" --netlist "$rdc_cases/link_sram.v" --config "$rdc_cases/flops.cfg"
+check rdc_missing_liberty error 'missing Liberty file .*no_such.lib' \
+  python3 scripts/reset_domain/reset_domain.py --liberty "$work/no_such.lib" --netlist "$rdc_cases/link_gate.v" \
+  --config "$rdc_cases/flops.cfg"
+
 echo "=== preparing the tiny block in $work"
 if ! [ -f "$stdcells" ]; then
   echo "FAIL prepare: no Liberty at $stdcells (is PDK_ROOT set?)"

@@ -15,6 +15,7 @@ Python parts use the standard library only, and the shared readers live in
 | undriven inputs | `bash undriven.sh` | `UNDRIVEN PASS` |
 | kept flops | `python3 kept/kept.py` | `KEPT PASS` |
 | shift-mode exceptions | `python3 exempt/exempt.py` | `EXEMPT PASS` |
+| reset domains | `python3 reset_domain/reset_domain.py` | `RESET DOMAIN PASS` |
 
 | exit status | meaning |
 |---|---|
@@ -225,3 +226,65 @@ a missing file or a dump that fails gives status 2.
 Every signal input of every instance must be on a net that an output or an
 input port drives. Each undriven or unconnected pin is named. An `--allow`
 pattern must match a pin that would otherwise fail.
+
+## Reset domains
+
+The check finds every register and macro input that a reset can disturb in the
+same cycle without also clearing the register that the input loads. It reads a
+gate-level netlist of the kit's cells, before or after the flow, and a small
+configuration file of the block.
+
+    python3 scripts/reset_domain/reset_domain.py --netlist 1_2_yosys.v --liberty STDCELL.lib \
+        --liberty SRAM.lib --config tests/cases/BLOCK/flow/reset_domain.cfg [--report FILE]
+
+Flops, latches and clock gates, with their clock, clear and set pins, come
+from the Liberty `ff`, `latch` and `clock_gating_integrated_cell` groups, and a
+macro is a cell whose inputs carry setup and hold checks. The functional-mode
+constants are applied first, so that a reset held released by `test_mode`
+counts as the reset itself and scan enable at 0 hides the scan data pins. A
+single pass in the order of the logic then gives every net the set of reset
+ports that can change it asynchronously: through combinational cells, and
+through the output of a register whose clear or set can be asserted. A data
+pin is synchronous, so a reset port that reaches one only through logic (a
+synchroniser sampling a reset) is noted and passes.
+
+A sink is a pin that a register's next state reads under the constants, a
+clock gate's enable, or a macro's input with a setup check. Its register's own
+resets come from its clear and set pins. Where no reset port reaches those pins
+asynchronously, the register is cleared at clock edges, and it takes as its own
+every reset port that reaches the pins through logic and other registers' data
+inputs. A capture torn by such a reset is cleared with the register a few edges
+later. The clear arc itself is not a timed path, so while such a reset is held
+the registers that it clears may settle at any time. For each register that
+drives such a clear, the check holds its output at the asserting level,
+propagates the constants again and fails on every input of a register on other
+resets, and every SRAM input, that still follows one of the settling registers.
+A timed qualifier, such as the reset itself ANDed into the load, passes. A clock gate takes the resets common
+to every register behind it. The check fails on every sink whose set holds a
+reset that does not also clear its register, and it names one source register
+and the path for each such reset. A register whose outputs reach no sink,
+clear, clock or output port (a lockup latch read only by a scan data pin) is
+skipped.
+
+| record | meaning |
+|---|---|
+| `reset-domain 1` | first line |
+| `reset_port PORT` | a reset input port that the check follows |
+| `constant PATTERN 0\|1` | flops held at that state in functional mode, as the functional SDC's case analysis holds the test-control register |
+| `constant_port PATTERN 0\|1` | input ports held in functional mode |
+| `macro PATTERN PORT...` | the resets of the logic that owns each matching macro; every macro needs exactly one record |
+| `storage PATTERN PORT...` | registers without a reset whose contents are read only while registers on those resets allow it (FIFO entries, registers loaded again after a reset) |
+| `synchroniser PATTERN` | first synchroniser stages, whose data inputs may take any reset; each exempted input is printed |
+| `accept PATTERN PORT... because REASON` | sinks of the matching instances that the listed resets may reach, with the specification's reason; the count and reason are printed |
+
+A macro has no reset pin, so its reset is the design's decision, not the
+netlist's. The configuration states it as the specification's reset table
+does, rather than taking it from the neighbouring flops, so that logic moved
+to another reset shows up at the macro's pins. A pattern that matches nothing,
+and an `accept` record that accepts no sink, is an input error. The check exits with status 2 on a cell without a Liberty
+view or with a storage group it cannot classify, an unconnected register
+pin, a clear or set pin on an undriven net, a net with several drivers, and a
+macro without exactly one `macro` record.
+
+Its tests in `tests/checks/run_all.sh` use the small netlists and configurations
+in `tests/cases/checks/reset_domain`, with faulty copies made on the fly.
