@@ -594,21 +594,31 @@ that is to be written and must show the fix.
        ``resets`` test: statistics reset in mid-traffic with every lane ruled
        to a non-default output
    * - 14
-     - Region state is on the core reset, but its commit, discard and free
-       strobes came from logic on the link resets. An input reset in the setup
-       window of a commit could leave a packet count of 3 read as 7, and the
-       region then never had a free place, stalling the lane until a core
-       reset.
+     - Region state and the banks are on the core reset, but their strobes,
+       pairs, read requests and addresses came from logic that the link
+       resets clear asynchronously. An input reset in the setup window of a
+       commit could leave a packet count of 3 read as 7, and the region then
+       never had a free place, stalling the lane until a core reset. An
+       output reset in the setup window of a read slot, with a pair waiting,
+       could switch a bank SRAM's enables and address bit by bit and write
+       the pair over another input's packet.
      - medium
-     - Region state takes only single-bit strobes from the link-reset logic,
-       each registered once on the core reset, with the words beside them.
-       Pointers and lengths come from the region's own registers, the verdict
-       follows the last word by a cycle, and a region discards a packet left
-       uncommitted by its input's link reset.
-     - pending: reset-domain check on the synthesised netlist, which a copy
-       with a packet count fed straight from the ingress must fail; ``resets``
-       test: input and output resets with every region in use, then traffic
-       that fills and drains every region
+     - Region state takes only single-bit strobes from the link logic, each
+       registered once on the core reset, and keeps its pointers and lengths
+       in its own registers. The core side of each link is reset at a
+       ``clk_core`` edge by ``ss_link_reset``, whose request flop resets the
+       far side at once. From the next edge on, the hand-over registers, the
+       bank and the regions take nothing from the link, so no core-reset
+       register or SRAM pin samples a flop that the reset is clearing. The
+       core domain leaves reset only after both links' core sides have
+       entered it, and a region discards a packet left uncommitted by its
+       input's link reset.
+     - reset-domain check on the synthesised netlist: passes on both
+       configurations, and a copy without the bank's qualifier fails (run
+       record "Stream switch: reset-domain check before and after the link
+       reset mend"); pending: ``resets`` test, input and output resets with
+       every region in use, at every phase of ``clk_core``, then traffic that
+       fills and drains every region
    * - 15
      - In shift mode the Gray pointers into the synchronisers' first stages
        became same-clock paths between the tree's branches. Their ``D`` hold

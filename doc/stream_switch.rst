@@ -253,14 +253,19 @@ Every signal that crosses a domain boundary is listed here. No signal passes bet
        load that follows a statistics reset, and the filter uses them only while the settings flag is
        high
    * - hash key, stats to core
-     - synchronous and timed. Its asynchronous reset reaches only hashes whose updates the same reset
-       discards
+     - synchronous and timed. Its asynchronous reset can tear the bucket of the packet in transfer, which
+       is then counted in a wrong bucket (see `Limits`_)
    * - settings flag, stats to core
      - ``pb_sync`` on ``clk_core`` (``u_sync_settings``)
    * - statistics reset into the core domain, and the stats domain out of reset back into it
      - ``pb_sync`` on ``clk_core``
-   * - reset pins into each domain
+   * - reset pins into each domain, apart from the core sides of the links
      - ``pb_sync`` as reset synchroniser (asynchronous assertion, synchronous release)
+   * - reset pins into the core sides of the links
+     - ``ss_link_reset``, a request flop cleared by the pins and two plain stages on ``clk_core``, so
+       assertion and release fall at ``clk_core`` edges
+   * - link reset request, core to rx and core to tx
+     - request flop of ``ss_link_reset`` as the reset input of the far side's ``pb_sync``
    * - test-control register outputs
      - static, changed only with the functional traffic stopped, and ``test_mode`` only with
        ``test_clk`` stopped
@@ -472,13 +477,15 @@ and once the queue is full they are missed.
 Resets
 ------
 
-Each domain has one active-low asynchronous reset pin. Each reset that a domain uses is asserted
-asynchronously and released through a ``pb_sync`` reset synchroniser clocked by that domain. Besides
-its own reset, each side of the rx-core link and of the core-tx link uses a link reset, which is the AND
-of the two domains' pins. A reset in either domain therefore clears both sides of the FIFOs on that link
-at the same instant, and each side leaves reset on its own clock. The write side of each FIFO stays
-closed until its read side has left reset and that has been synchronised back, so no side reads an entry
-from before the reset.
+Each domain has one active-low asynchronous reset pin. Besides its own reset, each side of the rx-core
+link and of the core-tx link uses a link reset, which either domain's pin requests. The far side of a
+link, that is the input lanes with the write sides of their FIFOs or the output lanes with the read sides
+of theirs, enters reset at the instant of the request and leaves it through a ``pb_sync`` on its own
+clock. The core side of a link enters and leaves reset at ``clk_core`` edges, through an
+``ss_link_reset``. Every other reset is asserted asynchronously and released through a ``pb_sync`` reset
+synchroniser clocked by its domain. Each reset pin must stay low for at least 1 ns, longer than the
+minimum clear pulse of the kit's flop at the slow corner with a clear slew of up to 0.5 ns (0.85 ns), so
+that a pulse clears every flop that its pin reaches.
 
 .. list-table::
    :header-rows: 1
@@ -487,25 +494,25 @@ from before the reset.
      - Clock
      - Reset input
      - Resets
-   * - ``u_sync_rst_rx_link``
-     - ``clk_rx``
-     - ``rst_rx_n`` AND ``rst_core_n``
-     - input lanes, write sides of the input FIFOs
-   * - ``u_sync_rst_rx_link_core``
+   * - ``u_link_reset_rx``
      - ``clk_core``
      - ``rst_rx_n`` AND ``rst_core_n``
      - read sides of the input FIFOs, filter, packet assembly
+   * - ``u_sync_rst_rx_link``
+     - ``clk_rx``
+     - request flop of ``u_link_reset_rx``
+     - input lanes, write sides of the input FIFOs
    * - ``u_sync_rst_core``
      - ``clk_core``
-     - ``rst_core_n``
-     - regions, banks
-   * - ``u_sync_rst_tx_link_core``
+     - ``rst_core_n``, with the entered flags of both link resets as its data
+     - regions, hand-over registers, banks
+   * - ``u_link_reset_tx``
      - ``clk_core``
      - ``rst_core_n`` AND ``rst_tx_n``
-     - output schedulers, write sides of the output FIFOs
+     - output schedulers, bank read registers, write sides of the output FIFOs
    * - ``u_sync_rst_tx_link``
      - ``clk_tx``
-     - ``rst_core_n`` AND ``rst_tx_n``
+     - request flop of ``u_link_reset_tx``
      - output lanes, read sides of the output FIFOs
    * - ``u_sync_rst_divider``
      - ``clk_core``
@@ -524,12 +531,14 @@ from before the reset.
      - ``rst_core_n``, with the stats domain's settings-loaded bit as its data
      - none. Its output is the settings flag
 
-Each synchroniser's flops are reset by its reset input AND NOT ``test_mode``, and its output is held
-released while ``test_mode`` is 1. Every domain is therefore held in reset at the instant ``test_mode``
-falls and leaves reset through its synchroniser, so the functional logic never starts from the state that
-the chains shifted in. The divider's reset stops ``clk_stats`` during a statistics reset. The core side
-of the statistics link leaves reset only after the stats domain has, so the increments and updates that
-the core sends after a reset reach a stats domain that counts them. The key is held at zero in test mode.
+The flops of every ``pb_sync`` are reset by its reset input AND NOT ``test_mode``, and every flop of each
+``ss_link_reset`` is held in reset by ``test_mode`` too (see `Link resets`_). Each synchroniser's output
+is held released while ``test_mode`` is 1. Every domain is therefore held in reset at the instant
+``test_mode`` falls and leaves reset through its synchroniser, so the functional logic never starts from
+the state that the chains shifted in. The divider's reset stops ``clk_stats`` during a statistics reset.
+The core side of the statistics link leaves reset only after the stats domain has, so the increments and
+updates that the core sends after a reset reach a stats domain that counts them. The key is held at zero
+in test mode.
 
 The settings registers (control, default outputs and the rules) have no asynchronous reset. They keep
 their values through a statistics reset and take their reset values in the first cycle of the clear that
@@ -537,29 +546,88 @@ follows it, when the stats domain also sets its settings-loaded bit. That bit is
 statistics reset and reaches the core through ``u_sync_settings`` as the settings flag. While the flag is
 low the filter uses no rule and sends lane i to output i, which are the reset settings, so at power-up
 and after a statistics reset the core never sees settings that change between two of its edges. In test
-mode the flag is held high, like a released reset, and the filter uses the settings as they stand.
+mode the flag is held high, like a released reset, and the filter uses the settings as they stand. A core
+reset clears the flag at once. The flag reaches only the packet assembly and the update queues, and the
+core reset holds the hand-over registers until the packet assembly has been reset, so the only effect
+outside the core is on counting.
 
-Region state and the bank arbiters are on the core reset, while the logic that writes and reads the
-regions is on the link resets. Region state takes from that logic only single-bit strobes (a pair to
-write, a commit, a discard and a free), and each strobe is registered once by a flop on the core reset
-before it changes anything. Pointers, lengths and counts are kept in the region's own registers and never
-taken from the ingress or egress logic. An input hands over a packet's verdict one core cycle after its
-last word, so a reset that cuts the verdict cannot also cut a word of the packet. The words pass through
-a register on the core reset beside their strobe, and a packed pair waits for its bank write in a
-register on the core reset too. A link reset that falls on a strobe therefore gives the whole operation
-or none of it, and a region discards by itself a packet that is not committed when its input's link reset
-is seen.
+Link resets
+~~~~~~~~~~~
+
+Each ``ss_link_reset`` holds the four flops below, all on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Cleared by
+     - Next value at a ``clk_core`` edge
+     - Drives
+   * - ``far_release_q`` (request flop)
+     - the link request AND NOT ``test_mode``
+     - 1 once the core side is in reset, held until the next request
+     - reset of the far side's ``pb_sync``, ``stage_q``
+   * - ``stage_q``
+     - ``test_mode``
+     - ``far_release_q``
+     - ``reset_q``
+   * - ``reset_q``
+     - ``test_mode``
+     - ``stage_q``
+     - reset of the core side, held released in test mode
+   * - ``entered_q`` (entered flag)
+     - ``rst_core_n`` AND NOT ``test_mode``
+     - 1 once the core side is in reset, held until ``rst_core_n`` falls again
+     - data of ``u_sync_rst_core``, ANDed with the other link's flag
+
+The request flop catches a request of any length at once, and the core side enters reset at the second or
+third ``clk_core`` edge after it. The request flop is set again at the first edge at which the request
+has ended and the core side is in reset, and the core side leaves reset two edges later, at the third
+edge after the release at the earliest. The far side is reset by the request flop, so it enters reset
+first and leaves it only after the core side has entered reset. The write side of an input FIFO then
+stays closed until the read side's alive flag has come back through its synchroniser, which happens only
+after the core side has left reset. The core domain leaves reset only after the core sides of both links
+have entered theirs, because ``u_sync_rst_core`` takes the entered flags as its data. A pulse on
+``rst_core_n`` shorter than a core cycle therefore never releases the regions while the link logic still
+holds its state from before the reset.
+
+Region state, the hand-over registers and the bank arbiters are on the core reset, while the logic that
+writes and reads the regions is on the core sides of the links. Region state takes from that logic only
+single-bit strobes (a pair to write, a commit, a discard and a free), each registered once by a flop on
+the core reset, and keeps pointers, lengths and counts in the region's own registers. A packed pair and
+its words wait for the bank write in registers on the core reset. From the ``clk_core`` edge after the
+core side of a link enters reset, the core reset takes nothing from it: the hand-over registers load no
+pair and no verdict, the bank sees no read request, and the regions see no free. Each of these
+qualifiers is the link reset itself, the output of ``reset_q``, so their paths are timed like any other, and
+the flops that the reset clears may settle at any time while it is held. A link reset requested at any
+instant therefore gives each region, bank and hand-over operation whole or not at all. The bank's read
+register belongs to the output's link. A region discards by itself a packet that is not committed when
+its input's link reset is seen, unless the packet's commit is waiting, which keeps its last pair through
+the reset.
+
+Until its own reset, the core side of a link may see the far side's pointer jump back to 0 through its
+pointer synchroniser. The jump is caused by the request flop, so ``stage_q`` samples the request no later
+than the pointer synchroniser's first stage samples the jump, and the core side enters reset no later
+than the edge at which the jumped pointer could first move a word. That word reaches only registers of
+the core side, which the reset clears, and from the next edge on the core reset takes nothing from them.
+On the output side the free count can go wrong at the same edge, and the first read that it could start
+falls where the bank already ignores the output.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
 
 Input reset alone (``rst_rx_n``):
 
-* The input lanes, both sides of the input FIFOs and the packet assembly in the core are reset. Words in
-  the port registers and FIFOs are lost, and packets that were being written into regions are discarded
-  and not counted.
+* The input lanes, both sides of the input FIFOs and the packet assembly in the core are reset. The input
+  lanes and the write sides of their FIFOs are reset at once and the core side at the second or third
+  ``clk_core`` edge. Until then the core keeps taking the words already in its FIFOs, so a packet whose
+  last word it takes in that time is stored and counted. Other words in the FIFOs are lost, and packets
+  that were being written into regions are discarded and not counted.
 * Committed packets are kept and sent.
-* ``rx_ready`` is low while ``rst_rx_n`` is low. After the release it stays low until the core side of
-  its FIFO has left reset (three ``clk_core`` edges) and that has passed a two-stage synchroniser back
-  into the rx domain, and for at least four ``clk_rx`` edges. A word offered in the first cycle
-  after the release is therefore not taken.
+* ``rx_ready`` is low while ``rst_rx_n`` is low. After the release it stays low until the core side of its
+  FIFO has left reset (at the third ``clk_core`` edge), its read side's alive flag (set at the fourth) has
+  passed a two-stage synchroniser back into the rx domain, and at least four ``clk_rx`` edges have
+  passed. A word offered in the first cycle after the release is therefore not taken.
 * A sender that continues a cut packet sends words without ``rx_sop``, which are dropped.
 * The core, the output lanes and the stats domain keep running, and the settings, counters and buckets
   are kept.
@@ -567,7 +635,9 @@ Input reset alone (``rst_rx_n``):
 Core reset alone (``rst_core_n``):
 
 * The regions are emptied, so all stored packets are lost, including packets already counted as
-  accepted. The banks, the filter and packet assembly and the output schedulers are reset.
+  accepted. The banks, the filter and packet assembly and the output schedulers are reset. The core domain
+  leaves reset at the third ``clk_core`` edge after the release at the earliest, and never before the core
+  sides of both links have entered reset.
 * Both links are reset. The input lanes are handled as for an input reset. The output lanes and both
   sides of the output FIFOs are reset, so ``tx_valid`` is low from the instant of the assertion, a packet
   being sent stops without its last word, and packets in the output FIFOs are lost.
@@ -578,12 +648,16 @@ Core reset alone (``rst_core_n``):
 
 Output reset alone (``rst_tx_n``):
 
-* The output lanes, both sides of the output FIFOs and the output schedulers are reset. ``tx_valid`` is
-  low from the instant of the assertion, and a packet being sent stops without its last word.
-* A packet whose last word had entered an output FIFO counts as sent and is lost if it had not left the
-  port. That is at most three packets for each output, because the FIFO's 16 words and the port
-  register's one word hold the last word of one packet and two whole packets of 8 words.
-* The packet that an output was reading from its region stays there and is sent again from its first
+* The output lanes, both sides of the output FIFOs and the output schedulers are reset. The output lanes
+  and the read sides of their FIFOs are reset at once, so ``tx_valid`` is low from the instant of the
+  assertion and a packet being sent stops without its last word. The core side is reset at the second or
+  third ``clk_core`` edge.
+* A packet whose last word has entered an output FIFO before the core side is reset counts as sent and is
+  lost if it had not left the port. That is at most three packets for each output. The core side starts no
+  bank read on a free count that the jump of the far side's pointer has corrupted, so the FIFO's 16 words
+  and the port register's one word hold at most the last word of one packet and two whole packets of 8
+  words.
+* Any other packet that an output was reading from its region stays there and is sent again from its first
   word after the reset.
 * ``tx_valid`` stays low for at least four ``clk_tx`` edges after the release.
 * The input lanes keep accepting and the core keeps storing packets until regions fill, and the
@@ -607,6 +681,17 @@ A receiver must treat ``tx_sop`` inside a packet as the end of a truncated packe
 guarded against a reset edge. A reset edge that falls inside the setup window of a counter increment can
 lose that count or add a wrong one, so a domain should only be reset in mid-traffic where miscounting the
 packet in transfer at that instant is acceptable.
+
+Reset-domain check
+~~~~~~~~~~~~~~~~~~
+
+You check the rules above on the flow's synthesised netlist of each configuration with the reset-domain
+check of the sign-off checks (``scripts/reset_domain``) and the configuration
+``tests/cases/stream_switch/flow/reset_domain.cfg``. It fails on any register or SRAM input that a reset
+pin can change within a cycle without also clearing the register behind that input. The bank SRAMs are
+on the core reset and the statistics SRAMs on the statistics reset. The check accepts only the counting
+paths of `Limits`_, from the core reset into the counter increments and the update queues and from the
+statistics reset into the bucket of an update, and prints how many inputs each acceptance covers.
 
 Falling-edge flops
 ------------------
@@ -642,8 +727,8 @@ Dont-touch flops
 
 The flops below are dont-touch. The flow keeps their cells and connections as synthesis made them and
 leaves them out of the chains. They are marked in the RTL by the attribute ``(* dont_touch = "true" *)``
-on the module ``pb_sync`` and on the declaration of the key register, and the flow takes its marks
-from there.
+on the modules ``pb_sync`` and ``ss_link_reset`` and on the declaration of the key register, and the flow
+takes its marks from there.
 
 .. list-table::
    :header-rows: 1
@@ -652,10 +737,15 @@ from there.
      - Count
      - Reason
    * - ``sync_stage`` in each ``pb_sync`` instance (``u_sync_*``)
-     - 166 (66 in the input FIFOs, 82 in the output FIFOs, 18 in the nine reset and flag synchronisers)
+     - 162 (66 in the input FIFOs, 82 in the output FIFOs, 14 in the seven reset and flag synchronisers)
      - A scan cell's input multiplexer and a chain link on the output would slow the first stage and
        shorten the time that its output has to resolve. The two stages must stay a pair of plain flops,
        placed next to each other.
+   * - the four flops of each ``ss_link_reset`` (``u_link_reset_rx``, ``u_link_reset_tx``)
+     - 8
+     - ``stage_q`` and ``reset_q`` synchronise the request flop and must stay plain flops, as above. The
+       request flop and the entered flag are cleared by the reset pins, and all four are held in reset in
+       test mode, so none of them could shift.
    * - ``u_settings.key_q``
      - 39
      - The hash key is a secret. A chain would shift it out to a tester and let a tester set it. It is
@@ -1091,18 +1181,18 @@ are counted on the flow's synthesised netlist, by name and by the clock at each 
      - Clock gates
      - SRAMs
    * - ``stream_switch``
-     - 36,763
-     - 8,431
+     - 36,801
+     - 8,435
      - 8,218
-     - 205
+     - 209
      - 191
      - 29
      - 12
    * - ``stream_switch_reduced``
-     - 3,554
-     - 889
+     - 3,527
+     - 893
      - 812
-     - 69
+     - 73
      - 56
      - 7
      - 2
@@ -1161,7 +1251,9 @@ run with ``TESTS=all`` outside CI.
 Limits
 ------
 
-* A reset edge inside the setup window of a counter increment can miscount the packet in transfer.
+* A reset edge inside the setup window of a counter increment or of a statistics update can miscount
+  the packet in transfer or count it in a wrong bucket. These are the only paths that the reset-domain
+  check accepts.
 * A bucket read while packets flow returns the bucket at an instant that the ports do not show, within
   the bounds given under `Registers`_.
 * The rates apply to the full block only.

@@ -103,7 +103,7 @@ set reset_ports [get_ports {rst_rx_n rst_core_n rst_stats_n rst_tx_n tcr_rst_n}]
 set_max_delay $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Between clk_rx or clk_tx and clk_core pass only FIFO words read under the pointer protocol and Gray pointers into synchronisers, so bound each direction to the shorter of its two periods instead of timing it
+# Between clk_rx or clk_tx and clk_core pass only FIFO words read under the pointer protocol, Gray pointers into synchronisers and the link reset requests into the rx and tx sides' reset synchronisers, so bound each direction to the shorter of its two periods instead of timing it
 set rx_core_bound [expr {min($rx_period, $core_period)}]
 set core_tx_bound [expr {min($core_period, $tx_period)}]
 set_max_delay $rx_core_bound -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]

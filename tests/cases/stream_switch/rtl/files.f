@@ -4,6 +4,7 @@ tests/cases/packet_buffer/rtl/pb_tcr.sv
 tests/cases/packet_buffer/rtl/pb_async_fifo.sv
 tests/cases/header_parser/rtl/hp_clock_gate.sv
 tests/cases/header_parser/rtl/hp_record_fifo.sv
+tests/cases/stream_switch/rtl/ss_link_reset.sv
 tests/cases/stream_switch/rtl/ss_increment.sv
 tests/cases/stream_switch/rtl/ss_rx_lane.sv
 tests/cases/stream_switch/rtl/ss_ingress.sv

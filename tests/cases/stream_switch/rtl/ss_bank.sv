@@ -9,6 +9,7 @@ module ss_bank #(
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  read_rst_n,
 
   input  logic                                  read_request,
   input  logic [LANE_BITS-1:0]                  read_region,
@@ -26,6 +27,12 @@ module ss_bank #(
     $error("ss_bank: a bank word must fill whole 32-bit SRAMs, and a bank holds at most four regions");
   end
 
+  // Take no read while the output's side is in reset. That reset is asserted at a core clock edge, so from the next
+  // edge on neither the arbiter nor the SRAM pins follow the registers that it is clearing.
+  logic read;
+
+  assign read = read_request && read_rst_n;
+
   // Give the output's read the cycle, and otherwise grant the waiting inputs in turn, starting after the one
   // served last
   logic [LANE_BITS-1:0] last_writer, writer;
@@ -35,7 +42,7 @@ module ss_bank #(
     write_any   = 1'b0;
     writer      = last_writer;
     write_grant = '0;
-    if (!read_request) begin
+    if (!read) begin
       for (int k = 1; k <= NUM_LANES; k++) begin
         automatic logic [LANE_BITS-1:0] candidate = LANE_BITS'((int'(last_writer) + k) % NUM_LANES);
         if (!write_any && write_request[candidate]) begin
@@ -56,14 +63,14 @@ module ss_bank #(
   logic [7:0]             address;
   logic [2*WORD_BITS-1:0] stored;
 
-  assign address = read_request ? 8'({read_region, read_address}) : 8'({writer, write_address[writer]});
+  assign address = read ? 8'({read_region, read_address}) : 8'({writer, write_address[writer]});
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
     RM_IHPSG13_1P_256x32_c2_bm_bist u_ram (
       .A_CLK      (clk),
-      .A_MEN      (read_request || write_any),
+      .A_MEN      (read || write_any),
       .A_WEN      (write_any),
-      .A_REN      (read_request),
+      .A_REN      (read),
       .A_ADDR     (address),
       .A_DIN      (write_data[writer][32 * slice +: 32]),
       .A_DLY      (1'b1),
@@ -80,11 +87,11 @@ module ss_bank #(
     );
   end
 
-  // Read register. Capture the low word of the SRAM output in the cycle after a read and the high word in the cycle
-  // after that, since the SRAM holds its last read until the next one.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) read_data <= '0;
-    else        read_data <= read_high ? stored[WORD_BITS +: WORD_BITS] : stored[WORD_BITS-1:0];
+  // Read register, on the output's side. Capture the low word of the SRAM output in the cycle after a read and the
+  // high word in the cycle after that, since the SRAM holds its last read until the next one.
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) read_data <= '0;
+    else             read_data <= read_high ? stored[WORD_BITS +: WORD_BITS] : stored[WORD_BITS-1:0];
   end
 
 endmodule

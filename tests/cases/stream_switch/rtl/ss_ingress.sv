@@ -173,9 +173,10 @@ module ss_ingress #(
     else if (word_move && half_load) half_q <= word_data;
   end
 
-  // Hand-over registers on the core reset. Region state takes only their strobes, each registered here once, so a
-  // link reset that falls on a strobe gives the whole operation or none of it.
-  logic                   link_down_q, first_q, single_q;
+  // Hand-over registers on the core reset. Region state takes only their strobes, each registered here once. The link
+  // reset is asserted at a core clock edge, and from the next edge on the registers take nothing from the link
+  // logic, so they never capture a register that the reset is clearing.
+  logic                   take, link_down_q, first_q, single_q;
   logic [LANE_BITS-1:0]   pair_output_q;
   logic [2*WORD_BITS-1:0] pair_data_q;
   logic                   verdict_valid_q, verdict_commit_q, verdict_apply, commit_waiting;
@@ -187,6 +188,7 @@ module ss_ingress #(
   assign verdict_apply  = verdict_valid_q && (!pair_valid_q || pair_grant);
   assign commit_waiting = verdict_valid_q && verdict_commit_q;
   assign pair_request   = pair_valid_q && (!link_down_q || commit_waiting);
+  assign take           = link_rst_n && word_move;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -203,7 +205,7 @@ module ss_ingress #(
     end else begin
       link_down_q <= !link_rst_n;
 
-      if (word_move && pair_load) begin
+      if (take && pair_load) begin
         pair_valid_q  <= 1'b1;
         first_q       <= count == 7'd1;
         single_q      <= !count[0];
@@ -213,7 +215,7 @@ module ss_ingress #(
         pair_valid_q <= 1'b0;
       end
 
-      if (word_move && verdict_load) begin
+      if (take && verdict_load) begin
         verdict_valid_q  <= 1'b1;
         verdict_commit_q <= verdict_commit;
         verdict_output_q <= output_q;
@@ -275,6 +277,6 @@ module ss_ingress #(
   );
 
   // A new verdict can only follow a pair formed after the previous verdict was applied
-  assert property (@(posedge clk) disable iff (!core_rst_n) word_move && verdict_load |-> !verdict_valid_q || verdict_apply);
+  assert property (@(posedge clk) disable iff (!core_rst_n) take && verdict_load |-> !verdict_valid_q || verdict_apply);
 
 endmodule

@@ -98,32 +98,43 @@ module stream_switch #(
 
   // Reset synchronisers. Each is held in reset in test mode with its output released, so that every domain leaves
   // test mode through its reset and never starts from the state that the chains shifted in.
-  logic rx_link_raw_n, tx_link_raw_n;
+  logic rx_link_request_n, tx_link_request_n, core_request_n;
+  logic rx_link_far_n, tx_link_far_n, rx_link_entered, tx_link_entered;
   logic rx_link_sync_n, rx_link_core_sync_n, core_sync_n, tx_link_core_sync_n, tx_link_sync_n;
   logic divider_sync_n, stats_sync_n, stats_link_sync_n, settings_sync;
-  // The FIFOs' checks and the hand-over registers also read some of these resets at a clock edge
+  // The FIFOs' checks and the link qualifiers of the hand-over registers, banks and regions also read some of these
+  // resets at a clock edge
   /* verilator lint_off SYNCASYNCNET */
   logic rx_link_rst_n, rx_link_core_rst_n, core_rst_n, tx_link_core_rst_n, tx_link_rst_n;
   /* verilator lint_on SYNCASYNCNET */
   logic divider_rst_n, stats_rst_n, stats_link_rst_n, settings_flag, settings_loaded;
 
-  assign rx_link_raw_n = rst_rx_n && rst_core_n;
-  assign tx_link_raw_n = rst_core_n && rst_tx_n;
+  assign rx_link_request_n = rst_rx_n && rst_core_n && !test_mode;
+  assign tx_link_request_n = rst_core_n && rst_tx_n && !test_mode;
+  assign core_request_n    = rst_core_n && !test_mode;
+
+  // Link resets. The core side of each link is asserted at a core clock edge, and the far side takes its reset from
+  // the request flop, so it enters reset first and leaves it only after the core side has entered it.
+  ss_link_reset u_link_reset_rx (
+    .clk(core_clk), .request_n(rx_link_request_n), .core_request_n(core_request_n), .test_mode(test_mode),
+    .far_rst_n(rx_link_far_n), .entered(rx_link_entered), .rst_n(rx_link_core_sync_n)
+  );
+  ss_link_reset u_link_reset_tx (
+    .clk(core_clk), .request_n(tx_link_request_n), .core_request_n(core_request_n), .test_mode(test_mode),
+    .far_rst_n(tx_link_far_n), .entered(tx_link_entered), .rst_n(tx_link_core_sync_n)
+  );
 
   pb_sync u_sync_rst_rx_link (
-    .clk(rx_clk), .rst_n(rx_link_raw_n && !test_mode), .d(1'b1), .q(rx_link_sync_n)
-  );
-  pb_sync u_sync_rst_rx_link_core (
-    .clk(core_clk), .rst_n(rx_link_raw_n && !test_mode), .d(1'b1), .q(rx_link_core_sync_n)
-  );
-  pb_sync u_sync_rst_core (
-    .clk(core_clk), .rst_n(rst_core_n && !test_mode), .d(1'b1), .q(core_sync_n)
-  );
-  pb_sync u_sync_rst_tx_link_core (
-    .clk(core_clk), .rst_n(tx_link_raw_n && !test_mode), .d(1'b1), .q(tx_link_core_sync_n)
+    .clk(rx_clk), .rst_n(rx_link_far_n && !test_mode), .d(1'b1), .q(rx_link_sync_n)
   );
   pb_sync u_sync_rst_tx_link (
-    .clk(tx_clk), .rst_n(tx_link_raw_n && !test_mode), .d(1'b1), .q(tx_link_sync_n)
+    .clk(tx_clk), .rst_n(tx_link_far_n && !test_mode), .d(1'b1), .q(tx_link_sync_n)
+  );
+
+  // Keep the core domain in reset until the core side of both links has entered reset, since a short pulse on
+  // rst_core_n would otherwise release the regions while the link logic still holds its state from before the reset
+  pb_sync u_sync_rst_core (
+    .clk(core_clk), .rst_n(core_request_n), .d(rx_link_entered && tx_link_entered), .q(core_sync_n)
   );
   pb_sync u_sync_rst_divider (
     .clk(core_clk), .rst_n(rst_stats_n && !test_mode), .d(1'b1), .q(divider_sync_n)
@@ -139,7 +150,7 @@ module stream_switch #(
 
   // The filter uses the settings only while they are loaded and cannot change between two core edges
   pb_sync u_sync_settings (
-    .clk(core_clk), .rst_n(rst_core_n && !test_mode), .d(settings_loaded), .q(settings_sync)
+    .clk(core_clk), .rst_n(core_request_n), .d(settings_loaded), .q(settings_sync)
   );
 
   assign rx_link_rst_n      = rx_link_sync_n || test_mode;
@@ -317,6 +328,8 @@ module stream_switch #(
     logic [NUM_LANES-1:0][BYTE_BITS-1:0]   region_head_bytes, region_second_bytes;
     logic [NUM_LANES-1:0]                  free;
 
+    // A region takes no free from the output's side while that side is in reset, which is asserted at a core clock
+    // edge, so the decoded strobe never comes from registers that the reset is clearing
     for (genvar i = 0; i < NUM_LANES; i++) begin : gen_region
       ss_region #(
         .REGION_PACKETS(REGION_PACKETS),
@@ -335,7 +348,7 @@ module stream_switch #(
         .place_free    (place_free[i][o]),
         .space_free    (space_free[i][o]),
         .write_address (write_address[i][o]),
-        .free          (free[i]),
+        .free          (free[i] && tx_link_core_rst_n),
         .committed     (committed[i][o]),
         .head_address  (head_address[i][o]),
         .head_length   (head_length[i][o]),
@@ -373,6 +386,7 @@ module stream_switch #(
     ) u_bank (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
+      .read_rst_n   (tx_link_core_rst_n),
       .read_request (read_request),
       .read_region  (read_region),
       .read_address (read_address),

@@ -449,8 +449,14 @@ gives its reason.
     is not built yet.** Its specification (doc/stream_switch.rst), the review
     of its plan (design review, "Review of the stream switch plan"), its RTL
     and its flow and sign-off configurations are in. The RTL is lint-clean and
-    maps to 36,763 cells (3,554 in the reduced configuration), and the reduced
-    configuration has run through synthesis and floorplan only, before the
-    flow took dont-touch marks from the RTL. It has no testbench yet, so no
-    review row is covered, no period search or baseline has run, and it is
-    not in CI.
+    maps to 36,801 cells (3,527 in the reduced configuration). Both
+    configurations have run through the flow's synthesis only, and pass the
+    reset-domain check there (`scripts/reset_domain`, run record "Stream
+    switch: reset-domain check before and after the link reset mend"), which
+    accepts the counting paths of its specification's "Limits" (776 inputs on
+    the full block) and runs outside CI. The core sides of its links are reset
+    at clock edges, and the argument that a FIFO's core side never reads an
+    entry from before a reset rests on the synchronisers' depths, with no
+    margin in edges, not on a timed constraint. It has no committed testbench
+    yet, so the review rows are covered only by that check (row 14, in part),
+    no period search or baseline has run, and it is not in CI.
