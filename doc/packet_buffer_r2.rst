@@ -157,8 +157,8 @@ Shared sources
 --------------
 
 The second revision reads the first revision's unchanged files by path and has its own copy of
-every file that changed. No file of the first revision is edited, because the flow's stage keys
-hash file content and the first revision's frozen figures must stay reproducible.
+every file that changed. The flow's stage keys hash file content, so an edit to a shared file
+rebuilds both revisions and must be followed by a new freeze of each.
 
 .. list-table::
    :header-rows: 1
