@@ -32,9 +32,10 @@ the project uses and runs the test command:
     make ci
 
 It builds the engine and runs eleven suites: the engine's unit and command
-tests, the Tcl-layer tests, the tests of the independent checks with the
-check that the packet buffer's second revision uses the first revision's setup
-file byte for byte, the smoke tests of both packet buffer revisions and of the
+tests, the Tcl-layer tests, the tests of the independent checks (the
+reset-domain check of synthesised netlists among them) with the check that the
+packet buffer's second revision uses the first revision's setup file byte for
+byte, the smoke tests of both packet buffer revisions and of the
 header parser, the reduced packet buffer (two SRAMs, four chains) through stitch, clock tree, reorder and hold cells,
 routing, the hold repair after routing, the judge and shift-mode timing, the
 tests of the shift-mode timing step, the tests of the hold repair, the
@@ -176,7 +177,9 @@ The release run built all three full-size blocks, baselines included, with
 `make full-packet_buffer`, `make full-packet_buffer_r2` and
 `make full-header_parser` from one clean checkout of 33d8623 with an empty
 build folder (run record "Release 2.0 run"). Every figure below comes from
-that run. Each shared placement has its frozen SHA-256, and each baseline
+that run. Both packet buffer revisions have since been laid out again with a
+fix to their egress scheduler, so their columns describe the RTL before that
+fix. The present figures of both are in the next section. Each shared placement has its frozen SHA-256, and each baseline
 reproduced its frozen figures. Later commits change the dont-touch marks, the
 hold repair after routing and documents, and are not in these figures.
 
@@ -219,42 +222,82 @@ written from their reports. The lock, frozen, rebuilt, levels, goals and
 faults checks had nothing to judge. The release is not complete: the second
 revision misses its slow-corner bar after four attempts.
 
+## Packet buffer after the egress retire fix
+
+An egress reset (a transmit reset on the second revision) lost three stored
+packets where its specification allows two, because the scheduler retired a
+request when its last word entered the output register. It now retires it when
+the word leaves, and both revisions were synthesised, placed, routed, frozen
+and signed off again from one clean checkout of 8b3038c, with their baselines
+and two reruns of each (run record "Packet buffer: both revisions laid out
+again after the egress retire fix"). Every figure in this section comes from
+that run. The bars are the worst of each baseline and its two reruns.
+
+| bar | packet buffer (F = 5,936, N = 16) | second revision (F = 6,083, N = 16) |
+|---|---|---|
+| every chain traces and matches the SCANDEF, flush with no mismatch | met (baseline fails balance and the flush) | met (baseline fails balance and the flush) |
+| shift mode: no setup or hold violation at any corner | met, hold 0.022 ns (baseline 0.015) | met, hold 0.054 ns (baseline 0.059) |
+| longest chain at most ceil(F/N) + 1 | met, 371 of 372 (baseline 399) | met, 381 of 382 (baseline 402) |
+| functional setup, slow / typical / fast, no worse than the baseline beyond rerun noise | met: -0.197, 2.356, 2.527 ns against bars of -1.082, 2.346, 2.522 | **not met at the slow corner**: -1.521 against -1.258 ns (miss 0.263 ns, known issue 3); 2.338 and 2.515 against 2.333 and 2.511 met |
+| functional hold, fast | met, 0.049 ns (baseline 0.049) | met, 0.061 ns (baseline 0.059) |
+| no new DRC violation (router and KLayout deck) | met, 0 | met, 0 |
+| cell area at most 3% above the baseline | met, +0.025% | met, +0.030% |
+| scan wirelength at most the stock stitcher's | met, 108,495 against 208,028 um | met, 110,459 against 210,515 um |
+| equivalence with the pre-stitch netlist, scan enable 0 | met | met |
+
+Hold cells on chain links are 4 (65.3 um2, the flow's repair) against the
+baseline's 6 and the stitch without the reorder's 4 on the first revision, and
+7 (114.3 um2) in all three variants of the second. The hold repair after
+routing, in its form that keeps the other nets, timed every chain link of each
+clutha variant on sign-off's extraction in under a minute, found none below
+its margin and added no cell. The stitch without the reorder ends at -0.672 ns
+at the slow corner on the first revision and -1.426 ns on the second.
+
+The judge passed all eight checks on every clutha variant. The baseline and
+the clutha variant of each block ran sign-off's timing, layout, decks, logic,
+function and project groups with the testbench of that commit. Slack stays
+open at the slow corner on both revisions and electrical fails on SRAM pin
+slew in every run (known issues 1 and 2). The record check failed for want of
+rows in runs/signoff.csv, which are now written from these reports. The
+`resets` test's egress-reset cases came after that commit, and their run on
+the final netlists is given in the run record.
+
 ## Known issues
 
 This is the project's one list of what is open, skipped or unmet. Each item
 gives its reason.
 
-1. **Functional setup at the slow corner is negative in every full-size run**
-   (release: baseline -0.283 ns, clutha -0.383 ns, `clutha_noreorder`
-   -0.365 ns), on the egress path from `u_egress_fifo.read_bin[*]` through the
-   repair's `sg13g2_buf_1` fanout trees to `u_egress.deficit[*]`. The periods
-   sit at the stock flow's limit and are not eased. Listed in
-   `signoff/pending` for every variant. The second revision keeps those
-   periods, and its baseline ends at -0.716 ns on a path from
-   `u_ingress_fifo.read_bin[0]` to `u_core.write_pointer[42]`.
-2. **SRAM pin slew and load at the slow corner fail sign-off's electrical check
-   in every run, baseline included** (SRAM inputs over the 0.595 ns slew limit,
-   outputs over 64 fF). The flow's 20% slew and capacitance margins do not
-   cover the step to extracted wires. Listed in `signoff/pending`. On the
-   second revision the baseline passes the check and one of its reruns has one
-   SRAM output at 64.01 fF against 64 fF.
-3. **The slow corner's functional slack moves by up to 0.25 ns between netlists
-   that differ only in their scan links** (-0.347, -0.530 and -0.383 ns over
-   the three attempts), through the repair's choices on the egress path, while
-   the frozen band (0.104 ns) comes from three runs of the baseline. The
-   release meets the bar there by 4 ps. On the second revision the clutha
-   variant ends at -0.676, -1.025, -1.112 and -1.008 ns over four runs, and
-   the stitch without the reorder at -1.099 and -0.842 ns, against a band of
-   0.189 ns. The worst path runs from `u_request_fifo.storage[0][0]` on the
-   transmit clock into `u_core.write_pointer[42]` under the flow SDC's
-   15 ns bound, through the shared placement's `sg13g2_buf_1` fanout buffers,
-   and has the same cells, sizes and places in all eight routed netlists. What
-   moves it is the coupling that extraction finds on its long nets, from the
-   wires that the detailed router lays beside them. Coupling to scan-only
-   nets explains 0.207 ns of the first attempt's figure and 0.015 ns of the
-   third's, and the reruns, with none, spread by 0.2 ns on the same path (run
-   record "Packet buffer second revision: clutha at version 2.0", last
-   section).
+1. **Functional setup at the slow corner is negative in every full-size
+   packet buffer run.** After the egress retire fix the first revision's
+   baseline ends at -1.082 ns and its reruns at -0.787 and -0.769 ns, on paths
+   from the request and ingress FIFOs into `u_core.descriptor_write` through
+   the repair's fanout buffers, and clutha at -0.197 ns. The second revision's
+   baseline ends at -1.258 ns, and its reruns at -1.138 and -1.186 ns, on
+   paths from `u_ingress_fifo.read_bin[*]` into `u_core.write_pointer[*]`.
+   The periods sit at the stock flow's limit and are not eased. Listed in
+   `signoff/pending`.
+2. **SRAM pin slew at the slow corner fails sign-off's electrical check in
+   every packet buffer run, baseline included**: the inputs of
+   `u_core.gen_descriptor[2].u_ram` reach 0.62 to 0.78 ns against the SRAM's
+   0.595 ns, and on the second revision one SRAM output carries up to
+   65.43 fF against 64 fF in two runs. The flow's 20% slew and capacitance
+   margins do not cover the step to extracted wires. Listed in
+   `signoff/pending`. The second revision's runs failed the check, because the
+   list had no row for that revision then. It has one now.
+3. **The second revision's slow-corner functional setup moves with netlists
+   that differ only in their scan links, and misses its bar.** After the egress
+   retire fix clutha ends at -1.521 ns and the stitch without the reorder at
+   -1.426 ns against a bar of -1.258 ns (misses of 0.263 and 0.168 ns), on
+   `u_request_fifo.storage[1][0]` on the transmit clock into
+   `u_core.write_pointer[3]` under the flow SDC's 15 ns bound. Before the fix
+   the clutha variant ended at -0.676, -1.025, -1.112 and -1.008 ns over four
+   runs against a bar of -0.905 ns. The path had the same cells, sizes and
+   places in all eight routed netlists of those runs, and what moved it was
+   the coupling that extraction finds on its long nets from the wires that the
+   detailed router lays beside them (run record "Packet buffer second
+   revision: clutha at version 2.0", last section). This run's miss was not
+   traced. On the first revision the same kind of spread is 0.3 ns between
+   the baseline and its reruns, and clutha meets its bar by 0.885 ns.
 4. **The hold margin does not cover every link before routing.** It is
    0.06 ns, the largest error of the flop and latch links of the run at
    22f8daa. On three runs that did not set it, it covered every link into a
@@ -267,19 +310,14 @@ gives its reason.
    (`port_links after_route`), and links out of latches get no cell before
    routing. The hold repair after routing times every link on sign-off's
    extraction and closes what is left.
-5. **The dont-touch marks from the RTL have run at full size up to
-   placement only.** The flow takes dont-touch from `dont_touch` attributes
-   on `pb_sync` and `pb_tcr` instead of instance-name patterns, which closes
-   the last of the sixteen cases of the two reviews (design review). On all
-   five configurations the marked instances are exactly those that the
-   patterns gave, the synthesised netlists differ only by the attribute, and
-   the full-size shared placements and the reduced block's stitch are the same
-   in DEF as before (run record "Dont-touch marks from the RTL"). No
-   full-size stage after placement has run with the marks, so the release
-   figures above come from databases that the patterns marked. Nothing
-   checks that every synchroniser carries the mark: one written without it is
-   stitched, and the judge and the kept check still pass, as the renamed-drop
-   test shows when its attribute is taken off.
+5. **Nothing checks that every synchroniser carries its dont-touch mark.**
+   The flow takes dont-touch from `dont_touch` attributes in the RTL (run
+   record "Dont-touch marks from the RTL"), and both packet buffer revisions
+   have run the whole flow with those marks since the egress retire fix. A
+   synchroniser written without the attribute is stitched, and the judge and
+   the kept check still pass, as the renamed-drop test shows when its
+   attribute is taken off. The header parser's figures still come from
+   databases that the old name patterns marked.
 6. **The test-control register and the synchronisers are not dont-touch
    through the whole flow.** The installed OpenROAD refuses any pin edit on a
    dont-touch cell (ODB-0369, ODB-0370, RSZ-3006), so keeping the flags on
@@ -298,12 +336,11 @@ gives its reason.
    update paths; the periods are the stock flow's limit for that RTL and are
    not eased.
 9. **The second release is not finished.** In the release run from 33d8623
-   every bar is met on the packet buffer and the header parser, and on the
+   every bar was met on the packet buffer and the header parser, and on the
    second revision all but functional setup at the slow corner, missed by
-   0.103 ns (-1.008 against -0.905 ns, the same figure as its fourth attempt;
-   known issues 3 and 24). Three well-founded attempts and a fourth have
-   missed it, so it stays listed with that figure and its cause, and the
-   release goes on.
+   0.103 ns after three well-founded attempts and a fourth. After the egress
+   retire fix the second revision misses that bar by 0.263 ns (known issue 3)
+   and the first revision meets every bar.
 10. **The flow stops on any flop that the classifier leaves out** (FLW 955)
     and takes one `register` record only (FLW 941). The clock-tree hooks take
     the block's clocks from `FUNCTIONAL_CLOCKS`, `TEST_CLOCKS` and
@@ -396,9 +433,9 @@ gives its reason.
     issue 3. The stitch without the reorder meets every corner in the third
     attempt. The first revision's three attempts at its own timing are in the
     run record "Packet buffer: functional timing at every corner".
-25. **The hold repair after routing has run at full size only in an earlier
-    form, which rerouted nets that it did not touch, and its antenna repair
-    has run once.** On the header parser its two cells on the links from
+25. **The hold repair after routing has made an ECO at full size only in an
+    earlier form, which rerouted nets that it did not touch, and its antenna
+    repair has run once.** On the header parser its two cells on the links from
     `scan_in[8]` and `scan_in[10]` left those long nets over the antenna ratio
     (504.5 and 442.1 against 200, at the cells' inputs), which sign-off's
     antenna check fails and the baseline passes, because the stage reported
@@ -426,8 +463,9 @@ gives its reason.
     checked against the clock nets at the default spacing only. The full-size
     runs above were made before this change, and an ECO round there cost a
     whole detailed route: 9 and 14 minutes on the header parser, where it
-    closed four and two links. The stage ran at full size on the header parser
-    and the packet buffer's second revision, not on the first revision.
+    closed four and two links. In its present form the stage ran at full size
+    on both clutha variants of both packet buffer revisions after the egress
+    retire fix, where no link was below its margin, so no ECO round ran.
 26. **The header parser's functional hold at the fast corner moves with
     routing noise larger than the rerun band.** Before the release run the
     clutha variant ended at 0.0015 ns against the baseline's 0.022 ns (reruns
