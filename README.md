@@ -259,8 +259,9 @@ function and project groups with the testbench of that commit. Slack stays
 open at the slow corner on both revisions and electrical fails on SRAM pin
 slew in every run (known issues 1 and 2). The record check failed for want of
 rows in runs/signoff.csv, which are now written from these reports. The
-`resets` test's egress-reset cases came after that commit, and their run on
-the final netlists is given in the run record.
+`resets` test's egress-reset cases came after that commit. Sign-off's bench
+and gate simulation with them then passed on the final netlists of both
+variants of both revisions, each case losing exactly two packets.
 
 ## Known issues
 

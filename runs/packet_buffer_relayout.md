@@ -86,3 +86,27 @@ and on the second revision also on one SRAM output's load in two runs (up to
 no rows for these runs, which `scripts/record/record_figures.py` then wrote.
 DRC passed with 0 violations (router and KLayout deck), and LVS, antenna,
 equivalence, gate simulation and mutants passed.
+
+## The new egress-reset cases on the final netlists
+
+The `resets` test's egress-reset cases (657a2c5) came after 8b3038c, so the
+checkout was brought to 7cd8cd4, which changes no file that a flow stage reads,
+and sign-off's bench and gate simulation ran again on the same final
+databases (`--only bench,gatesim`). Both passed on the baseline and the clutha
+variant of each revision: 11 bench items and 8 gate simulations each, on the
+synthesised and final netlists, with the `resets` test from three random
+starts and from all ones. Each new case lost exactly two packets, for example
+on the first revision's final clutha netlist:
+
+```
+resets: 2 of 20 stored packets lost: 1 2
+resets: 2 of 6 stored packets lost: 22 23
+resets: 2 of 5 stored packets lost: 29 30
+resets: 2 of 12 stored packets lost: 33 34
+```
+
+## Not run
+
+The noise reruns were signed off for timing only. The engine's run time per
+step was not measured again, since the engine did not change. No attempt was
+made on the second revision's slow-corner miss.
