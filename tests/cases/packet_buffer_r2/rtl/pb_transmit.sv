@@ -186,7 +186,7 @@ module pb_transmit #(
 
   assign eligible          = queue_ready_sync & ~pause_mask;
   assign strict_candidates = eligible & strict_mask;
-  assign can_issue         = request_ready && outstanding_count < COUNT_BITS'(MAX_OUTSTANDING);
+  assign can_issue         = request_ready && outstanding_count - COUNT_BITS'(retire) < COUNT_BITS'(MAX_OUTSTANDING);
   assign round_robin_ok    = eligible[round_robin] && !strict_mask[round_robin] && deficit[round_robin] > 0;
   assign issue_strict      = can_issue && strict_candidates != '0;
   assign issue_round_robin = can_issue && !issue_strict && round_robin_ok;
@@ -204,6 +204,7 @@ module pb_transmit #(
   // A request retires at its empty answer or when its last word leaves the output register. Until then
   // an egress reset loses its packet, so it must still hold its place among the outstanding requests.
   // The flag is on the link reset, so that a packet ending after a core reset retires nothing.
+  // A request may issue at the retiring edge, since the retired packet has then left the port.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n)                 last_word_held <= 1'b0;
     else if (load_word)              last_word_held <= response_eop;
