@@ -625,9 +625,10 @@ Input reset alone (``rst_rx_n``):
   that were being written into regions are discarded and not counted.
 * Committed packets are kept and sent.
 * ``rx_ready`` is low while ``rst_rx_n`` is low. After the release it stays low until the core side of its
-  FIFO has left reset (at the third ``clk_core`` edge), its read side's alive flag (set at the fourth) has
-  passed a two-stage synchroniser back into the rx domain, and at least four ``clk_rx`` edges have
-  passed. A word offered in the first cycle after the release is therefore not taken.
+  FIFO has left reset (at the third ``clk_core`` edge after the release, later after a pulse that ends
+  before the core side has entered reset, see `Link resets`_), its read side's alive flag (set at the
+  next edge) has passed a two-stage synchroniser back into the rx domain, and at least four ``clk_rx``
+  edges have passed. A word offered in the first cycle after the release is therefore not taken.
 * A sender that continues a cut packet sends words without ``rx_sop``, which are dropped.
 * The core, the output lanes and the stats domain keep running, and the settings, counters and buckets
   are kept.
