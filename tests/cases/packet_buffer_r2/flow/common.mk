@@ -59,6 +59,11 @@ export TEST_CLOCKS = test_clk
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
+# Wire RC of the flow's estimates, fitted to sign-off's extraction (run record "Wire RC correlation"). With the kit's
+# values the repair after the tree saw a 501 um net on an sg13g2_o21ai_1 at +0.017 ns, which sign-off found 1.3 ns
+# slower with a 2.1 ns slew, and it buffered that net in some netlists and not in others
+export LAYER_PARASITICS_FILE = $(SHARED_FLOW_DIR)/rc_correlated.tcl
+
 # Repair
 # Leave room below the SRAM inputs' 0.6 ns slew limit, which extracted wires otherwise break by a few percent
 export SLEW_MARGIN = 20
