@@ -92,13 +92,17 @@ Egress keeps two requests outstanding because a request's round trip is long. Fr
 through the request FIFO, the descriptor fetch and the egress FIFO back to the output register it takes
 about 64 ns at the testbench periods, while the port needs 24 ns for a four-word packet. A request
 stays outstanding until its empty answer arrives or its last word leaves the output register, so an
-egress reset never finds more than two fetched packets. With two requests outstanding a drain of stored
-four-word packets, with egress never stalled, takes about 9.9 ns per word instead of 16 ns. The core
+egress reset never finds more than two fetched packets. The next request can issue at the edge at which
+one retires. With two requests outstanding a drain of stored four-word packets from four queues, with
+egress never stalled, takes about 8.8 ns per word instead of 16 ns. The core
 spends six cycles on such a packet (the request, the descriptor fetch and four reads), so no drain can
 be faster than the slower of one egress cycle and 1.5 core cycles per word. When the ingress writer and
 the egress reader need the packet RAM in the same core cycle they take turns, so neither port can
 starve the other. While ingress writes at its full rate a drain still gets every other core cycle, and
-a four-word packet then takes about ten core cycles, or 2.5 core cycles (10.75 ns) per word.
+a four-word packet then takes about ten core cycles, or 2.5 core cycles (10.75 ns) per word. A request
+issued before the queue status has caught up with the previous fetch can come back empty, which costs
+a round trip. With ingress writing to other queues throughout, a drain therefore takes 10.8 to 11.5 ns
+per word at the testbench periods, depending on the phases of the clocks.
 
 The ``traffic`` test holds the block to these rates with margin. A drain of stored four-word
 packets must take no more than twice the slower of one egress cycle and 1.5 core cycles per word
@@ -106,6 +110,17 @@ packets must take no more than twice the slower of one egress cycle and 1.5 core
 no more than 3.5 core cycles per word (15.05 ns), or two egress cycles where that is longer, and
 ingress must meanwhile take a word at least every 3.5 core cycles, or two ingress cycles where that
 is longer.
+
+The test then times both drains at the testbench periods, whatever periods the run was given, at four
+phase settings (``clk_core`` and ``clk_eg`` restarted to rise 0 and 0, 1/4 and 1/2, 1/2 and 3/4, or 3/4
+and 1/4 of their own period after ``clk_ing``). Each run resets the core, stores 128 words in four-word
+packets in queues 0 to 3 with every queue paused, and releases them with ``eg_ready`` high. The time
+from the egress edge that transfers the first word to the edge that transfers the last, divided by 127,
+must be at most 9.24 ns (8.8 ns with 5% for "about"). While ingress offers four-word packets with a
+bad frame check sequence to queues 4 to 7 back to back, so that it writes throughout and stores
+nothing, the limit is 11.29 ns (2.5 core cycles with the same 5%). The reduced block drains a single
+queue, so it never changes queue and these limits cannot show there a request that issues a cycle
+late.
 
 Every signal that crosses between domains is listed here.
 
@@ -558,9 +573,9 @@ appends is ignored, because it gives only the ingress period.
        packets with an error strobe are then offered in turn at the closed port, of which only the
        good ones may arrive. Queue 0 must be served strictly before queue 1, several strict queues
        (2, 5 and 7 in the full block) must be served lowest index first, and with quanta 1:4 queue 0
-       may send at most four packets while queue 1 sends eight. Last, two drains of stored packets
-       are timed against the rates in `Clock domains and rates`_, one alone and one with ingress
-       writing at full rate.
+       may send at most four packets while queue 1 sends eight. Last, drains of stored packets are
+       timed against the rates in `Clock domains and rates`_, alone and with ingress writing at full
+       rate, first at the run's periods and then at the testbench periods at four clock phases.
    * - ``resets``
      - each domain reset alone while idle and four times in mid-traffic, with an access offered on
        the port in the first cycle after each release (the port must still be closed and the packet

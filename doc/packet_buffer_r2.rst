@@ -99,11 +99,14 @@ of two. The core gives each queue the largest power of two that fits in the 256-
 which for nine queues is 16 words, and leaves words 144 to 255 unused. A region of 16 words still
 holds one packet of the maximum 16 words, so a packet that has started can always be completed once
 the transmit side drains the queue. Each queue stores half as much as before. A queue holds one
-16-word packet, and a second request to it comes back empty, so with 16-word packets to the queues in
-turn the transmit side sends one about every 22 of its cycles, against 19.4 in the first revision. At
-clk_ing 7.0 ns, clk_core 2.5 ns and clk_tx 6.1 ns, with ``tx_ready`` high and no strict queue, ingress
-then takes one word every 8.2 ns, against 7.4 ns. With 8-word and 12-word packets the rates are those of
-the first revision.
+16-word packet, and a second request to it comes back empty, so with 16-word packets offered back to
+back to the queues in turn, at clk_ing 7.0 ns, clk_core 2.5 ns and clk_tx 6.1 ns with ``tx_ready``
+high and no strict queue, the transmit side sends one packet every 21 of its cycles and ingress takes
+a word every 7.7 ns. The first revision takes a word at every ingress edge (7.0 ns) with such
+packets. With 8-word and 12-word packets the rates are those of the first revision, one word at every
+ingress edge. These figures were measured with a bench outside the repository, 200 packets at 300
+random settings of the clock phases, which gave 7.66 to 7.87 ns a word and 21.01 to 21.02 cycles a
+packet with 16-word packets.
 
 The descriptor SRAMs are ``ceil(9 / 2) = 5``. Queue 8 has the lower half of
 ``u_core.gen_descriptor[4].u_ram`` to itself, and the upper half is unused.
@@ -282,6 +285,14 @@ These tests were added or changed for the second revision:
    * - ``traffic``
      - the timed drains use four-word packets, four per queue, because the rates of the first
        revision are stated for four-word packets and a 16-word region holds four of them
+   * - ``traffic``
+     - last, the clocks are restarted at 7.0, 2.5 and 6.1 ns with ``clk_core`` and ``clk_tx``
+       rising a fraction of their own period after ``clk_ing`` (0 and 0, 1/4 and 1/2, 1/2 and 3/4,
+       3/4 and 1/4). At each setting the core is reset and 400 good 8-word packets are offered back
+       to back to the nine queues in turn, with ``tx_ready`` high and no strict queue. Ingress must
+       take every word at consecutive ``clk_ing`` edges, from the one that takes the first word to the
+       one that takes the last (7.0 ns a word, the first revision's rate). 400 packets are over twenty
+       times what the regions hold, so stored packets cannot hide a transmit side that falls behind.
    * - ``resets``
      - as in the first revision, with the transmit reset in place of the egress reset. The reset with
        the last word held at the port runs in queue 1 and again in queue 8, with 16 packets because a

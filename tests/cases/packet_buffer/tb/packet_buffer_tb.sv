@@ -75,12 +75,15 @@ module pb_bench #(
   localparam logic [7:0] ADDRESS_PACKETS = 8'h20;
   localparam logic [7:0] ADDRESS_OCTETS  = 8'h30;
 
-  // Clocks
+  // Clocks. Each functional clock is held low from the end of a cycle until its restart time, which sets the
+  // phases between the clocks.
   bit functional_clocks = 1;
+  longint ingress_restart = 0, core_restart = 0, egress_restart = 0;
 
   initial begin
     wait (clocks_ready);
     forever begin
+      if ($time < ingress_restart) #(ingress_restart - $time);
       #(ingress_period / 2) if (functional_clocks) clk_ing = !clk_ing;
       #(ingress_period - ingress_period / 2) if (functional_clocks) clk_ing = !clk_ing;
     end
@@ -89,6 +92,7 @@ module pb_bench #(
   initial begin
     wait (clocks_ready);
     forever begin
+      if ($time < core_restart) #(core_restart - $time);
       #(core_period / 2) if (functional_clocks) clk_core = !clk_core;
       #(core_period - core_period / 2) if (functional_clocks) clk_core = !clk_core;
     end
@@ -97,6 +101,7 @@ module pb_bench #(
   initial begin
     wait (clocks_ready);
     forever begin
+      if ($time < egress_restart) #(egress_restart - $time);
       #(egress_period / 2) if (functional_clocks) clk_eg = !clk_eg;
       #(egress_period - egress_period / 2) if (functional_clocks) clk_eg = !clk_eg;
     end
@@ -136,6 +141,9 @@ module pb_bench #(
   int           egress_resets = 0, egress_reset_losses = 0;
   int           delivered_ids[$];
   bit           hold_last_word = 0;
+  bit           back_to_back = 0;
+  longint       egress_words = 0;
+  realtime      last_transfer_time = 0;
 
   bit    failed = 0, passed = 0;
   string failure;
@@ -220,8 +228,9 @@ module pb_bench #(
     int words = (p.length + BYTES - 1) / BYTES;
     int start_epoch = link_epoch;
     bit interrupted = 0;
-    // Start on a clock edge so that an error pulse straddles the falling edge
-    @(posedge clk_ing);
+    // Start on a clock edge so that an error pulse straddles the falling edge. Back to back, the previous
+    // packet's last word was taken at the edge of this instant.
+    if (!(back_to_back && ing_valid)) @(posedge clk_ing);
     for (int w = 0; w < words; w++) begin
       if ($urandom_range(0, 99) < ingress_idle_percent) begin
         #(DRIVE_DELAY) ing_valid = 0;
@@ -250,7 +259,7 @@ module pb_bench #(
         if (driver_abandon) break;
       end
     end
-    #(DRIVE_DELAY) ing_valid = 0;
+    if (!back_to_back || send_list.size() == 0) #(DRIVE_DELAY) ing_valid = 0;
     driver_mid_packet = 0;
     if (verbose) $display("%0t: ingress took packet %0d (%s)%s, words up to %0d", $time, p.id, sent_as[p.id],
                           interrupted || link_epoch != start_epoch ? ", cut by a reset" : "", ingress_words);
@@ -349,6 +358,8 @@ module pb_bench #(
       if (powered_on && !eg_valid && !receiving && !output_held && int'(eg_frame_queue) != idle_frame_queue)
         fail($sformatf("eg_frame_queue is %0d between packets, expected %0d", eg_frame_queue, idle_frame_queue));
       if (eg_valid && eg_ready && !input_held) begin
+        last_transfer_time = $realtime;
+        egress_words++;
         if (!eg_frame) fail("eg_frame low during a transfer");
         if (eg_abort) begin
           if (!receiving) fail("abort word outside a packet");
@@ -648,6 +659,122 @@ module pb_bench #(
     egress_stall_percent = 30;
   endtask
 
+  // Restart the functional clocks at other periods, clk_core and clk_eg rising the given shifts after clk_ing
+  task automatic use_periods(input int ingress, input int core, input int egress, input int core_shift,
+                             input int egress_shift);
+    longint start = $time + 2 * (ingress_period + core_period + egress_period + ingress + core + egress);
+    ingress_restart = start - ingress / 2;
+    core_restart = start + core_shift - core / 2;
+    egress_restart = start + egress_shift - egress / 2;
+    ingress_period = ingress;
+    core_period = core;
+    egress_period = egress;
+    #(start - $time);
+    repeat (4) @(posedge clk_ing);
+  endtask
+
+  // Restart the clocks at the testbench periods with the given phases, fill the regions of the lower half of the
+  // queues with four-word packets, release them with the upper half paused and egress never stalled, and time the
+  // words on the port
+  task automatic rated_drain(input bit contended, input int core_shift, input int egress_shift, input string what,
+                             output real ns_per_word);
+    int queues = NUM_QUEUES / 2, words = NUM_QUEUES / 2 * REGION_WORDS, waited = 0;
+    logic [31:0] upper = ((32'd1 << NUM_QUEUES) - 1) & ~((32'd1 << NUM_QUEUES / 2) - 1);
+    longint first_word;
+    realtime first_time;
+
+    // Reset the core after the restart and store without idle cycles, so that every run reaches the release with
+    // the same phases and the same state. The reset clears the scheduler's deficits and round robin position, which
+    // order the queues, and the RAM's turn between writer and reader.
+    use_periods(7000, 4300, 6100, core_shift, egress_shift);
+    #(core_period / 3) rst_core_n = 0;
+    model_core_reset();
+    repeat (4) @(posedge clk_core);
+    #(core_period / 5) rst_core_n = 1;
+    egress_stall_percent = 0;
+    ingress_idle_percent = 0;
+    mgmt_write_register(ADDRESS_STRICT, '0);
+    mgmt_write_register(ADDRESS_PAUSE, '1);
+    for (int i = 0; i < REGION_WORDS / 4; i++)
+      for (int q = 0; q < queues; q++) send(make_packet(q, 4 * BYTES, 0));
+    wait_sent();
+    repeat (200) @(posedge clk_core);
+
+    // Offer the upper queues more four-word packets than the drain can outlast, back to back and with a bad FCS, so
+    // that ingress writes at its full rate throughout and fills no region
+    if (contended) begin
+      back_to_back = 1;
+      for (int i = 0; i < words / 2; i++) send(make_packet(queues + i % queues, 4 * BYTES, 2));
+      wait (ing_valid);
+      repeat (4) @(posedge clk_ing);
+    end
+
+    // Time the words from the edge that transfers the first to the edge that transfers the last
+    first_word = egress_words;
+    mgmt_write_register(ADDRESS_PAUSE, upper);
+    while (egress_words == first_word) begin
+      @(posedge clk_eg);
+      #1;
+      if (++waited > 10000) fail($sformatf("%s: no stored word reached the port", what));
+    end
+    first_time = last_transfer_time;
+    while (egress_words < first_word + words) begin
+      @(posedge clk_eg);
+      #1;
+      if (++waited > 10000) fail($sformatf("%s: %0d of %0d words on the port", what, egress_words - first_word, words));
+    end
+    ns_per_word = (last_transfer_time - first_time) / 1000.0 / real'(words - 1);
+    if (contended && send_list.size() == 0) fail($sformatf("%s: ingress ran dry before the drain ended", what));
+
+    wait_sent();
+    back_to_back = 0;
+    drain(what);
+    mgmt_write_register(ADDRESS_STRICT, 1);
+    mgmt_write_register(ADDRESS_PAUSE, '0);
+    ingress_idle_percent = 30;
+    egress_stall_percent = 30;
+  endtask
+
+  function automatic string queue_range(input int first, input int last);
+    return first == last ? $sformatf("queue %0d", first) : $sformatf("queues %0d to %0d", first, last);
+  endfunction
+
+  // Time the drains at the testbench periods, at which the specification states their rates, from four phases of
+  // clk_core and clk_eg against clk_ing, since the synchronisers' latency follows the phases
+  task automatic rate_cases();
+    int saved[3] = '{ingress_period, core_period, egress_period};
+    // Quarters of their own periods by which clk_core and clk_eg rise after clk_ing
+    int phases[4][2] = '{'{0, 0}, '{1, 2}, '{2, 3}, '{3, 1}};
+    int core_shift, egress_shift;
+    real ns_per_word;
+    string where;
+    // The specification gives about 8.8 ns a word for the drain alone, and "about" is taken as within 5%
+    real stored_limit = 8.8 * 1.05;
+    // It counts about ten core cycles for a four-word packet while ingress writes, 2.5 core cycles or 10.75 ns a
+    // word, with the same 5%
+    real contended_limit = 2.5 * 4.3 * 1.05;
+
+    $display("traffic: rate cases at clk_ing 7000, clk_core 4300, clk_eg 6100 ps, %0d words in four-word packets from %s, ingress into %s",
+             NUM_QUEUES / 2 * REGION_WORDS, queue_range(0, NUM_QUEUES / 2 - 1), queue_range(NUM_QUEUES / 2, NUM_QUEUES - 1));
+    // A drain of four queues loses about a nanosecond a word to its changes of queue, which the stated rates include
+    if (REDUCED)
+      $display("traffic: the reduced block drains a single queue, with no change of queue, so these limits bound its rates but cannot show a request issued a cycle late");
+    for (int contended = 0; contended < 2; contended++)
+      foreach (phases[p]) begin
+        string what = contended ? "drain with ingress at full rate" : "stored drain";
+        real limit = contended ? contended_limit : stored_limit;
+        core_shift = phases[p][0] * 4300 / 4;
+        egress_shift = phases[p][1] * 6100 / 4;
+        where = $sformatf("clk_core +%0d ps, clk_eg +%0d ps", core_shift, egress_shift);
+        rated_drain(contended != 0, core_shift, egress_shift, what, ns_per_word);
+        $display("traffic: %s, %s: %.3f ns per word, at most %.3f allowed", what, where, ns_per_word, limit);
+        if (ns_per_word > limit)
+          fail($sformatf("rate case %s: %.3f ns per word at %s, above %.3f", what, ns_per_word, where, limit));
+      end
+    use_periods(saved[0], saved[1], saved[2], 0, 0);
+    check_counters("rate cases");
+  endtask
+
   task automatic test_traffic();
     int first_count, second_before, waited, held_queue, short_words;
     int strict_queues[$], filled[$], order_expected[$];
@@ -766,6 +893,7 @@ module pb_bench #(
     $display("traffic: meanwhile %.2f ns per ingress word, at most %.2f allowed", ingress_ns, ingress_limit);
     if (ingress_ns > ingress_limit) fail("ingress starved while egress drains");
     check_counters("drain rate");
+    rate_cases();
   endtask
 
   // List the packets of a set that have not been delivered since delivered_ids was cleared

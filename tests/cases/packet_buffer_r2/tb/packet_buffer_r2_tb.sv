@@ -77,12 +77,15 @@ module pb_bench #(
   localparam logic [7:0] ADDRESS_PACKETS = 8'h20;
   localparam logic [7:0] ADDRESS_OCTETS  = 8'h30;
 
-  // Clocks
+  // Clocks. Each functional clock is held low from the end of a cycle until its restart time, which sets the
+  // phases between the clocks.
   bit functional_clocks = 1;
+  longint ingress_restart = 0, core_restart = 0, transmit_restart = 0;
 
   initial begin
     wait (clocks_ready);
     forever begin
+      if ($time < ingress_restart) #(ingress_restart - $time);
       #(ingress_period / 2) if (functional_clocks) clk_ing = !clk_ing;
       #(ingress_period - ingress_period / 2) if (functional_clocks) clk_ing = !clk_ing;
     end
@@ -91,6 +94,7 @@ module pb_bench #(
   initial begin
     wait (clocks_ready);
     forever begin
+      if ($time < core_restart) #(core_restart - $time);
       #(core_period / 2) if (functional_clocks) clk_core = !clk_core;
       #(core_period - core_period / 2) if (functional_clocks) clk_core = !clk_core;
     end
@@ -99,6 +103,7 @@ module pb_bench #(
   initial begin
     wait (clocks_ready);
     forever begin
+      if ($time < transmit_restart) #(transmit_restart - $time);
       #(transmit_period / 2) if (functional_clocks) clk_tx = !clk_tx;
       #(transmit_period - transmit_period / 2) if (functional_clocks) clk_tx = !clk_tx;
     end
@@ -139,6 +144,8 @@ module pb_bench #(
   int           transmit_resets = 0, transmit_reset_losses = 0;
   int           delivered_ids[$];
   bit           hold_last_word = 0;
+  bit           back_to_back = 0;
+  realtime      last_take_time = 0;
 
   bit    failed = 0, passed = 0;
   string failure;
@@ -225,8 +232,9 @@ module pb_bench #(
     int words = (p.length + BYTES - 1) / BYTES;
     int start_epoch = link_epoch;
     bit interrupted = 0;
-    // Start on a clock edge so that an error pulse straddles the falling edge
-    @(posedge clk_ing);
+    // Start on a clock edge so that an error pulse straddles the falling edge. Back to back, the previous
+    // packet's last word was taken at the edge of this instant.
+    if (!(back_to_back && ing_valid)) @(posedge clk_ing);
     for (int w = 0; w < words; w++) begin
       if ($urandom_range(0, 99) < ingress_idle_percent) begin
         #(DRIVE_DELAY) ing_valid = 0;
@@ -246,6 +254,7 @@ module pb_bench #(
         if (ing_ready) break;
         if (p.error_word == w) fork error_pulse(); join_none
       end
+      last_take_time = $realtime;
       ingress_words++;
       words_since_link_reset++;
       if (w == 0) start_epoch = link_epoch;
@@ -255,7 +264,7 @@ module pb_bench #(
         if (driver_abandon) break;
       end
     end
-    #(DRIVE_DELAY) ing_valid = 0;
+    if (!back_to_back || send_list.size() == 0) #(DRIVE_DELAY) ing_valid = 0;
     driver_mid_packet = 0;
     if (verbose) $display("%0t: ingress took packet %0d (%s)%s, words up to %0d", $time, p.id, sent_as[p.id],
                           interrupted || link_epoch != start_epoch ? ", cut by a reset" : "", ingress_words);
@@ -653,6 +662,94 @@ module pb_bench #(
     transmit_stall_percent = 30;
   endtask
 
+  // Restart the functional clocks at other periods, clk_core and clk_tx rising the given shifts after clk_ing
+  task automatic use_periods(input int ingress, input int core, input int transmit, input int core_shift,
+                             input int transmit_shift);
+    longint start = $time + 2 * (ingress_period + core_period + transmit_period + ingress + core + transmit);
+    ingress_restart = start - ingress / 2;
+    core_restart = start + core_shift - core / 2;
+    transmit_restart = start + transmit_shift - transmit / 2;
+    ingress_period = ingress;
+    core_period = core;
+    transmit_period = transmit;
+    #(start - $time);
+    repeat (4) @(posedge clk_ing);
+  endtask
+
+  // Restart the clocks at clk_core 2.5 ns with the given phases, offer good packets back to back to the queues in
+  // turn with the transmit side never stalled and no strict queue, and time the words that ingress takes
+  task automatic ingress_rate(input int packets, input int words, input int core_shift, input int transmit_shift,
+                              input string what, output longint span, output longint taken);
+    longint first_word;
+    realtime first_time;
+    int waited = 0;
+
+    // Reset the core after the restart, so that every run starts from the same scheduler and RAM arbiter state
+    use_periods(7000, 2500, 6100, core_shift, transmit_shift);
+    #(core_period / 3) rst_core_n = 0;
+    model_core_reset();
+    repeat (4) @(posedge clk_core);
+    #(core_period / 5) rst_core_n = 1;
+    transmit_stall_percent = 0;
+    ingress_idle_percent = 0;
+    mgmt_write_register(ADDRESS_STRICT, '0);
+    mgmt_write_register(ADDRESS_PAUSE, '0);
+
+    // Time the words from the edge at which ingress takes the first to the edge at which it takes the last
+    back_to_back = 1;
+    first_word = ingress_words;
+    for (int i = 0; i < packets; i++) send(make_packet(i % NUM_QUEUES, words * BYTES, 0));
+    while (ingress_words == first_word) begin
+      @(posedge clk_ing);
+      #1;
+      if (++waited > 10000) fail($sformatf("%s: ingress took no word", what));
+    end
+    first_time = last_take_time;
+    wait_sent();
+    span = longint'(last_take_time - first_time);
+    taken = ingress_words - first_word;
+
+    back_to_back = 0;
+    drain(what);
+    mgmt_write_register(ADDRESS_STRICT, 1);
+    ingress_idle_percent = 30;
+    transmit_stall_percent = 30;
+  endtask
+
+  // Time ingress from four phases of clk_core and clk_tx against clk_ing, since the synchronisers' latency follows
+  // the phases
+  task automatic rate_cases();
+    int saved[3] = '{ingress_period, core_period, transmit_period};
+    // Quarters of their own periods by which clk_core and clk_tx rise after clk_ing
+    int phases[4][2] = '{'{0, 0}, '{1, 2}, '{2, 3}, '{3, 1}};
+    int core_shift, transmit_shift;
+    // Offer over twenty times the packets that the regions hold, so that stored packets cannot hide a transmit side
+    // that falls behind
+    int packets = 400;
+    longint span, taken;
+    real ns_per_word;
+    string where;
+
+    $display("traffic: rate cases at clk_ing 7000, clk_core 2500, clk_tx 6100 ps, %0d 8-word packets to the %0d queues in turn",
+             packets, NUM_QUEUES);
+    foreach (phases[p]) begin
+      core_shift = phases[p][0] * 2500 / 4;
+      transmit_shift = phases[p][1] * 6100 / 4;
+      where = $sformatf("clk_core +%0d ps, clk_tx +%0d ps", core_shift, transmit_shift);
+      ingress_rate(packets, 8, core_shift, transmit_shift, "ingress rate", span, taken);
+      if (taken != packets * 8) fail($sformatf("rate case ingress rate: %0d words taken, %0d offered", taken, packets * 8));
+      ns_per_word = real'(span) / 1000.0 / real'(taken - 1);
+      $display("traffic: ingress rate, %s: %.3f ns per word, %0d clk_ing edges without a word, at most 7.000 allowed",
+               where, ns_per_word, span / 7000 - (taken - 1));
+      // Each port moves a word a cycle and a 2.5 ns core has cycles for the words of both ports, so ingress must
+      // take a word at every clk_ing edge, the first revision's 7.0 ns a word
+      if (span > (taken - 1) * 7000)
+        fail($sformatf("rate case ingress rate: %.3f ns per word at %s, above 7.000", ns_per_word, where));
+    end
+    use_periods(saved[0], saved[1], saved[2], 0, 0);
+    check_counters("rate cases");
+  endtask
+
   task automatic test_traffic();
     int first_count, second_before, waited, held_queue, short_words;
     int strict_queues[$], filled[$], order_expected[$];
@@ -820,6 +917,7 @@ module pb_bench #(
     $display("traffic: meanwhile %.2f ns per ingress word, at most %.2f allowed", ingress_ns, ingress_limit);
     if (ingress_ns > ingress_limit) fail("ingress starved while the transmit side drains");
     check_counters("drain rate");
+    rate_cases();
   endtask
 
   // List the packets of a set that have not been delivered since delivered_ids was cleared

@@ -31,7 +31,8 @@ the project uses and runs the test command:
 
     make ci
 
-It builds the engine and runs eleven suites: the engine's unit and command
+It builds the engine and runs eleven suites, the checks, smoke and dont-touch suites in the background
+while the reduced block is built: the engine's unit and command
 tests, the Tcl-layer tests, the tests of the independent checks (the
 reset-domain check of synthesised netlists among them) with the check that the
 packet buffer's second revision uses the first revision's setup file byte for
@@ -48,15 +49,21 @@ exceptions from the netlist. Shift-mode timing (`flow/shift_timing.sh`) runs
 sign-off's timing checks on the routed block and fails on any shift-mode slack
 below zero at the slow and fast corners, with extracted parasitics and the 5%
 derate. It prints the functional slack without judging it, because the
-functional bar compares full-size runs with the baseline. Its tests take a hold
-cell off a chain link in a copy of the routed database, which must then fail
-shift-mode hold. The clutha variants repair shift-mode hold on the routed
-chain links in a stage of their own before the final stage (user guide, "Hold
-repair after routing"). Its tests check that the routed block comes through
-it byte for byte, and that a copy without one of its hold cells gets a cell
-back, changes the wires of no net outside the repaired link and its
-neighbours, ends without a routing or DRC violation and passes sign-off's
-shift timing at every corner.
+functional bar compares full-size runs with the baseline. Its tests plant a
+hold fault in a copy of the routed database and time the copy, which must
+fail shift-mode hold at the fast corner on the faulty link. The first engine
+hold cell is taken off its chain link, and a delay cell is routed in between
+the clock pin of that link's receiver and its clock net, because the engine
+may add a cell for margin alone. A block without engine hold cells gets the
+delay cell on a link of its SCANDEF instead. The clutha variants repair
+shift-mode hold on the routed chain links in a stage of their own before the
+final stage (user guide, "Hold repair after routing"). Its tests check that
+the routed block comes through it byte for byte, and that on the same faulty
+copy it adds a string that drives the receiver, changes the wires of no net
+outside the repaired link and its neighbours, ends without a routing or DRC
+violation and passes sign-off's shift timing at every corner. With no round
+allowed, the link must be left unchanged, with a verdict that agrees with the
+slack that the stage printed for it at the start.
 The last suite, `tests/dont_touch/run.sh`, covers the dont-touch marks that
 the flow takes from `dont_touch` attributes in the RTL (bring-up guide,
 "Dont-touch flags"). It synthesises small cases through the flow's own
@@ -499,3 +506,18 @@ gives its reason.
     margin in edges, not on a timed constraint. It has no committed testbench
     yet, so the review rows are covered only by that check (row 14, in part),
     no period search or baseline has run, and it is not in CI.
+29. **The packet buffer's drain with ingress writing throughout is slower
+    than the specification's 2.5 core cycles (10.75 ns) a word.** At the
+    testbench periods it takes 10.81 to 11.48 ns a word over 1,333 phase
+    settings (11.07 ns on average), because requests that issue before the
+    queue status has caught up come back empty (up to three in one drain).
+    The RTL of 8b3038c, which issued each request a cycle later,
+    took 10.81 to 10.90 ns. The traffic test allows 11.29 ns (5% for "about")
+    and passes at its four settings, but 43 of the 1,333 exceed that. These
+    figures come from the rate case run once at each setting, outside CI.
+30. **The reduced packet buffer's rate cases cannot show a request that
+    issues a cycle late.** Its two queues leave one to drain, which never
+    changes queue, so the RTL of 8b3038c drains it at 8.89 to
+    8.98 ns a word, inside the 9.24 ns limit, against 7.78 to 7.83 ns with
+    the mend. The full block's and the second revision's rate cases fail on
+    that RTL.
