@@ -1877,12 +1877,25 @@ its ``D`` pin, so the step also prints the worst shift setup slack with the
 latches' ``D`` pins set aside. OpenSTA is not run on its own, because sign-off
 serves every case here.
 
-The step's tests (``tests/shift/run.sh``) take the first engine hold cell off
-its chain link in a copy of the routed database and time the copy in the same
-way, which must fail shift-mode hold at the fast corner on that link. The copy
-keeps both routed wires of the link and joins them with a Metal1 strap across
-the empty site, because routing the copy again takes the whole block through
-the detailed router, which takes about three minutes on the reduced block.
+The step's tests (``tests/shift/run.sh``) plant a hold fault in a copy of the
+routed database (``tests/shift/hold_fault.sh``) and time the copy in the same
+way, which must fail shift-mode hold at the fast corner at the faulty link's
+receiver. The copy loses the first engine hold cell, whose two routed wires
+are joined by a Metal1 strap across its empty site, and the receiver of that
+link gets an ``sg13g2_dlygate4sd3_1`` between its clock pin and its clock net.
+Taking the cell off alone is not enough, because the engine can add a cell for
+margin only: on the reduced block the link from ``scan_in[1]`` keeps 0.000 ns
+without its cell and -0.267 ns with the receiver's clock delayed (run record
+"Reduced packet buffer: a hold fault that fails sign-off"). The delay cell is
+legalised with every other cell locked and routed as the hold repair routes
+its cells, and a copy that the router leaves with a marker or an antenna
+violation is refused. A block without engine hold cells gets the delay cell on
+the nearest link between two scan flops on one clock net. The copy takes about
+75 s on the reduced block, and the hold repair's tests
+(``tests/shift/hold_repair.sh``) reuse it, so the repair also starts from a
+link that fails sign-off. Sign-off's clock check then also finds the delayed
+receiver too far from the mean of the port registers (``port_skew``), which
+the step prints as not judged.
 
 Scan wirelength is the sum, over every chain link, of the routed wire that leads
 from the driver to the receiving scan data pin (a flop's scan input, a latch's

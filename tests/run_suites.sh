@@ -23,13 +23,48 @@ run_suite() {
 }
 
 # build the engine once
-if ! make --no-print-directory engine; then
+if [ "${1:-}" != --one ] && ! make --no-print-directory engine; then
   echo "engine build failed"
   echo "0 passed, 1 failed"
   exit 1
 fi
 
+# Start a suite in the background with its output held in a log until it is collected
+declare -A background
+start_background() {
+  local name=$1
+  mkdir -p build/suites
+  echo "=== suite $name started in the background, log build/suites/$name.log"
+  bash tests/run_suites.sh --one "$name" >"build/suites/$name.log" 2>&1 &
+  background[$name]=$!
+}
+
+# Collect every background suite, printing its log
+collect_background() {
+  local name
+  for name in "${!background[@]}"; do
+    if wait "${background[$name]}"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+    cat "build/suites/$name.log"
+  done
+  background=()
+}
+
+# Run one suite alone, for a background job
+if [ "${1:-}" = --one ]; then
+  set -- "$2"
+  one=1
+fi
+
 for suite in "$@"; do
+  case $suite in
+    *\&) start_background "${suite%&}"; continue ;;
+    wait) collect_background; continue ;;
+  esac
   case $suite in
     engine) run_suite engine ctest --test-dir build/engine --output-on-failure ;;
     tcl)    run_suite tcl bash tests/tcl/run_all.sh ;;
@@ -46,6 +81,8 @@ for suite in "$@"; do
   esac
 done
 
+collect_background
+[ -n "${one:-}" ] && exit "$failed"
 [ ${#failures[@]} -gt 0 ] && echo "failed suites: ${failures[*]}"
 echo "suites: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -49,8 +49,8 @@ foreach inst [$block getInsts] {
 }
 set holds [lsort $holds]
 if {[llength $holds] == 0} {
-  puts "drop_hold_cell: the database has no clutha hold cell"
-  exit 2
+  puts "drop_hold_cell: the database has no clutha hold cell, so nothing was removed"
+  exit 0
 }
 set hold [$block findInst [lindex $holds 0]]
 set box [$hold getBBox]

@@ -79,18 +79,18 @@ else
   fail routed_unchanged "the step changed the routed database or did not say that nothing was needed"
 fi
 
-# Take the first engine hold cell off its link in a copy of the routed database
-say "=== removing a hold cell from a copy of $routed"
-DROP_HOLD_IN=$routed DROP_HOLD_OUT=$work/no_hold.odb openroad -exit -no_init -no_splash tests/shift/drop_hold_cell.tcl \
-  >"$work/drop_hold_cell.log" 2>&1
-load=$(sed -n 's/^drop_hold_cell: load //p' "$work/drop_hold_cell.log" | head -1)
-[ -f "$work/no_hold.odb" ] && [ -n "$load" ] || give_up "no copy without a hold cell (see $work/drop_hold_cell.log)"
-grep '^drop_hold_cell:' "$work/drop_hold_cell.log" | sed 's/^/    /'
+# Take the first engine hold cell off its link in a copy of the routed database and delay the capture clock behind it
+say "=== a copy of the routed block with a hold fault"
+bash tests/shift/hold_fault.sh "$work/hold_fault" | tee "$work/hold_fault.log" | sed 's/^/    /'
+load=$(sed -n 's/^hold_fault: load //p' "$work/hold_fault.log")
+fault=$(sed -n 's/^hold_fault: database //p' "$work/hold_fault.log")
+[ -n "$load" ] && [ -f "$fault" ] || give_up "no copy with a hold fault (see $work/hold_fault)"
+cp "$fault" "$work/no_hold.odb"
 receiver=${load%/*}
 
-# Repair the copy, which must close hold at every corner and trace. The removed cell sat on a link from a scan-in
-# port, so the copy runs with a setup that leaves port links until after routing, as the full-size blocks' setups do,
-# and the step must still close it
+# Repair the copy, which must close hold at every corner and trace. The faulty link can start at a scan-in port, so
+# the copy runs with a setup that leaves port links until after routing, as the full-size blocks' setups do, and the
+# step must still close it
 say "=== repairing the copy"
 after_route=$work/after_route.setup
 cat tests/cases/packet_buffer/flow/clutha_reduced.setup >"$after_route"
@@ -191,17 +191,24 @@ else
 fi
 grep -E '^(  hold |shift_timing: miss|shift_timing: cannot)' "$work/signoff.log" | sed 's/^/    /'
 
-# Allow no round on the copy without its hold cell, which must leave the link unchanged with its reason
+# Allow no round on the faulty copy, which must leave the link unchanged with its reason. Its verdict must follow the
+# least slack that the step printed for the link at the start
 say "=== no round allowed"
 variant=clutha_hold_no_round
 new_variant $variant "$work/no_hold.odb"
 SHIFT_HOLD_ROUNDS=0 run_step $variant "$scandef"
 log=$work/$variant.log
-if cmp -s "$work/no_hold.odb" "$results/$variant/5_4_shift_hold.odb" \
-    && sed 's/\\//g' "$log" | grep -F "$receiver" | grep -q "fails sign-off *still below the margin after 0 rounds"; then
-  pass "left_with_reason: the link is left unchanged, failing sign-off, with its reason"
+start_slack=$(sed 's/\\//g' "$log" | grep -E '^shift_hold: start +[a-z]+ +worst link hold' | grep -F "(into $receiver ${load##*/})" \
+  | sed -n 's/.* worst link hold *\(-\{0,1\}[0-9][0-9.]*\) ns .*/\1/p' | sort -g | head -1)
+verdict="meets sign-off"
+[ -n "$start_slack" ] && awk -v slack="$start_slack" 'BEGIN {exit !(slack < 0)}' && verdict="fails sign-off"
+say "the step printed ${start_slack:-no} ns at the start for $load, so the link ${verdict%% *} sign-off"
+if [ -n "$start_slack" ] && cmp -s "$work/no_hold.odb" "$results/$variant/5_4_shift_hold.odb" \
+    && sed 's/\\//g' "$log" | grep -F "$receiver ${load##*/} " | grep -q "$verdict *still below the margin after 0 rounds"; then
+  pass "left_with_reason: the link is left unchanged, $verdict at $start_slack ns, with its reason"
 else
-  fail left_with_reason "the database changed, or the link has no reason (see $log)"
+  fail left_with_reason "the database changed, the step printed no start slack for the link, or the link has no reason\
+ with the verdict '$verdict' (see $log)"
 fi
 
 # Swap the first two elements of a chain in the SCANDEF, which the step's trace must refuse

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Shift timing check tests
-# usage: tests/shift/run.sh   (needs the reduced block's routed clutha database from flow/run_block.sh)
+# usage: tests/shift/run.sh   (needs the reduced block's routed clutha variant from flow/run_block.sh)
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -51,19 +51,18 @@ if ! [ -f "$good" ]; then
   exit 1
 fi
 
-# Take the first engine hold cell off its chain link
-echo "=== removing a hold cell from a copy of $good"
-rm -f "$bad"
-DROP_HOLD_IN=$good DROP_HOLD_OUT=$bad openroad -exit -no_init -no_splash tests/shift/drop_hold_cell.tcl \
-  >"$work/drop_hold_cell.log" 2>&1
-load=$(sed -n 's/^drop_hold_cell: load //p' "$work/drop_hold_cell.log" | head -1)
-if ! [ -f "$bad" ] || [ -z "$load" ]; then
-  echo "FAIL prepare: no copy without a hold cell (see $work/drop_hold_cell.log)"
-  tail -5 "$work/drop_hold_cell.log" | sed 's/^/    /'
+# Take the first engine hold cell off its chain link and delay the capture clock behind it
+echo "=== a copy of the routed block with a hold fault"
+bash tests/shift/hold_fault.sh "$work/hold_fault" | tee "$work/hold_fault.log"
+load=$(sed -n 's/^hold_fault: load //p' "$work/hold_fault.log")
+fault=$(sed -n 's/^hold_fault: database //p' "$work/hold_fault.log")
+if [ -z "$load" ] || ! [ -f "$fault" ]; then
+  echo "FAIL prepare: no copy with a hold fault (see $work/hold_fault)"
   echo "0 passed, 1 failed"
   exit 1
 fi
-grep '^drop_hold_cell:' "$work/drop_hold_cell.log"
+rm -f "$bad"
+cp "$fault" "$bad"
 
 # Time it the way CI times the clutha variant, where the link must miss hold at the fast corner
 echo "=== sign-off timing of the copy"
