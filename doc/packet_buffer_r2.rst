@@ -185,7 +185,9 @@ rebuilds both revisions and must be followed by a new freeze of each.
    * - ``flow/macros.tcl``
      - shared, ``tests/cases/packet_buffer/flow``, since it places any number of SRAMs
    * - ``flow/common.mk``, ``flow/pins.tcl``, ``flow/flow.sdc``, ``flow/func.sdc``, ``flow/shift.sdc``
-     - own copies with the renamed clock, reset and ports, the same periods and margins
+     - own copies with the renamed clock, reset and ports, the same periods and margins, and in
+       ``common.mk`` the wire RC fitted to sign-off's extraction (``flow/rc_correlated.tcl``), which
+       the first revision's flow does not use
    * - ``flow/clutha.setup``
      - own copy, byte for byte the first revision's
 

@@ -29,63 +29,63 @@ header_parser-stock,setup_slack_ns,1.76188
 header_parser-stock,synth_cells,33277
 header_parser-stock,timed_endpoints,18923
 header_parser-stock,wire_length_um,2.45302e+06
-packet_buffer-clutha,bench_workload_end_ns,132278
+packet_buffer-clutha,bench_workload_end_ns,132188
 packet_buffer-clutha,bench_workload_start_ns,427.5
-packet_buffer-clutha,cell_area_um2,779869
+packet_buffer-clutha,cell_area_um2,779218
 packet_buffer-clutha,core_area_um2,1.44933e+06
 packet_buffer-clutha,die_area_um2,1.5563e+06
-packet_buffer-clutha,excepted_endpoints,20479
+packet_buffer-clutha,excepted_endpoints,20513
 packet_buffer-clutha,exceptions,20
-packet_buffer-clutha,hold_slack_ns,0.02226
+packet_buffer-clutha,hold_slack_ns,0.029313
 packet_buffer-clutha,max_delays_ns,58
 packet_buffer-clutha,period_ns,28
-packet_buffer-clutha,power_mw,28.4465
-packet_buffer-clutha,setup_slack_ns,-0.196993
-packet_buffer-clutha,synth_cells,42991
+packet_buffer-clutha,power_mw,28.4243
+packet_buffer-clutha,setup_slack_ns,-0.114165
+packet_buffer-clutha,synth_cells,43067
 packet_buffer-clutha,timed_endpoints,20191
-packet_buffer-clutha,wire_length_um,2.16497e+06
-packet_buffer-stock,bench_workload_end_ns,132278
+packet_buffer-clutha,wire_length_um,2.15673e+06
+packet_buffer-stock,bench_workload_end_ns,132188
 packet_buffer-stock,bench_workload_start_ns,427.5
-packet_buffer-stock,cell_area_um2,779677
+packet_buffer-stock,cell_area_um2,779395
 packet_buffer-stock,core_area_um2,1.44933e+06
 packet_buffer-stock,die_area_um2,1.5563e+06
-packet_buffer-stock,excepted_endpoints,20467
+packet_buffer-stock,excepted_endpoints,20501
 packet_buffer-stock,exceptions,18
-packet_buffer-stock,hold_slack_ns,0.014902
+packet_buffer-stock,hold_slack_ns,0.002485
 packet_buffer-stock,max_delays_ns,58
 packet_buffer-stock,period_ns,28
-packet_buffer-stock,power_mw,28.471
-packet_buffer-stock,setup_slack_ns,-1.08177
-packet_buffer-stock,synth_cells,42991
+packet_buffer-stock,power_mw,28.4982
+packet_buffer-stock,setup_slack_ns,-0.563142
+packet_buffer-stock,synth_cells,43067
 packet_buffer-stock,timed_endpoints,20183
-packet_buffer-stock,wire_length_um,2.26452e+06
-packet_buffer_r2-clutha,bench_workload_end_ns,130448
+packet_buffer-stock,wire_length_um,2.2544e+06
+packet_buffer_r2-clutha,bench_workload_end_ns,130342
 packet_buffer_r2-clutha,bench_workload_start_ns,427.5
-packet_buffer_r2-clutha,cell_area_um2,799098
+packet_buffer_r2-clutha,cell_area_um2,802261
 packet_buffer_r2-clutha,core_area_um2,1.5034e+06
 packet_buffer_r2-clutha,die_area_um2,1.61646e+06
-packet_buffer_r2-clutha,excepted_endpoints,21063
+packet_buffer_r2-clutha,excepted_endpoints,21105
 packet_buffer_r2-clutha,exceptions,20
-packet_buffer_r2-clutha,hold_slack_ns,0.054466
+packet_buffer_r2-clutha,hold_slack_ns,0.023184
 packet_buffer_r2-clutha,max_delays_ns,58
 packet_buffer_r2-clutha,period_ns,28
-packet_buffer_r2-clutha,power_mw,28.4068
-packet_buffer_r2-clutha,setup_slack_ns,-1.52089
-packet_buffer_r2-clutha,synth_cells,44095
+packet_buffer_r2-clutha,power_mw,28.5578
+packet_buffer_r2-clutha,setup_slack_ns,0
+packet_buffer_r2-clutha,synth_cells,44199
 packet_buffer_r2-clutha,timed_endpoints,20768
-packet_buffer_r2-clutha,wire_length_um,2.29094e+06
-packet_buffer_r2-stock,bench_workload_end_ns,130448
+packet_buffer_r2-clutha,wire_length_um,2.30009e+06
+packet_buffer_r2-stock,bench_workload_end_ns,130342
 packet_buffer_r2-stock,bench_workload_start_ns,427.5
-packet_buffer_r2-stock,cell_area_um2,798855
+packet_buffer_r2-stock,cell_area_um2,802193
 packet_buffer_r2-stock,core_area_um2,1.5034e+06
 packet_buffer_r2-stock,die_area_um2,1.61646e+06
-packet_buffer_r2-stock,excepted_endpoints,21051
+packet_buffer_r2-stock,excepted_endpoints,21093
 packet_buffer_r2-stock,exceptions,18
-packet_buffer_r2-stock,hold_slack_ns,0.059147
+packet_buffer_r2-stock,hold_slack_ns,0.048669
 packet_buffer_r2-stock,max_delays_ns,58
 packet_buffer_r2-stock,period_ns,28
-packet_buffer_r2-stock,power_mw,28.4339
-packet_buffer_r2-stock,setup_slack_ns,-1.25753
-packet_buffer_r2-stock,synth_cells,44095
+packet_buffer_r2-stock,power_mw,28.6215
+packet_buffer_r2-stock,setup_slack_ns,1.06425
+packet_buffer_r2-stock,synth_cells,44199
 packet_buffer_r2-stock,timed_endpoints,20760
-packet_buffer_r2-stock,wire_length_um,2.39248e+06
+packet_buffer_r2-stock,wire_length_um,2.4053e+06

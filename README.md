@@ -167,10 +167,11 @@ corners, closes each one below 0.02 ns with delay cells placed and routed
 incrementally, and traces the chains again (user guide, "Hold repair after
 routing"). The judge also proves the shift SDCs' exceptions from the netlist.
 
-The header parser's flow estimates wires with a wire RC script fitted to
-sign-off's extraction (run record "Wire RC correlation"), because the kit's
-values took long Metal4 and Metal5 nets at about half their capacitance. Its
-class-clock mux sits before the divider's gate, so that the test clock
+The header parser's flow, and since the scheduler mend the packet buffer's
+second revision's, estimates wires with a wire RC script fitted to sign-off's
+extraction (run record "Wire RC correlation"), because the kit's values took
+long Metal4 and Metal5 nets at about half their capacitance. The header
+parser's class-clock mux sits before the divider's gate, so that the test clock
 reaches both domains through the same tree. It repairs slew and load again on
 the global router's final routes, and setup where those repairs' reroutes
 took it below zero, and gives each cluster of falling-edge registers one clock
@@ -195,7 +196,7 @@ hold repair after routing and documents, and are not in these figures.
 | every chain traces and matches the SCANDEF, flush with no mismatch | met (baseline: 3 chains lose bits) | met (baseline fails the flush) | met (baseline fails the flush) |
 | shift mode: no setup or hold violation at any corner | met, hold 0.055 ns (baseline 0.056) | met, hold 0.046 ns (baseline 0.049) | met, hold 0.053 ns (baseline -0.111, known issue 20) |
 | longest chain at most ceil(F/N) + 1 | met, 371 of 372 (baseline 399) | met, 381 of 382 (baseline 402) | met, 315 of 316 (baseline 339) |
-| functional setup, slow / typical / fast, no worse than the baseline beyond rerun noise | met: -0.373, 2.349, 2.521 ns against bars of -0.387, 2.338, 2.514 | **not met at the slow corner**: -1.008 against -0.905 ns (miss 0.103 ns, known issues 3 and 24); 2.360 and 2.531 against 2.3569 and 2.5264 met | met: 1.719, 4.918, 5.134 ns against bars of 1.586, 4.472, 4.829 |
+| functional setup, slow / typical / fast, no worse than the baseline beyond rerun noise | met: -0.373, 2.349, 2.521 ns against bars of -0.387, 2.338, 2.514 | **not met at the slow corner**: -1.008 against -0.905 ns (miss 0.103 ns, known issue 24); 2.360 and 2.531 against 2.3569 and 2.5264 met | met: 1.719, 4.918, 5.134 ns against bars of 1.586, 4.472, 4.829 |
 | functional hold, fast | met, 0.048 ns (baseline 0.046) | met, 0.048 ns (baseline 0.049) | met, 0.019 ns (baseline 0.022, reruns spread 0.011) |
 | no new DRC violation (router and KLayout deck) | met, 0 | met, 0 | met, 0 |
 | cell area at most 3% above the baseline | met, +0.009% | met, +0.031% | met, +0.070% |
@@ -229,83 +230,105 @@ written from their reports. The lock, frozen, rebuilt, levels, goals and
 faults checks had nothing to judge. The release is not complete: the second
 revision misses its slow-corner bar after four attempts.
 
-## Packet buffer after the egress retire fix
+## Packet buffer after the scheduler mend
 
-An egress reset (a transmit reset on the second revision) lost three stored
-packets where its specification allows two, because the scheduler retired a
-request when its last word entered the output register. It now retires it when
-the word leaves, and both revisions were synthesised, placed, routed, frozen
-and signed off again from one clean checkout of 8b3038c, with their baselines
-and two reruns of each (run record "Packet buffer: both revisions laid out
-again after the egress retire fix"). Every figure in this section comes from
-that run. The bars are the worst of each baseline and its two reruns.
+The scheduler retires a request only when its last word leaves the output
+register, so that an egress reset (a transmit reset on the second revision)
+loses at most two stored packets (8b3038c), and since the scheduler mend the
+next request can issue at that same edge, which gives back the drain rates of
+the specification (38a84e8). Both revisions were laid out again with their
+baselines and two reruns each (run record "Packet buffer: both revisions laid
+out again after the scheduler mend"). The first revision's figures come from
+a clean checkout of 38a84e8. The second revision's come from a clean checkout
+of e7f536e, whose flow estimates wires with the RC fitted to sign-off's
+extraction. With the kit's RC its clutha variant missed the slow-corner bar
+in this layout too, by 0.189 ns: the repair saw the worst path at +0.05 ns
+on its estimate, and sign-off found it at -1.18 ns, decided by the coupling
+that routing gave one long Metal5 net. The bars are the worst of each
+baseline and its two reruns.
 
-| bar | packet buffer (F = 5,936, N = 16) | second revision (F = 6,083, N = 16) |
+| bar | packet buffer (F = 5,936, N = 16), kit RC | second revision (F = 6,083, N = 16), fitted RC |
 |---|---|---|
 | every chain traces and matches the SCANDEF, flush with no mismatch | met (baseline fails balance and the flush) | met (baseline fails balance and the flush) |
-| shift mode: no setup or hold violation at any corner | met, hold 0.022 ns (baseline 0.015) | met, hold 0.054 ns (baseline 0.059) |
+| shift mode: no setup or hold violation at any corner | met, hold 0.029 ns (baseline 0.002, its reruns -0.042 and -0.046) | met, hold 0.023 ns (baseline 0.049) |
 | longest chain at most ceil(F/N) + 1 | met, 371 of 372 (baseline 399) | met, 381 of 382 (baseline 402) |
-| functional setup, slow / typical / fast, no worse than the baseline beyond rerun noise | met: -0.197, 2.356, 2.527 ns against bars of -1.082, 2.346, 2.522 | **not met at the slow corner**: -1.521 against -1.258 ns (miss 0.263 ns, known issue 3); 2.338 and 2.515 against 2.333 and 2.511 met |
-| functional hold, fast | met, 0.049 ns (baseline 0.049) | met, 0.061 ns (baseline 0.059) |
+| functional setup, slow / typical / fast, no worse than the baseline beyond rerun noise | **not met at the typical and fast corners**: -0.114, 2.297, 2.491 ns against bars of -0.794, 2.330, 2.510 (known issue 3) | met: 1.177, 2.322, 2.507 ns against bars of 1.064, 2.256, 2.473 |
+| functional hold, fast | **not met**: 0.051 ns against a bar of 0.054 ns (known issue 3) | met, 0.0485 ns against a bar of 0.0484 ns |
 | no new DRC violation (router and KLayout deck) | met, 0 | met, 0 |
-| cell area at most 3% above the baseline | met, +0.025% | met, +0.030% |
-| scan wirelength at most the stock stitcher's | met, 108,495 against 208,028 um | met, 110,459 against 210,515 um |
+| cell area at most 3% above the baseline | met, -0.023% | met, +0.008% |
+| scan wirelength at most the stock stitcher's | met, 106,833 against 203,939 um | met, 110,220 against 213,329 um |
 | equivalence with the pre-stitch netlist, scan enable 0 | met | met |
 
-Hold cells on chain links are 4 (65.3 um2, the flow's repair) against the
-baseline's 6 and the stitch without the reorder's 4 on the first revision, and
-7 (114.3 um2) in all three variants of the second. The hold repair after
-routing, in its form that keeps the other nets, timed every chain link of each
-clutha variant on sign-off's extraction in under a minute, found none below
-its margin and added no cell. The stitch without the reorder ends at -0.672 ns
-at the slow corner on the first revision and -1.426 ns on the second.
+Hold cells on chain links are 4 on the first revision (56.3 um2, three from the
+flow's repair and one from the hold repair after routing) against the
+baseline's 7 (114.3 um2) and the stitch without the reorder's 5, and 6
+(98.0 um2, the flow's repair) against the baseline's 7 (114.3 um2) and the
+stitch without the reorder's 6 on the second. On the first revision the hold
+repair after routing found one link at 0.012 ns at the fast corner, below its
+0.02 ns margin, and closed it with one cell in one round, with no routing,
+antenna or DRC violation and 4 neighbouring nets rerouted. It was its first
+round at full size in the form that keeps the other nets. On the second
+revision it found no link below the margin.
+
+The first revision misses its typical and fast bars by 0.033 and 0.019 ns on
+the path from the falling-edge `u_egress.frame_q` to the port `eg_frame`,
+whose required time follows the mean clock arrival of the egress registers
+(known issue 3).
 
 The judge passed all eight checks on every clutha variant. The baseline and
 the clutha variant of each block ran sign-off's timing, layout, decks, logic,
-function and project groups with the testbench of that commit. Slack stays
-open at the slow corner on both revisions and electrical fails on SRAM pin
-slew in every run (known issues 1 and 2). The record check failed for want of
-rows in runs/signoff.csv, which are now written from these reports. The
-`resets` test's egress-reset cases came after that commit. Sign-off's bench
-and gate simulation with them then passed on the final netlists of both
-variants of both revisions, each case losing exactly two packets.
+function and project groups with the testbench of its commit, and passed all
+but these: slack and electrical stay open on the first revision and
+electrical on the second revision's clutha variant (known issues 1 and 2),
+and the record check failed for want of rows in runs/signoff.csv, which are
+now written from these reports. On the second revision sign-off also failed
+slack on both variants and electrical on the baseline, because the pending
+list of e7f536e still listed the misses of the kit's RC. With the present list
+its timing group passes on the baseline and leaves only electrical open on
+clutha.
 
 ## Known issues
 
 This is the project's one list of what is open, skipped or unmet. Each item
 gives its reason.
 
-1. **Functional setup at the slow corner is negative in every full-size
-   packet buffer run.** After the egress retire fix the first revision's
-   baseline ends at -1.082 ns and its reruns at -0.787 and -0.769 ns, on paths
-   from the request and ingress FIFOs into `u_core.descriptor_write` through
-   the repair's fanout buffers, and clutha at -0.197 ns. The second revision's
-   baseline ends at -1.258 ns, and its reruns at -1.138 and -1.186 ns, on
-   paths from `u_ingress_fifo.read_bin[*]` into `u_core.write_pointer[*]`.
-   The periods sit at the stock flow's limit and are not eased. Listed in
-   `signoff/pending`.
-2. **SRAM pin slew at the slow corner fails sign-off's electrical check in
-   every packet buffer run, baseline included**: the inputs of
-   `u_core.gen_descriptor[2].u_ram` reach 0.62 to 0.78 ns against the SRAM's
-   0.595 ns, and on the second revision one SRAM output carries up to
-   65.43 fF against 64 fF in two runs. The flow's 20% slew and capacitance
-   margins do not cover the step to extracted wires. Listed in
-   `signoff/pending`. The second revision's runs failed the check, because the
-   list had no row for that revision then. It has one now.
-3. **The second revision's slow-corner functional setup moves with netlists
-   that differ only in their scan links, and misses its bar.** After the egress
-   retire fix clutha ends at -1.521 ns and the stitch without the reorder at
-   -1.426 ns against a bar of -1.258 ns (misses of 0.263 and 0.168 ns), on
-   `u_request_fifo.storage[1][0]` on the transmit clock into
-   `u_core.write_pointer[3]` under the flow SDC's 15 ns bound. Before the fix
-   the clutha variant ended at -0.676, -1.025, -1.112 and -1.008 ns over four
-   runs against a bar of -0.905 ns. The path had the same cells, sizes and
-   places in all eight routed netlists of those runs, and what moved it was
-   the coupling that extraction finds on its long nets from the wires that the
-   detailed router lays beside them (run record "Packet buffer second
-   revision: clutha at version 2.0", last section). This run's miss was not
-   traced. On the first revision the same kind of spread is 0.3 ns between
-   the baseline and its reruns, and clutha meets its bar by 0.885 ns.
+1. **The first revision's functional setup at the slow corner is negative
+   in every run, baseline included.** At 38a84e8 its baseline ends at
+   -0.563 ns and its reruns at -0.214 and -0.794 ns, and clutha at -0.114 ns on
+   `u_egress_fifo.read_bin[2]` to `u_egress.deficit[47]`. Its flow still
+   estimates wires with the kit's RC. The second revision's, which estimates
+   them with the RC fitted to sign-off's extraction, ends at 1.064 ns
+   (baseline) and 1.177 ns (clutha). The first revision has not been laid out
+   with the fitted RC: such a run was started and had not finished at this
+   commit. The periods are not eased. Listed in `signoff/pending`.
+2. **SRAM pin slew at the slow corner fails sign-off's electrical check on
+   the first revision in every run, and on both clutha variants of the second
+   revision.** On the first revision (kit RC) the inputs of
+   `u_core.gen_descriptor[1].u_ram` and `[2].u_ram` reach up to 0.64 ns in the
+   baseline and 0.63 ns in clutha against the SRAM's 0.595 ns (0.69 ns in
+   the stitch without the reorder, which also has one gate input over),
+   because the flow's 20% slew and capacitance margins do not cover the step
+   to extracted wires. On the second revision (fitted RC) the baseline and
+   its reruns pass, and both clutha variants exceed the limit at one pin,
+   `u_core.gen_descriptor[2].u_ram/A_ADDR[6]`, by 0.95 and 0.75 ps (0.5962
+   and 0.5959 ns). That pin's net is driven by the same `sg13g2_o21ai_1` in
+   every variant and carries no scan link, and the baseline passes it by
+   0.25 ps, so the step is the routing around it. It is a new electrical
+   violation against the baseline all the same. Listed in `signoff/pending`.
+3. **The first revision misses its typical and fast functional setup bars
+   and its functional hold bar after the scheduler mend.** Clutha ends at
+   2.297 and 2.491 ns against bars of 2.330 and 2.510 ns (misses of 0.033
+   and 0.019 ns), and the stitch without the reorder at 2.301 and 2.494 ns,
+   on the path from the falling-edge `u_egress.frame_q` to the port
+   `eg_frame`. About 28 ps of the typical miss is the port's required time,
+   which follows the mean clock arrival of the egress registers and is
+   earlier in clutha's clock tree, and about 15 ps is the scan link on
+   `frame_q`'s `Q` net (12.4 fF against 8.4 fF in the baseline). Functional
+   hold at the fast corner is 0.051 ns against a bar of 0.054 ns. No attempt
+   was made on these in this run. Before the mend the same path missed the
+   second revision's typical corner by 2 to 3 ps in two of three attempts
+   (known issue 24). The second revision, with the fitted RC, meets every
+   functional bar.
 4. **The hold margin does not cover every link before routing.** It is
    0.06 ns, the largest error of the flop and latch links of the run at
    22f8daa. On three runs that did not set it, it covered every link into a
@@ -346,9 +369,11 @@ gives its reason.
 9. **The second release is not finished.** In the release run from 33d8623
    every bar was met on the packet buffer and the header parser, and on the
    second revision all but functional setup at the slow corner, missed by
-   0.103 ns after three well-founded attempts and a fourth. After the egress
-   retire fix the second revision misses that bar by 0.263 ns (known issue 3)
-   and the first revision meets every bar.
+   0.103 ns after three well-founded attempts and a fourth. After the
+   scheduler mend the second revision, laid out with the fitted wire RC,
+   meets every bar, and the first revision misses its typical, fast and
+   functional hold bars by 19 to 33 ps (known issue 3) and has a slew
+   violation at SRAM pins in every run (known issue 2).
 10. **The flow stops on any flop that the classifier leaves out** (FLW 955)
     and takes one `register` record only (FLW 941). The clock-tree hooks take
     the block's clocks from `FUNCTIONAL_CLOCKS`, `TEST_CLOCKS` and
@@ -437,13 +462,14 @@ gives its reason.
     enters such a segment away from its most critical launcher, so `frame_q`
     drives the lockup latch beside it, and meets the typical corner (2.3581
     against 2.3569 ns) and the fast one, and misses the slow corner by
-    0.207 ns (-1.112 against -0.905 ns) on the write-pointer path of known
-    issue 3. The stitch without the reorder meets every corner in the third
-    attempt. The first revision's three attempts at its own timing are in the
+    0.207 ns (-1.112 against -0.905 ns) on a write-pointer path. The stitch
+    without the reorder meets every corner in the third attempt. Since the
+    second revision's flow estimates wires with the fitted RC, clutha meets
+    every corner there (known issue 1). The first revision's three attempts at its own timing are in the
     run record "Packet buffer: functional timing at every corner".
-25. **The hold repair after routing has made an ECO at full size only in an
-    earlier form, which rerouted nets that it did not touch, and its antenna
-    repair has run once.** On the header parser its two cells on the links from
+25. **The hold repair after routing has made full-size ECO rounds in the
+    form that keeps the other nets on one block only, and its antenna repair
+    has run once.** On the header parser its two cells on the links from
     `scan_in[8]` and `scan_in[10]` left those long nets over the antenna ratio
     (504.5 and 442.1 against 200, at the cells' inputs), which sign-off's
     antenna check fails and the baseline passes, because the stage reported
@@ -471,9 +497,13 @@ gives its reason.
     checked against the clock nets at the default spacing only. The full-size
     runs above were made before this change, and an ECO round there cost a
     whole detailed route: 9 and 14 minutes on the header parser, where it
-    closed four and two links. In its present form the stage ran at full size
-    on both clutha variants of both packet buffer revisions after the egress
-    retire fix, where no link was below its margin, so no ECO round ran.
+    closed four and two links. In its present form the stage made its first
+    full-size round on the first revision after the scheduler mend: in each
+    clutha variant one link was below its margin, and one cell closed it with
+    no routing, antenna or check_drc violation, rerouting 4 and 0 nets outside
+    the repair. The round took 27 and 23 minutes on a loaded machine, nearly
+    all of it in the detailed router. On the second revision no link was
+    below the margin.
 26. **The header parser's functional hold at the fast corner moves with
     routing noise larger than the rerun band.** Before the release run the
     clutha variant ended at 0.0015 ns against the baseline's 0.022 ns (reruns
