@@ -33,7 +33,7 @@ ci-block: engine
 	bash flow/shift_timing.sh packet_buffer_reduced clutha
 
 ci:
-	bash tests/run_suites.sh engine tcl 'checks&' 'smoke&' 'smoke2&' 'parser&' 'dont_touch&' block wait shift hold faults
+	bash tests/run_suites.sh engine tcl 'checks&' 'smoke&' 'smoke2&' 'parser&' 'dont_touch&' block wait 'shift&' 'hold&' 'faults&' wait
 
 # full-size runs, outside CI
 # full builds the shared placement, then the baseline, the clutha variant and the clutha stitch without the reorder, judges and signs them off

@@ -32,7 +32,7 @@ the project uses and runs the test command:
     make ci
 
 It builds the engine and runs eleven suites, the checks, smoke and dont-touch suites in the background
-while the reduced block is built: the engine's unit and command
+while the reduced block is built, and the shift, hold and fault suites side by side after it: the engine's unit and command
 tests, the Tcl-layer tests, the tests of the independent checks (the
 reset-domain check of synthesised netlists among them) with the check that the
 packet buffer's second revision uses the first revision's setup file byte for
@@ -285,7 +285,9 @@ now written from these reports. On the second revision sign-off also failed
 slack on both variants and electrical on the baseline, because the pending
 list of e7f536e still listed the misses of the kit's RC. With the present list
 its timing group passes on the baseline and leaves only electrical open on
-clutha.
+clutha. The `traffic` test's rate cases came after both commits. Sign-off's
+bench and gate simulation with them then passed on the final clutha netlist
+of each revision, and were not run again on the baselines.
 
 ## Known issues
 

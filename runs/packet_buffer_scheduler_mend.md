@@ -171,8 +171,16 @@ runs/signoff.csv had no rows for these runs, which
 
 The noise reruns and the second revision's kit-RC variants were signed off
 for timing only, and the stitches without the reorder for timing and
-placement. The testbench's rate cases came after both commits, so sign-off's
-bench and gate simulation have not run them on these netlists. No attempt
+placement. The testbench's rate cases came after both commits. From a
+checkout of 9ccc11d, sign-off's bench and gate simulation (`--only
+bench,gatesim`) then passed on the final clutha netlist of each revision,
+the rate cases included, for example on the first revision's:
+
+```
+traffic: stored drain, clk_core +0 ps, clk_eg +0 ps: 8.886 ns per word, at most 9.240 allowed
+```
+
+They were not run again on the baselines. No attempt
 was made on the first revision's typical, fast and hold misses, and its flow
 was not given the fitted RC in this run (a run of it with the fitted RC was
 started near the end and had not finished). The engine's run time per step
