@@ -4,9 +4,10 @@ Packet buffer, second revision
 The second revision of the packet buffer is a netlist drop of the same block. Its scheduler serves
 nine queues instead of eight, and the egress domain is renamed the transmit domain, with its clock,
 reset, ports and hierarchy. Everything else is as described in "Packet buffer test block", which
-this document does not repeat: the function, the link resets, the rates, the test-control register
-and the clock muxes are unchanged. Read that document's sections with the renames below applied,
-with the egress domain as the transmit domain and with Q = 4.
+this document does not repeat: the function, the link resets, the rates other than those that
+`Ninth queue`_ gives, the test-control register and the clock muxes are unchanged. Read that
+document's sections with the renames below applied, with the egress domain as the transmit domain
+and with Q = 4.
 
 The RTL is in ``tests/cases/packet_buffer_r2/rtl`` and its file list, in compile order and relative
 to the repository root, is ``tests/cases/packet_buffer_r2/rtl/files.f``. The top module keeps its
@@ -98,15 +99,19 @@ Each queue's region is a ring addressed by a pointer with one wrap bit, so its s
 of two. The core gives each queue the largest power of two that fits in the 256-word packet RAM,
 which for nine queues is 16 words, and leaves words 144 to 255 unused. A region of 16 words still
 holds one packet of the maximum 16 words, so a packet that has started can always be completed once
-the transmit side drains the queue. Each queue stores half as much as before. A queue holds one
-16-word packet, and a second request to it comes back empty, so with 16-word packets offered back to
-back to the queues in turn, at clk_ing 7.0 ns, clk_core 2.5 ns and clk_tx 6.1 ns with ``tx_ready``
-high and no strict queue, the transmit side sends one packet every 21 of its cycles and ingress takes
-a word every 7.7 ns. The first revision takes a word at every ingress edge (7.0 ns) with such
-packets. With 8-word and 12-word packets the rates are those of the first revision, one word at every
-ingress edge. These figures were measured with a bench outside the repository, 200 packets at 300
-random settings of the clock phases, which gave 7.66 to 7.87 ns a word and 21.01 to 21.02 cycles a
-packet with 16-word packets.
+the transmit side drains the queue. Each queue stores half as much as before. A drain of stored
+four-word packets from four queues therefore holds four packets a queue, and while ingress writes to
+other queues throughout it takes 10.5 to 12.0 ns per word at the testbench periods, depending on the
+phases of the clocks. A queue holds one 16-word packet, and a second request to it comes back empty,
+so with 16-word packets offered back to back to the queues in turn, at clk_ing 7.0 ns, clk_core
+2.5 ns and clk_tx 6.1 ns with ``tx_ready`` high and no strict queue, the transmit side sends one
+packet every 21 of its cycles and ingress takes a word every 7.7 ns. The first revision takes a word
+at every ingress edge (7.0 ns) with such packets. With 8-word and 12-word packets the rates are
+those of the first revision, one word at every ingress edge. These figures were measured with a
+bench outside the repository, 200 packets at 300 random settings of the clock phases, which gave
+7.66 to 7.87 ns a word and 21.01 to 21.02 cycles a packet with 16-word packets. The drain figure
+comes from the same kind of bench, at 960 random settings of the clock phases, half of them after a
+drain alone of the same packets.
 
 The descriptor SRAMs are ``ceil(9 / 2) = 5``. Queue 8 has the lower half of
 ``u_core.gen_descriptor[4].u_ram`` to itself, and the upper half is unused.

@@ -373,9 +373,10 @@ gives its reason.
    second revision all but functional setup at the slow corner, missed by
    0.103 ns after three well-founded attempts and a fourth. After the
    scheduler mend the second revision, laid out with the fitted wire RC,
-   meets every bar, and the first revision misses its typical, fast and
-   functional hold bars by 19 to 33 ps (known issue 3) and has a slew
-   violation at SRAM pins in every run (known issue 2).
+   meets every bar, and the first revision misses its bars by 33 and 19 ps
+   at the typical and fast corners and 3 ps in functional hold (known
+   issue 3) and has a slew violation at SRAM pins in every run (known
+   issue 2).
 10. **The flow stops on any flop that the classifier leaves out** (FLW 955)
     and takes one `register` record only (FLW 941). The clock-tree hooks take
     the block's clocks from `FUNCTIONAL_CLOCKS`, `TEST_CLOCKS` and
